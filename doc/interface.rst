@@ -1,0 +1,191 @@
+================================================================================
+Malindi-WMR Interface
+================================================================================
+
+1. Ports
+================================================================================
+
+The block has the ports listed in the following table. Video ports and the
+scan ports are in the clk_core domain, the register port in the clk_cfg
+domain.
+
+====================  =====  =====  ==============================================
+Port                  Dir    Bits   Function
+====================  =====  =====  ==============================================
+clk_core              in     1      core clock, 673 ps
+clk_cfg               in     1      register port clock, 5 ns
+rst_core_n            in     1      core reset, asynchronous, active low
+rst_cfg_n             in     1      register port reset, asynchronous, active low
+vin_valid             in     1      input pixel valid
+vin_sof               in     1      start of frame, with the first pixel
+vin_eol               in     1      end of line, with the last pixel of a line
+vin_data              in     36     RGB, 12 bits a component
+vout_valid            out    1      output pixel valid
+vout_sof              out    1      start of frame
+vout_eol              out    1      end of line
+vout_data             out    36     RGB, as received
+vout_alpha            out    48     alpha of window w in bits 12 w + 11 to 12 w
+cfg_req               in     1      request, four-phase
+cfg_ack               out    1      acknowledge
+cfg_we                in     1      1 write, 0 read
+cfg_addr              in     16     word address
+cfg_wdata             in     32     write data
+cfg_rdata             out    32     read data, valid while cfg_ack is 1
+scan_en               in     1      scan shift enable
+scan_in               in     K      scan chain inputs
+scan_out              out    K      scan chain outputs
+====================  =====  =====  ==============================================
+
+K is ``SCAN_CHAINS`` of package ``wmr_pkg``.
+
+2. Video
+================================================================================
+
+The video ports follow valid-only AXI4-Stream: there is no ready, and a pixel
+is transferred in each cycle with vin_valid at 1. vin_sof and vin_eol are
+read only with vin_valid. A pixel sampled on clock edge k appears on the
+output after edge k + 51, with its sof, eol and data unchanged and its four
+alphas, and every output cycle repeats the input cycle 51 cycles earlier.
+While vout_valid is 0, vout_sof, vout_eol, vout_data and vout_alpha are 0.
+
+During a core reset and for 51 cycles after it, vout_valid is 0. Input
+pixels in cycles where the core is in reset are not transferred.
+
+3. Register port
+================================================================================
+
+3.1 Handshake
+--------------------------------------------------------------------------------
+
+A transfer is a four-phase handshake on clk_cfg. The master drives cfg_we,
+cfg_addr and cfg_wdata and raises cfg_req, holds all four until cfg_ack is
+1, then lowers cfg_req. The block lowers cfg_ack after it sees cfg_req low.
+The next transfer starts with cfg_ack low. Read data is valid while cfg_ack
+is 1, and cfg_rdata is 0 otherwise.
+
+A write to an address that is not listed is acknowledged and ignored. A read
+of an address that is not listed, or of a write-only register, returns 0.
+Reads have no side effects.
+
+3.2 Register map
+--------------------------------------------------------------------------------
+
+The registers are listed in the following table. Addresses are word
+addresses. Reset values apply after a core reset.
+
+=================  ===========  ======  =======  =================================
+Name               Address      Access  Reset    Content
+=================  ===========  ======  =======  =================================
+ID                 0x0000       RO      0x574D5201  block identifier
+CONFIG             0x0001       RO      see 3.3  sizes
+CONTROL            0x0002       RW      0        bits 3:0 window enables
+FRAME_LINES        0x0003       RW      2160     bits 11:0 lines a frame, 1 to 4095
+COMMIT             0x0004       WO      0        bit 0 POINTS, bit 1 HOMOGRAPHY
+STATUS             0x0005       RW1C    0        see 3.4
+DROP_COUNT         0x0006       RW      0        bits 15:0 lines with a dropped
+                                                 segment, saturating; any write
+                                                 clears it
+REACH              0x0010+w     RW      4        bits 3:0 reach exponent R of
+                                                 window w, 1 to 10
+HOMOGRAPHY         0x0020+16w+k RW      see 3.5  coefficient hk of window w,
+                                                 k = 0 to 8 (shadow set)
+POINT_X            0x0100+2i    WO      0        bits 23:0 x of control point i
+POINT_Y            0x0101+2i    WO      --       bits 23:0 y of control point i,
+                                                 writes the point
+CURVE              0x1000+256w+e  WO    --       entry e of the curve of window w
+=================  ===========  ======  =======  =================================
+
+i runs from 0 to 95 and e from 0 to 255.
+
+3.3 CONFIG
+--------------------------------------------------------------------------------
+
+CONFIG reads ``EVALS_PER_TILE`` in bits 7:0, the tiles (8) in bits 15:8 and
+``SLOTS`` in bits 23:16.
+
+3.4 STATUS
+--------------------------------------------------------------------------------
+
+STATUS has sticky bits, cleared by writing 1 to them, and read-only bits.
+
+=====  ================  ======  ==================================================
+Bit    Name              Access  Set when
+=====  ================  ======  ==================================================
+0      SOF_EARLY         W1C     a line was off because of an early start of frame
+1      LINE_EXTRA        W1C     a line was off because the frame was too long
+2      LINE_UNPREPARED   W1C     a line was off for any other reason
+3      WRITE_REJECTED    W1C     a write was not performed (commit pending)
+4      SLOT_DROP         W1C     a line dropped a segment in reach
+5      CROSS_DROP        W1C     a line dropped a crossing segment
+16     COMMIT_PENDING    RO      a commit waits to start its pass
+17     FLATTEN_BUSY      RO      a flattener pass is running
+18     TABLE_WAITING     RO      a completed table waits for the frame boundary
+19     TABLE_ACTIVE      RO      a table has been taken since the core reset
+=====  ================  ======  ==================================================
+
+3.5 Homography
+--------------------------------------------------------------------------------
+
+HOMOGRAPHY writes the shadow set and reads return it. A HOMOGRAPHY commit
+copies the shadow set into the committed set that the flattener uses. After a
+core reset both sets hold the identity (h0 = h4 = h8 = 0x00100000, others 0).
+
+3.6 Control points
+--------------------------------------------------------------------------------
+
+A write to POINT_X holds x in a staging register. A write to POINT_Y of
+point i writes the staged x and the written y into entry i of the shadow
+control point bank. The points are written through the port into SRAM and
+cannot be read back.
+
+3.7 Curves
+--------------------------------------------------------------------------------
+
+A curve entry holds the base (u12.4) in bits 31:16 and the slope (s11.4) in
+bits 15:0. Curves are not double-buffered: a write takes effect for the
+pixels that enter after it (specification, section 5.4). Curve contents are
+not reset, so software writes the curves of a window before enabling it.
+
+4. Requests that meet
+================================================================================
+
+The outcome where requests meet on one address or resource is given in the
+following table.
+
+==============================================  ==================================
+Case                                            Outcome
+==============================================  ==================================
+Commit while a pass runs or a table waits       pending, starts when the
+                                                flattener is idle and no table
+                                                waits; acknowledged at once
+Second commit while one is pending              its bits join the pending commit
+Point, homography, CONTROL or REACH write       acknowledged, not performed,
+while a commit is pending                       STATUS.WRITE_REJECTED set
+Control point write during a pass that          waits until the pass ends, then
+follows a POINTS commit                         is performed
+Homography, CONTROL or REACH write during a     performed on the shadow values;
+pass (no commit pending)                        the pass uses the values it
+                                                captured at its start
+Curve write during a gap-free line              waits for an input cycle without
+                                                valid
+Curve write and a pixel read of the same        the write lands in an invalid
+entry                                           cycle's read slot; pixels after
+                                                the write see the new entry
+Enable change in mid-frame                      takes effect with the table of
+                                                the next commit, at a frame
+                                                boundary
+Commit just before a frame boundary             the table is taken at the first
+                                                boundary after its pass ends
+FRAME_LINES written in mid-frame                used from the next line start
+Start of frame at another line count            that line off, SOF_EARLY
+Lines past FRAME_LINES                          off, LINE_EXTRA
+More segments in reach than slots               nearest bands kept (specification
+                                                3.5), DROP_COUNT and SLOT_DROP
+More crossing segments than slots               CROSS_DROP, parity of the line
+                                                may be wrong
+Register access while the core is in reset      not acknowledged until the reset
+                                                ends, then performed
+Register access when rst_cfg_n is asserted      withdrawn; a waiting point or
+                                                curve write is not performed
+Access in the first cycle after either reset    performed normally
+==============================================  ==================================

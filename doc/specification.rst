@@ -1,0 +1,535 @@
+================================================================================
+Malindi-WMR Block Specification
+================================================================================
+
+1. Design
+================================================================================
+
+Malindi-WMR is the tracked power-window mask rasterizer of a live color-grading
+processor. It draws up to four soft-edged windows over a 4K120 video stream
+and returns the video with one 12-bit alpha for each window at a fixed
+latency. It accepts one pixel a cycle of clk_core (1.485 GHz, 673 ps) with a
+valid qualifier and never stalls. Each window is a closed outline of eight
+cubic Bezier spans, mapped each frame through the window's homography.
+
+The block has two levels. The evaluator tile ``wmr_tile`` is hardened once
+and placed eight times (``u_tile0`` to ``u_tile7``, west to east). The top
+``wmr`` holds the register port, the flattener, the line scheduler, the
+falloff stage, the video input and output stages, the twelve SRAMs and the
+tiles.
+
+Work is split by rate:
+
+* Once a frame, the flattener splits each span into eight chords, maps their
+  vertices through the homography and writes one 192-bit segment record for
+  each chord into the segment table (256 records).
+* Once a line, the scheduler picks up to ``SLOTS`` segments near the next
+  line, computes their coefficients for that line and sends them along the
+  coefficient spine into the tiles.
+* Once a pixel, every evaluator forms the squared distance from the pixel to
+  its segment, each tile folds its evaluators into a running minimum and an
+  inside parity for each window, and the falloff stage turns the minimum and
+  parity into an alpha.
+
+The sizing parameter ``EVALS_PER_TILE`` (package ``wmr_pkg``) sets the
+evaluators in each tile. ``SLOTS`` is eight times it. The planned value is 8,
+giving 64 segments a pixel.
+
+2. Number formats
+================================================================================
+
+Every value is an integer in the units given below. ``sI.F`` is a two's
+complement value with I integer and F fraction bits plus a sign bit, ``uI.F``
+is unsigned. All arithmetic is exact integer arithmetic unless a rounding
+rule is stated. ``>>`` on a signed value is an arithmetic shift (floor).
+
+The formats in the following table are used throughout.
+
+============================  ===========  =====  ==========================
+Quantity                      Format       Bits   Unit of the integer
+============================  ===========  =====  ==========================
+Vertex coordinate             s15.8        24     1/256 px
+Homography coefficient        s11.20       32     2^-20
+Direction component ux, uy    s1.16        18     2^-16
+Projection t, offset d        s16.16       33     2^-16 px
+Chord length                  u16.16       32     2^-16 px
+Distance component            u10.6        16     1/64 px
+Squared distance              u21.12       33     2^-12 px^2
+Root of the minimum           u10.6        16     1/64 px
+Curve entry base              u12.4        16     1/16 alpha step
+Curve entry slope             s11.4        16     1/16 alpha step
+Alpha                         u12          12     alpha step
+============================  ===========  =====  ==========================
+
+Pixel (x, y) has its centre at vertex coordinate (256 x, 256 y). x counts the
+valid pixels of a line from 0 and y counts lines from the start of frame.
+Lines have at most 4,096 pixels and frames at most 4,096 lines.
+
+3. Function
+================================================================================
+
+3.1 Control points
+--------------------------------------------------------------------------------
+
+Window w (0 to 3) has eight spans s (0 to 7). Span s stores three points
+P0, P1 and P2. Its fourth point P3 is P0 of span (s + 1) mod 8, so the outline
+is closed. Point p of span s of window w is control point index
+``i = 24 w + 3 s + p`` (0 to 95).
+
+3.2 Midpoint subdivision
+--------------------------------------------------------------------------------
+
+Each coordinate (x and y separately) of the four points is widened to s15.17
+by a left shift of 9. Three levels of midpoint subdivision then give nine
+points Q0 to Q8 at t = k/8. One level splits the cubic (A, B, C, D) into
+(A, AB, ABC, ABCD) and (ABCD, BCD, CD, D) with ``AB = (A + B) >> 1``,
+``BC = (B + C) >> 1``, ``CD = (C + D) >> 1``, ``ABC = (AB + BC) >> 1``,
+``BCD = (BC + CD) >> 1`` and ``ABCD = (ABC + BCD) >> 1``. Because the
+operands carry nine spare fraction bits, no shift loses a bit. Each point is
+then rounded back to s15.8 as ``(q + 256) >> 9``. Chord c of the span joins
+Q[c] to Q[c+1].
+
+3.3 Homography
+--------------------------------------------------------------------------------
+
+Window w has nine coefficients h0 to h8 (s11.20), row major. For a vertex
+(x, y) in s15.8::
+
+    X = h0 x + h1 y + (h2 << 8)
+    Y = h3 x + h4 y + (h5 << 8)
+    W = h6 x + h7 y + (h8 << 8)
+
+X, Y and W carry 28 fraction bits. If W > 0 the mapped vertex is
+``x' = floor(256 X / W)`` and ``y' = floor(256 Y / W)``, each saturated to
+the s15.8 range (-2^23 to 2^23 - 1). If W <= 0 the vertex lies behind the
+camera and both coordinates are set to -2^23.
+
+The identity homography is h0 = h4 = h8 = 2^20, all others 0.
+
+3.4 Segment setup
+--------------------------------------------------------------------------------
+
+For a chord from A = (ax, ay) to B = (bx, by), mapped vertices in s15.8::
+
+    dx   = bx - ax
+    dy   = by - ay
+    len  = isqrt((dx*dx + dy*dy) << 16)                    u16.16
+    ux   = sign(dx) * floor(|dx| << 24 / len)               s1.16
+    uy   = sign(dy) * floor(|dy| << 24 / len)               s1.16
+    t0   = (-(ax*ux + ay*uy)) >> 8                          s16.16
+    d0   = (ax*uy - ay*ux) >> 8                             s16.16
+    ymin = min(ay, by)
+    ymax = max(ay, by)
+
+``isqrt`` is the integer square root (floor). If len is 0 the chord is a
+point, and ux = 65536 and uy = 0 are used so that the distance becomes the
+distance to A. t0 and d0 are the projection onto the chord and the signed
+perpendicular offset at pixel (0, 0).
+
+The record of chord c of span s of window w is record ``r = 64 w + 8 s + c``.
+Its fields are laid out as the following table shows (bits 182 to 191 are 0).
+SRAM word k of the record holds bits 64 k + 63 to 64 k.
+
+=======  ======  =====
+Field    LSB     Bits
+=======  ======  =====
+t0       0       33
+d0       33      33
+ux       66      18
+uy       84      18
+len      102     32
+ymin     134     24
+ymax     158     24
+=======  ======  =====
+
+3.5 Line scheduling
+--------------------------------------------------------------------------------
+
+The scheduler prepares line p during the line before it. Let ``Y = 256 p``.
+Only records of windows enabled in the active table settings take part. For
+record r of window w with reach exponent R (reach 2^R px):
+
+* The record crosses line p if ``ymin <= Y < ymax``.
+* Otherwise its vertical distance is ``dv = ymin - Y`` if Y < ymin, else
+  ``Y - ymax``. The record is in reach if ``dv < 2^(R + 8)``.
+* Its band is 0 if it crosses, ``1 + (dv >> (R + 4))`` (1 to 16) if it is in
+  reach, and it has no band otherwise.
+
+``count[b]`` is the number of records in band b. T is the smallest b for
+which ``count[0] + ... + count[b] > SLOTS``, or 17 if there is none. The
+quota for band T is ``SLOTS - (count[0] + ... + count[T-1])``. In a second
+pass in record order, every record with band < T is loaded, and a record
+with band T is loaded while the quota lasts. The k-th loaded record goes into
+slot k, and slots from the number loaded up to SLOTS - 1 are loaded as unused.
+Slot k is evaluator ``k mod EVALS_PER_TILE`` of tile ``k / EVALS_PER_TILE``.
+
+The coefficients of a loaded record for line p are::
+
+    t_line = t0 + p * uy
+    d_line = d0 + p * ux
+
+together with ux, uy, len, the window (r >> 6) and the crossing flag.
+
+If T <= 16 the line dropped a segment in reach or a crossing segment and is
+counted in DROP_COUNT, with STATUS.SLOT_DROP set. If T = 0 STATUS.CROSS_DROP
+is also set, because the inside parity of that line can be wrong.
+
+Because the last band is filled in record order, segments within 1/16 of the
+reach of each other vertically are kept by record order, not by distance.
+
+3.6 Evaluation
+--------------------------------------------------------------------------------
+
+An evaluator holds the coefficients of its slot for the current line. For the
+pixel x of the line::
+
+    t = t_line + x * ux
+    d = d_line - x * uy
+
+In hardware t and d are accumulated, loaded with t_line and d_line at the
+first pixel of the line and stepped by ux and -uy at each later valid pixel.
+Then::
+
+    along = -t        if t < 0
+            t - len   if t > len
+            0         otherwise
+    a     = min(along >> 10, 65535)          u10.6
+    b     = min(|d| >> 10, 65535)            u10.6
+    sq    = a*a + b*b                        u21.12, 33 bits
+    cross = crossing and (d < 0 if uy > 0 else d > 0)
+
+cross is 1 when the segment crosses the line to the left of the pixel. An
+unused slot gives sq = 2^33 - 1 and cross = 0.
+
+3.7 Minimum and parity
+--------------------------------------------------------------------------------
+
+For each window w, ``min[w]`` is the least sq of the slots of window w, and
+``parity[w]`` is the exclusive OR of their cross bits. The chain starts at
+tile 0 with min = 2^33 - 1 and parity = 0. Each tile folds its own slots into
+the values from the west and passes them east.
+
+3.8 Falloff
+--------------------------------------------------------------------------------
+
+For each window w with reach exponent R::
+
+    root  = 65535 if min >= 2^32 else isqrt(min)           u10.6
+    pos   = root << (7 - R)  if R <= 7
+            root >> (R - 7)  otherwise                      6 fraction bits
+    pos   = min(pos, 8191)
+    index = pos >> 6                                        0 to 127
+    frac  = pos & 63
+    addr  = index if parity[w] = 1 else 128 + index
+    base  = curve[w][addr] bits 31:16                       u12.4
+    slope = curve[w][addr] bits 15:0                        s11.4
+    v     = base * 64 + slope * frac                        2^-10 alpha step
+    alpha = clamp(round_half_even(v / 1024), 0, 4095)
+
+Entries 0 to 127 of the curve of window w are the inner curve (inside the
+outline), entries 128 to 255 the outer curve. Entry i covers distances from
+i to i + 1 times reach/128. The alpha of window w is 0 when the window is
+not enabled in the line's settings, when the line is off, and for every
+output cycle without valid.
+
+4. Frames and lines
+================================================================================
+
+4.1 Line start and line number
+--------------------------------------------------------------------------------
+
+A line starts at the first valid pixel after a valid pixel with end of line,
+at a valid pixel with start of frame, and at the first valid pixel after a
+core reset. A start of frame sets the line number to 0. Any other line start
+adds one to it, up to 4,095. After a core reset the line number is unknown
+until the first start of frame.
+
+4.2 Preparation
+--------------------------------------------------------------------------------
+
+At each line start with a known line number y, the scheduler begins to
+prepare line ``p = y + 1`` if ``y + 1 < FRAME_LINES``, else ``p = 0``. A
+preparation still running is abandoned. Before preparing line 0 the
+scheduler applies the frame boundary rule (4.3).
+
+A line is drawn (on) if a preparation for its line number finished before its
+line start. Otherwise it is off, and every alpha of the line is 0. The video
+of an off line passes unchanged. The cause sets a sticky STATUS bit:
+
+* SOF_EARLY: a start of frame arrived while the line number was known and
+  ``y + 1 < FRAME_LINES``.
+* LINE_EXTRA: a line without start of frame followed line y with
+  ``y + 1 >= FRAME_LINES``.
+* LINE_UNPREPARED: any other off line, such as the lines after a core reset
+  or a line that started before its preparation finished.
+
+A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core, fewer
+only when beats wait for curve writes (5.4). A line must last at least that
+long, counted from its line start to the next.
+
+4.3 Frame boundary
+--------------------------------------------------------------------------------
+
+The frame boundary for the tables is the start of the last line of a frame,
+when line 0 of the next frame is prepared. At each boundary, if the flattener
+has completed a table that has not been taken, that table becomes the active
+table: the scheduler reads its bank from then on, and the window enables and
+reach exponents captured with it become the active table settings. Otherwise
+the active table stays.
+
+Each prepared line records the table settings that it was prepared with, and
+the line's pixels use them (enables and reach in the falloff). The last line
+of a frame therefore still uses the old settings, and line 0 the new ones.
+
+After a core reset no table is active and all active enables are 0, so
+every alpha is 0 until the first completed table is taken.
+
+4.4 Commits and flattener passes
+--------------------------------------------------------------------------------
+
+There are two commits, written as bits of COMMIT: POINTS (swap the control
+point banks) and HOMOGRAPHY (copy the homography shadow registers into the
+committed set). Either one starts a flattener pass. Both in one write start
+one pass doing both.
+
+A commit is accepted at once and becomes pending. A pending commit starts
+its pass when the flattener is idle and no completed table waits to be
+taken. At the start of the pass the commit takes effect: POINTS swaps the
+control point banks, HOMOGRAPHY copies the shadow homographies, and the
+window enables (CONTROL.ENABLE) and reach exponents (REACH) are captured for
+the table that the pass makes. While a commit is pending, writes to control
+points, homographies, CONTROL and REACH are not performed: they are
+acknowledged and set STATUS.WRITE_REJECTED.
+
+A pass that follows a POINTS commit first copies every entry of the new
+active control point bank into the new shadow bank, so the shadow starts as
+the active set. Control point writes wait until the pass ends. The pass then
+flattens all four windows, enabled or not, and writes the 256 records into
+the segment bank that is not active. At its end the table is complete and
+waits for the next frame boundary.
+
+A pass takes at most 20,000 cycles of clk_core.
+
+5. Pipeline
+================================================================================
+
+5.1 Stages
+--------------------------------------------------------------------------------
+
+The pixel path is a pipeline that shifts every cycle, so the latency does not
+depend on valid. A pixel sampled at the video input on clock edge k is
+presented at the video output after edge k + 51 (``LATENCY``). The stages are
+listed in the following table.
+
+==========================================  =======  ==========================
+Stage                                       Cycles   Registers
+==========================================  =======  ==========================
+Video input port                            1        stage 0
+Input stage (line start, line settings)     1        stage 1
+Lag delay (lag group only)                  9        stages 2 to 10
+Tile chain, 8 tiles of 2                    16       stages 11 to 26 (lag)
+Falloff                                     23       stages 27 to 49
+Output alignment                            1        stage 50
+Video output port                           1        stage 51
+==========================================  =======  ==========================
+
+The chain has two groups. The lead group (pixel valid and line start) leaves
+the input stage directly and drives the evaluators. The lag group (video,
+valid, start of frame, end of line, line enables, reach, minimum and parity)
+runs exactly ``EVAL_DEPTH`` = 9 cycles behind it through every tile, so that
+each tile's evaluators have finished their squares for a pixel when the
+running minimum for that pixel reaches the tile's merge.
+
+5.2 Tile timing
+--------------------------------------------------------------------------------
+
+Every tile port is registered inside the tile. A group takes two cycles
+through a tile: the west input register and the east output register. With
+the lead input register of a pixel at tile cycle 0, the lag input register of
+the same pixel is at cycle 9 and the lag output register at cycle 10. The
+evaluators therefore have cycles 1 to 9 for the replicated control registers,
+accumulation, clamp, squares, sum and the tile's minimum.
+
+5.3 Coefficient spine
+--------------------------------------------------------------------------------
+
+The spine carries one beat a cycle beside the lead group, two cycles a tile.
+A beat is a coefficient load or a curve write:
+
+==============  =====  ====================================================
+Field           Bits   Meaning
+==============  =====  ====================================================
+spine_valid     1      a beat is present
+spine_curve     1      1 for a curve write, 0 for a coefficient load
+spine_slot      7      coefficient load: slot index, less EVALS_PER_TILE
+                       for each tile already passed
+spine_data      138    fields of ``wmr_pkg`` (COEF_* or CURVE_*)
+==============  =====  ====================================================
+
+A tile takes a coefficient load whose slot is below EVALS_PER_TILE into the
+shadow coefficients of evaluator ``slot`` and passes no beat east in its
+place. Other loads go east with the slot reduced by EVALS_PER_TILE. Curve
+writes pass every tile unchanged. At a line start every evaluator copies its
+shadow coefficients into its active ones. A load that enters tile 0 in a cycle
+before a line start reaches every tile before that line start, because the
+spine and the lead group move together.
+
+The scheduler sends every load for a line before the line starts and loads
+all SLOTS slots for each line, unused ones with in-use 0.
+
+5.4 Curve writes
+--------------------------------------------------------------------------------
+
+A curve write enters the spine only in a cycle whose input pixel is not
+valid, and has priority over coefficient loads in such a cycle. At the east
+end it is delayed by a fixed number of cycles so that it reaches the curve
+SRAM of its window in the read slot of that same invalid cycle, so it never
+meets a read. Pixels that enter after the write's cycle read the new entry,
+pixels that entered before it read the old one. The register port
+acknowledges the write once its beat has entered the spine.
+
+6. Memories
+================================================================================
+
+The twelve SRAMs are single-port macros of the ASAP7 platform, clocked by
+clk_core, with registered address and data on both sides of the wrapper.
+
+=====================  ==================  ======  =============================
+Use                    Macro               Count   Access
+=====================  ==================  ======  =============================
+Control points         fakeram7_128x64     2       port writes the shadow bank,
+                                                   flattener reads the active
+                                                   bank and copies it
+Segment table          fakeram_256x64      6       flattener writes the free
+                                                   bank, scheduler reads the
+                                                   active bank
+Falloff curves         fakeram7_256x32     4       falloff reads on valid
+                                                   pixels, curve writes in
+                                                   invalid cycles
+=====================  ==================  ======  =============================
+
+A control point entry holds x in bits 23:0 and y in bits 47:24. The platform's
+models of these macros OR each write into the old word and drive X when not
+enabled, and fakeram7_128x64 ships an empty stub, so the project's own model
+of all three is used in simulation. SRAM contents are not reset.
+
+7. Clocks and resets
+================================================================================
+
+clk_core clocks all datapath logic and every SRAM. clk_cfg clocks only the
+register port's handshake side. The two are asynchronous.
+
+Both resets are asynchronous, active-low inputs, each synchronized into its
+own domain by two registers. The logic uses synchronous resets on control
+state only. The tiles receive the core reset along the chain (``west_rst_n``
+to ``east_rst_n``), one register a tile, and the east region takes it from
+tile 7.
+
+A core reset (rst_core_n) clears the raster state, the preparation, the
+table state (no active table, no table waiting, no pass, no pending commit),
+the registers of the register map, the pipeline valid bits and the curve
+write path. The register port does not acknowledge any access while the core
+is in reset. An access under way when the core reset is asserted is performed
+after the reset ends. rst_core_n must be held low for at least 32 cycles of
+clk_core.
+
+A register-port reset (rst_cfg_n) clears only the clk_cfg side: cfg_ack
+falls and the request to the core side is withdrawn. A core-side access that
+is waiting (a control point write during a pass, a curve write waiting for a
+spine slot) is cancelled when the withdrawn request reaches the core, and is
+not performed. After the reset the port side raises no request until it has
+seen the core side's acknowledge low. rst_cfg_n must be held low for at least
+4 cycles of clk_cfg.
+
+The two resets may be asserted in either order, together or alone. Both
+clocks must run while either reset is asserted.
+
+8. Unit interfaces
+================================================================================
+
+The top units connect as follows. All signals are in the clk_core domain
+unless named otherwise, and pulses last one cycle.
+
+8.1 wmr_regs
+--------------------------------------------------------------------------------
+
+wmr_regs holds the register port (both clock sides), the register map, the
+homography shadow and committed registers, the commit logic and the status.
+
+=====================  ======  =============================================
+Signal                 Dir     Meaning
+=====================  ======  =============================================
+frame_lines[11:0]      out     FRAME_LINES
+pass_start             out     pulse: a pending commit starts its pass
+pass_swap              out     with pass_start: the pass follows POINTS
+pass_enable[3:0]       out     with pass_start: captured CONTROL.ENABLE
+pass_reach[15:0]       out     with pass_start: captured REACH, window 0 low
+homography[1151:0]     out     committed set, window w coefficient k at
+                               bits 32 (9 w + k) + 31 to 32 (9 w + k)
+point_req              out     control point write waiting
+point_index[6:0]       out     control point index
+point_data[47:0]       out     {y, x}
+point_ack              in      pulse: the write was performed
+flatten_ready          in      flattener idle and no table waiting
+flatten_busy           in      a pass is running
+table_waiting          in      a completed table waits for the boundary
+table_active           in      a table has been taken since reset
+curve_req              out     curve write waiting
+curve_window[1:0]      out
+curve_entry[7:0]       out
+curve_value[31:0]      out
+curve_ack              in      pulse: the beat entered the spine
+event_sof_early        in      pulse: STATUS.SOF_EARLY
+event_line_extra       in      pulse: STATUS.LINE_EXTRA
+event_unprepared       in      pulse: STATUS.LINE_UNPREPARED
+event_slot_drop        in      pulse: a prepared line dropped a segment
+event_cross_drop       in      pulse: it dropped a crossing segment
+=====================  ======  =============================================
+
+A waiting point_req or curve_req is withdrawn without an ack when the
+register port request is withdrawn (7).
+
+8.2 wmr_flatten
+--------------------------------------------------------------------------------
+
+wmr_flatten owns the two control point SRAMs and their bank select, the
+pass, the table state and the active table settings. It writes records into
+the segment SRAMs through wmr_sched.
+
+=====================  ======  =============================================
+Signal                 Dir     Meaning
+=====================  ======  =============================================
+seg_write              out     write one record into the free bank
+seg_address[7:0]       out     record index
+seg_data[191:0]        out     record
+active_bank            out     segment bank that the scheduler reads
+active_enable[3:0]     out     active table settings
+active_reach[15:0]     out
+boundary               in      pulse from wmr_sched: take a waiting table
+=====================  ======  =============================================
+
+8.3 wmr_sched and wmr_video_in
+--------------------------------------------------------------------------------
+
+wmr_video_in holds the video input port (stage 0) and the input stage
+(stage 1): line start, line number, the line on or off decision, the line's
+settings, the lead group and the lag delay. wmr_sched owns the six segment
+SRAMs, the preparation and the spine injector.
+
+=====================  ======  =============================================
+Signal                 Dir     Meaning
+=====================  ======  =============================================
+line_start             v_in    pulse at stage 1: a line starts
+line_known             v_in    with line_start: the line number is known
+line_number[11:0]      v_in    with line_start: the new line number
+pixel_valid            v_in    stage 1 valid, for the spine injector
+prepared               sched   a preparation finished and is held
+prepared_line[11:0]    sched   its line number
+prepared_enable[3:0]   sched   settings it was prepared with
+prepared_reach[15:0]   sched
+=====================  ======  =============================================
+
+wmr_video_in decides a line on when ``prepared`` is 1 and ``prepared_line``
+equals the new line number at the line start, and then uses the prepared
+settings for the line. wmr_sched starts the next preparation one cycle
+after the line start, so wmr_video_in samples the old values.
