@@ -1,0 +1,152 @@
+================================================================================
+Malindi-WMR Design Review
+================================================================================
+
+1. Findings
+================================================================================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second review of the plan added rows
+R-1 to R-5. Each row gives the failing case, its severity, the fix now in the
+specification and the run or test that covers it. Bench runs are named as in
+the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One pixel-valid copy gated each evaluator's whole pipeline. With four
+       valid cycles in five, or at a line end, the stages held while the lag
+       group shifted, and the merge paired a distance with the wrong pixel.
+     - high
+     - Only accumulators and coefficient registers hold on valid. Later
+       stages shift every cycle with their own valid and in-use bits.
+     - paced, gaps
+   * - DR-2
+     - Line 0 of a frame was prepared from a line 2,160 that does not exist,
+       because the block had no frame height.
+     - high
+     - FRAME_LINES register. Tables switch at the start of the last line.
+       Early start of frame, extra lines and the lines after a core reset are
+       off and set STATUS.
+     - frames
+   * - DR-3
+     - Curve writes waited at the east end for a free read cycle, which a
+       gap-free line never gives, so writes were lost.
+     - high
+     - Curve writes ride the spine in a cycle without valid and reach the
+       SRAM in that cycle's read slot.
+     - curves
+   * - DR-4
+     - Segments kept in table order lost the right-hand crossing of a soft
+       circle, and parity stayed inside to the frame edge.
+     - high
+     - Crossing segments first, then bands of vertical distance nearest
+       first (specification 3.5). Dropping lines are counted.
+     - overflow
+   * - DR-5
+     - A square root at two bits a stage needs about 800 ps at SS.
+     - high
+     - One result bit a stage, 16 stages.
+     - stage slack report after routing
+   * - DR-6
+     - An outline frozen from synthesized area gives 73 to 84% routed
+       utilization in a tile.
+     - high
+     - Outline fixed from the routed cell area of the first full pass.
+     - floorplan check in CI
+   * - DR-7
+     - Counting channels and the north strip gave the top 20 to 40%
+       utilization.
+     - medium
+     - Channels are placement blockages, the north strip holds only trunk
+       buffers, both are left out of the measure.
+     - utilization script
+   * - DR-8
+     - A squared distance of u20.12 overflows, and a root up to 1,448 px
+       wrapped past the curve address.
+     - medium
+     - u21.12 squared distance, root clamped to 1023.984 before the address.
+     - far, model format tests
+   * - DR-9
+     - Swapping two control point banks left the shadow two commits old, so
+       a second edit moved an untouched point back.
+     - medium
+     - The pass after a POINTS commit copies the active bank into the
+       shadow bank. Point writes wait for it.
+     - commits
+   * - DR-10
+     - A falloff lane gated by its enable held stale data after reset and
+       after a disable.
+     - medium
+     - The enable travels with each pixel and the reset output register
+       gives 0 when it is 0.
+     - reset_core, commits
+   * - DR-11
+     - Bump feeds at 50 um gave the top 2.0 to 2.7% drop against a 2.0%
+       share.
+     - medium
+     - 2.5% for the top and 0.5% for the tile, each bump fed at the points
+       under its 16 um pad.
+     - sign-off ir at both levels
+   * - DR-12
+     - The platform's SRAM models OR a write into the old word, so a table
+       rewritten two frames later held the OR of both.
+     - medium
+     - The project's own models of all three macros.
+     - commits, paced
+   * - DR-13
+     - Vertices were written s16.8, which is 25 bits.
+     - low
+     - s15.8.
+     - model format tests
+   * - DR-14
+     - Twelve chains of at most 500 flops do not hold a tile of ten
+       evaluators.
+     - low
+     - Chain count from the flop count at the chosen sizing parameter.
+     - scan shift simulation
+   * - R-1
+     - With two segment banks, a table completed after a boundary had to
+       wait in the free bank, and the next commit's pass overwrote it, so a
+       half-written table was taken.
+     - high
+     - A commit is pending until the boundary has taken the waiting table.
+       Writes to window settings are rejected while it is pending.
+     - commits
+   * - R-2
+     - With more segments in reach than slots, the second pass took windows
+       in turn in record order and dropped the chords nearest the line.
+     - high
+     - 17 bands of vertical distance, nearest kept first. Within the last
+       band record order still decides, over a band of 1/16 of the reach.
+     - overflow
+   * - R-3
+     - One commit for points and homographies let the tracker's per-frame
+       commit publish a half-written set of points.
+     - high
+     - Separate POINTS and HOMOGRAPHY commits. Only POINTS swaps the point
+       banks.
+     - commits
+   * - R-4
+     - A window enable written after a commit could take effect a frame
+       before its outline, drawing an unfilled segment bank.
+     - medium
+     - Enables and reach are captured at the commit's pass start and switch
+       with its table. Active enables are 0 after a core reset until the
+       first table is taken.
+     - commits, reset_core
+   * - R-5
+     - A register-port reset during a waiting write let the core finish the
+       old write later and hand its acknowledge to the next read.
+     - medium
+     - The core side cancels a waiting access when the synchronized request
+       falls. The port side raises no request until it sees the acknowledge
+       low.
+     - reset_cfg
