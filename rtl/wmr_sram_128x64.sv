@@ -1,0 +1,31 @@
+// ============================================================================
+// wmr_sram_128x64.sv : control point memory, 128 words of 64 bits
+// ============================================================================
+
+module wmr_sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+
+  // Macro, driven straight from the caller's request registers
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Read data register, two edges after the request
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
