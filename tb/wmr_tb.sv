@@ -1,0 +1,777 @@
+// ============================================================================
+// wmr_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module wmr_tb;
+  import wmr_pkg::*;
+  import wmr_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  localparam int HISTORY       = 64;
+  localparam int RESET_SETTLE  = 4;       // idle input cycles after a core reset
+  localparam int STALL_CYCLES  = 60000;
+  localparam int ERROR_LIMIT   = 10;
+  localparam real ACK_LIMIT_NS  = 40000.0;
+  localparam real POLL_LIMIT_NS = 100000.0;
+
+  string test_name  = "";
+  string case_path  = "";
+  string pace_name  = "full";
+  int    pace_mode  = 0;                  // 0 full, 1 four in five, 2 random
+  int    seed       = 1;
+  real   period_ns  = 0.673;
+  int    timeout_us = 2000;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // --------------------------------------------------------------------------
+  logic clk_core = 1'b0;
+  logic clk_cfg  = 1'b0;
+  int   core_edge = 0;
+  int   cfg_edge  = 0;
+
+  // rst_cfg_n is asserted alone by the register side, or with rst_core_n by
+  // the video side, so each side drives its own term.
+  logic rst_core_n      = 1'b0;
+  logic rst_cfg_port_n  = 1'b0;
+  logic rst_cfg_video_n = 1'b0;
+  wire  rst_cfg_n       = rst_cfg_port_n & rst_cfg_video_n;
+
+  logic                         vin_valid = 1'b0;
+  logic                         vin_sof   = 1'b0;
+  logic                         vin_eol   = 1'b0;
+  logic [VIDEO_W-1:0]           vin_data  = '0;
+  logic                         vout_valid;
+  logic                         vout_sof;
+  logic                         vout_eol;
+  logic [VIDEO_W-1:0]           vout_data;
+  logic [WINDOWS*ALPHA_W-1:0]   vout_alpha;
+
+  logic        cfg_req   = 1'b0;
+  logic        cfg_we    = 1'b0;
+  logic [15:0] cfg_addr  = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  wmr dut (
+    .clk_core   (clk_core),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .vin_valid  (vin_valid),
+    .vin_sof    (vin_sof),
+    .vin_eol    (vin_eol),
+    .vin_data   (vin_data),
+    .vout_valid (vout_valid),
+    .vout_sof   (vout_sof),
+    .vout_eol   (vout_eol),
+    .vout_data  (vout_data),
+    .vout_alpha (vout_alpha),
+    .cfg_req    (cfg_req),
+    .cfg_ack    (cfg_ack),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  always @(posedge clk_core) core_edge <= core_edge + 1;
+  always @(posedge clk_cfg)  cfg_edge  <= cfg_edge + 1;
+
+  // --------------------------------------------------------------------------
+  // Errors and progress
+  // --------------------------------------------------------------------------
+  int error_count = 0;
+  int progress    = 0;
+  bit finishing   = 1'b0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    $display("SUMMARY test %s pace %s seed %0d: %0d input pixels, %0d output pixels, %0d alphas checked, %0d register transfers, %0d errors",
+             test_name, pace_name, seed, input_pixels, output_pixels, alphas_checked, transfers, error_count);
+    if (latency_count > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_min != latency_max)
+        $display("NOTE latency ranged from %0d to %0d cycles", latency_min, latency_max);
+    end else begin
+      $display("ERROR no output pixel was measured");
+      error_count++;
+    end
+    if (output_pixels > 1) begin
+      real span_ns;
+      span_ns = real'(last_output_edge - first_output_edge + 1) * period_ns;
+      $display("FIGURE pixel_rate_mpps %0.1f", real'(output_pixels) * 1000.0 / span_ns);
+      $display("FIGURE video_start_ns %0d", int'(first_output_ns));
+      $display("FIGURE video_end_ns %0d", int'(last_output_ns));
+    end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void report_error(string message);
+    if (finishing) return;
+    error_count++;
+    $display("ERROR %0t core cycle %0d cfg cycle %0d: %s", $realtime, core_edge, cfg_edge, message);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (error_count >= ERROR_LIMIT) begin
+      $display("ERROR limit of %0d errors reached, run stopped", ERROR_LIMIT);
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Random numbers
+  // --------------------------------------------------------------------------
+  // Separate generators keep the video data independent of register pacing.
+  logic [31:0] video_state    = 32'h1;
+  logic [31:0] register_state = 32'h2;
+
+  function automatic logic [31:0] step_random(logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] video_random();
+    video_state = step_random(video_state);
+    return video_state;
+  endfunction
+
+  function automatic logic [31:0] register_random();
+    register_state = step_random(register_state);
+    return register_state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case file
+  // --------------------------------------------------------------------------
+  command_t video_commands[$];
+  command_t register_commands[$];
+  expect_t  expected[$];
+  bit       video_mark[int];
+  bit       register_mark[int];
+
+  function automatic command_t make_command(byte kind, logic [63:0] a = 0, logic [63:0] b = 0,
+                                            logic [63:0] c = 0, logic [47:0] alpha = 0);
+    command_t command;
+    command.kind  = kind;
+    command.a     = a[31:0];
+    command.b     = b[31:0];
+    command.c     = c[31:0];
+    command.alpha = alpha;
+    return command;
+  endfunction
+
+  task automatic read_case(string path);
+    int    fd;
+    int    line_number;
+    string line;
+    string words[$];
+    logic [63:0] n [4];
+    bit    ok;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      report_error($sformatf("case file %s cannot be opened", path));
+      finish_run();
+    end
+    line_number = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      line_number++;
+      split_words(line, words);
+      if (words.size() == 0) continue;
+      ok = 1'b1;
+      for (int i = 0; i < 4; i++) n[i] = '0;
+
+      // numeric fields follow one keyword (EXP, RST, END) or two (REG, VID)
+      if (words[0] == "REG" || words[0] == "VID") begin
+        if (words.size() < 2 || words[1].len() != 1) ok = 1'b0;
+        for (int i = 2; i < words.size() && i < 6; i++) ok &= parse_hex(words[i], n[i-2]);
+      end else begin
+        for (int i = 1; i < words.size() && i < 5; i++) ok &= parse_hex(words[i], n[i-1]);
+      end
+
+      if (!ok) begin
+        report_error($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+      end else if (words[0] == "REG" && words[1] == "W" && words.size() == 4) begin
+        register_commands.push_back(make_command("W", n[0], n[1]));
+      end else if (words[0] == "REG" && words[1] == "C" && words.size() == 5) begin
+        register_commands.push_back(make_command("C", n[0], n[1], n[2]));
+      end else if (words[0] == "REG" && words[1] == "P" && words.size() == 5) begin
+        register_commands.push_back(make_command("P", n[0], n[1], n[2]));
+      end else if (words[0] == "REG" && words[1] == "M" && words.size() == 3) begin
+        register_commands.push_back(make_command("M", n[0]));
+      end else if (words[0] == "REG" && words[1] == "A" && words.size() == 3) begin
+        register_commands.push_back(make_command("A", n[0]));
+      end else if (words[0] == "VID" && (words[1] == "L" || words[1] == "X") && words.size() == 5) begin
+        video_commands.push_back(make_command(words[1].getc(0), n[0], n[1], n[2]));
+      end else if (words[0] == "VID" && words[1] == "G" && words.size() == 3) begin
+        video_commands.push_back(make_command("G", n[0]));
+      end else if (words[0] == "VID" && words[1] == "M" && words.size() == 3) begin
+        video_commands.push_back(make_command("M", n[0]));
+      end else if (words[0] == "VID" && words[1] == "A" && words.size() == 3) begin
+        video_commands.push_back(make_command("A", n[0]));
+      end else if (words[0] == "EXP" && words.size() == 3) begin
+        expected.push_back('{count: n[0][31:0], alpha: n[1][47:0]});
+      end else if (words[0] == "RST" && words.size() == 4) begin
+        video_commands.push_back(make_command("R", n[0], n[1], n[2]));
+      end else if (words[0] == "END" && words.size() == 1) begin
+        video_commands.push_back(make_command("E"));
+        register_commands.push_back(make_command("E"));
+        break;
+      end else begin
+        report_error($sformatf("%s line %0d is not a command: %s", path, line_number, line));
+      end
+    end
+    $fclose(fd);
+    if (video_commands.size() == 0 || video_commands[$].kind != "E")
+      report_error($sformatf("%s has no END", path));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Video driver
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [31:0]              sample_edge;
+    logic                     valid;
+    logic                     sof;
+    logic                     eol;
+    logic [VIDEO_W-1:0]       data;
+    logic                     check;
+    logic [WINDOWS*ALPHA_W-1:0] alpha;
+  } sample_t;
+
+  typedef struct packed {
+    logic [31:0]        sample_edge;
+    logic [VIDEO_W-1:0] data;
+  } sent_t;
+
+  sample_t history [HISTORY];
+  sent_t   sent[$];
+
+  int core_reset_edge   = 0;
+  int core_release_edge = 0;
+  bit core_in_reset     = 1'b1;
+  int core_reset_cfg_edge = 0;
+  int settle_until      = 0;
+  int four_count        = 0;
+  int input_pixels      = 0;
+  bit video_done        = 1'b0;
+  bit directed_done     = 1'b1;
+
+  // Drives one input cycle, sampled by the block on the next rising edge.
+  task automatic drive_cycle(bit valid, bit sof, bit eol, logic [VIDEO_W-1:0] data,
+                             bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
+    int sample;
+    logic [31:0] junk;
+
+    @(negedge clk_core);
+    sample = core_edge + 1;
+    junk   = video_random();
+    if (valid) begin
+      vin_valid = 1'b1;
+      vin_sof   = sof;
+      vin_eol   = eol;
+      vin_data  = data;
+      sent.push_back('{sample_edge: sample, data: data});
+      input_pixels++;
+      progress++;
+    end else begin
+      // sof, eol and data carry noise where valid is 0
+      vin_valid = 1'b0;
+      vin_sof   = junk[0];
+      vin_eol   = junk[1];
+      vin_data  = {junk[31:28], junk};
+    end
+    history[sample % HISTORY] = '{sample_edge: sample, valid: valid, sof: sof & valid, eol: eol & valid,
+                                  data: valid ? data : '0, check: check, alpha: alpha};
+  endtask
+
+  task automatic drive_idle();
+    drive_cycle(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
+  endtask
+
+  // Sends one valid pixel, idling first where pacing or a reset's settling
+  // time asks for it.
+  task automatic drive_pixel(bit paced, bit sof, bit eol, bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
+    logic [31:0] r;
+    logic [VIDEO_W-1:0] data;
+
+    if (paced && pace_mode == 1) begin
+      if (four_count == 4) begin
+        drive_idle();
+        four_count = 0;
+      end
+      four_count++;
+    end else if (paced && pace_mode == 2) begin
+      r = video_random();
+      if (r[2:0] == 3'd0) repeat (1 + int'(r[5:4])) drive_idle();
+    end
+    while (core_edge + 1 < settle_until) drive_idle();
+    r = video_random();
+    data = {r[3:0], video_random()};
+    drive_cycle(1'b1, sof, eol, data, check, alpha);
+  endtask
+
+  function automatic logic [WINDOWS*ALPHA_W-1:0] next_expected(output bit ok);
+    ok = 1'b0;
+    while (expected.size() > 0 && expected[0].count == 0) void'(expected.pop_front());
+    if (expected.size() == 0) return '0;
+    ok = 1'b1;
+    expected[0].count--;
+    return expected[0].alpha;
+  endfunction
+
+  task automatic send_line(int count, bit sof, bit paced, int check_mode, logic [WINDOWS*ALPHA_W-1:0] fixed_alpha);
+    logic [WINDOWS*ALPHA_W-1:0] alpha;
+    bit ok;
+    for (int i = 0; i < count; i++) begin
+      alpha = fixed_alpha;
+      if (check_mode == 1) begin
+        alpha = next_expected(ok);
+        if (!ok) report_error("the case file has fewer EXP pixels than L pixels");
+      end
+      drive_pixel(paced, sof && i == 0, i == count - 1, check_mode != 0, alpha);
+    end
+  endtask
+
+  // Core reset, alone or with the register-port reset, in clk_core cycles.
+  task automatic core_reset(int cycles, bit with_cfg);
+    drive_idle();
+    rst_core_n          = 1'b0;
+    core_in_reset       = 1'b1;
+    core_reset_edge     = core_edge;
+    core_reset_cfg_edge = cfg_edge;
+    if (with_cfg) rst_cfg_video_n = 1'b0;
+    repeat (cycles) drive_idle();
+    rst_core_n        = 1'b1;
+    rst_cfg_video_n   = 1'b1;
+    core_in_reset     = 1'b0;
+    core_release_edge = core_edge;
+    settle_until      = core_edge + 1 + RESET_SETTLE;
+    progress++;
+  endtask
+
+  int cfg_reset_requests[$];
+
+  task automatic run_video();
+    command_t command;
+    while (video_commands.size() > 0) begin
+      command = video_commands.pop_front();
+      case (command.kind)
+        "L": send_line(command.a, command.b[0], command.c[0], 1, '0);
+        "X": send_line(command.a, command.b[0], command.c[0], 0, '0);
+        "K": send_line(command.a, command.b[0], command.c[0], 2, command.alpha);
+        "G": repeat (command.a) drive_idle();
+        "M": video_mark[command.a] = 1'b1;
+        "A": while (!register_mark.exists(command.a)) drive_idle();
+        "B": begin
+          while (!register_mark.exists(command.a)) begin
+            send_line(command.b, 1'b0, 1'b1, 0, '0);
+            repeat (command.c) drive_idle();
+          end
+        end
+        "R": begin
+          if (command.a[0]) core_reset(command.c, command.b[0]);
+          else if (command.b[0]) cfg_reset_requests.push_back(command.c);
+        end
+        "E": break;
+        default: report_error($sformatf("unknown video command %0d", command.kind));
+      endcase
+      progress++;
+    end
+    video_done = 1'b1;
+    forever drive_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output monitor
+  // --------------------------------------------------------------------------
+  int   output_pixels     = 0;
+  int   alphas_checked    = 0;
+  int   latency_count     = 0;
+  int   latency_min       = 0;
+  int   latency_max       = 0;
+  int   first_output_edge = 0;
+  int   last_output_edge  = 0;
+  real  first_output_ns   = 0.0;
+  real  last_output_ns    = 0.0;
+  int   flushed_reset     = -1;
+
+  always @(negedge clk_core) begin
+    int      now;
+    int      source;
+    sample_t sample;
+    sent_t   pixel;
+    int      latency;
+    bit      expect_idle;
+    string   where;
+
+    now    = core_edge;
+    source = now - LATENCY_CYCLES;
+
+    // pixels in flight at a core reset are dropped
+    if (core_in_reset && flushed_reset != core_reset_edge) begin
+      sent.delete();
+      flushed_reset = core_reset_edge;
+    end
+
+    if (now >= core_reset_edge + CORE_RESET_MIN && !finishing) begin
+      expect_idle = core_in_reset || now <= core_release_edge + LATENCY_CYCLES;
+      where       = expect_idle ? " in or after a core reset" : "";
+      sample = history[source % HISTORY];
+      if (!expect_idle && sample.sample_edge != source) begin
+        report_error($sformatf("no input record for edge %0d", source));
+      end else if (expect_idle || !sample.valid) begin
+        if (vout_valid !== 1'b0 || vout_sof !== 1'b0 || vout_eol !== 1'b0 || vout_data !== '0 || vout_alpha !== '0)
+          report_error($sformatf("output not idle%s: valid %b sof %b eol %b data %h alpha %h",
+                                 where, vout_valid, vout_sof, vout_eol, vout_data, vout_alpha));
+      end else begin
+        if (vout_valid !== 1'b1)
+          report_error($sformatf("pixel sampled at edge %0d missing: valid %b", source, vout_valid));
+        else if (vout_sof !== sample.sof || vout_eol !== sample.eol || vout_data !== sample.data)
+          report_error($sformatf("pixel sampled at edge %0d: sof %b eol %b data %h, expected %b %b %h",
+                                 source, vout_sof, vout_eol, vout_data, sample.sof, sample.eol, sample.data));
+        else if (sample.check) begin
+          alphas_checked++;
+          if (vout_alpha !== sample.alpha)
+            report_error($sformatf("pixel sampled at edge %0d: alpha %h, expected %h", source, vout_alpha, sample.alpha));
+        end
+      end
+
+      // latency of each valid output, matched to the inputs in order
+      if (vout_valid === 1'b1) begin
+        if (sent.size() == 0) begin
+          report_error("valid output with no pixel in flight");
+        end else begin
+          pixel   = sent.pop_front();
+          latency = now - int'(pixel.sample_edge);
+          if (latency_count == 0 || latency < latency_min) latency_min = latency;
+          if (latency_count == 0 || latency > latency_max) latency_max = latency;
+          latency_count++;
+          if (latency != LATENCY_CYCLES)
+            report_error($sformatf("pixel sampled at edge %0d left after %0d cycles", pixel.sample_edge, latency));
+          if (vout_data !== pixel.data)
+            report_error($sformatf("pixel sampled at edge %0d: data %h, expected %h", pixel.sample_edge, vout_data, pixel.data));
+        end
+        if (output_pixels == 0) begin
+          first_output_edge = now;
+          first_output_ns   = $realtime;
+        end
+        last_output_edge = now;
+        last_output_ns   = $realtime;
+        output_pixels++;
+        progress++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port master
+  // --------------------------------------------------------------------------
+  int transfers      = 0;
+  bit register_done  = 1'b0;
+
+  task automatic drive_port_noise();
+    logic [31:0] r;
+    r = register_random();
+    cfg_we    = r[0];
+    cfg_addr  = r[31:16];
+    cfg_wdata = register_random();
+  endtask
+
+  // One four-phase transfer. A register-port reset withdraws the request and
+  // ends the transfer, with done 0 unless the acknowledge was already seen.
+  task automatic cfg_access(bit we, logic [15:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done, output bit acked);
+    real start_ns;
+    done  = 1'b0;
+    acked = 1'b0;
+    rdata = '0;
+    if (rst_cfg_n !== 1'b1) return;
+    if (cfg_ack !== 1'b0) report_error("cfg_ack is not low at the start of a transfer");
+    cfg_we    = we;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    cfg_req   = 1'b1;
+    start_ns  = $realtime;
+    forever begin
+      @(negedge clk_cfg or negedge rst_cfg_n);
+      if (rst_cfg_n !== 1'b1) begin
+        cfg_req = 1'b0;
+        drive_port_noise();
+        return;
+      end
+      if (cfg_ack === 1'b1) break;
+      if ($realtime - start_ns > ACK_LIMIT_NS) begin
+        report_error($sformatf("no acknowledge for %s of address %h", we ? "write" : "read", addr));
+        finish_run();
+      end
+    end
+    acked = 1'b1;
+    rdata = cfg_rdata;
+    cfg_req = 1'b0;
+    drive_port_noise();
+    forever begin
+      @(negedge clk_cfg or negedge rst_cfg_n);
+      if (rst_cfg_n !== 1'b1) break;
+      if (cfg_ack === 1'b0) break;
+      if ($realtime - start_ns > 2.0 * ACK_LIMIT_NS) begin
+        report_error($sformatf("acknowledge of address %h never fell", addr));
+        finish_run();
+      end
+    end
+    done = 1'b1;
+    transfers++;
+    progress++;
+  endtask
+
+  // Waits for the register-port reset to end. The next transfer then starts
+  // at once, in the first clk_cfg cycle after the reset.
+  task automatic wait_cfg_ready();
+    while (rst_cfg_n !== 1'b1) @(rst_cfg_n);
+  endtask
+
+  task automatic cfg_write(logic [15:0] addr, logic [31:0] wdata, output bit done);
+    logic [31:0] rdata;
+    bit acked;
+    wait_cfg_ready();
+    cfg_access(1'b1, addr, wdata, rdata, done, acked);
+  endtask
+
+  task automatic cfg_read(logic [15:0] addr, output logic [31:0] rdata, output bit done);
+    bit acked;
+    wait_cfg_ready();
+    cfg_access(1'b0, addr, '0, rdata, done, acked);
+  endtask
+
+  task automatic register_pace();
+    logic [31:0] r;
+    if (pace_mode == 2) begin
+      r = register_random();
+      repeat (int'(r[1:0])) @(negedge clk_cfg);
+    end
+  endtask
+
+  task automatic run_registers();
+    command_t    command;
+    logic [31:0] rdata;
+    bit          done;
+    real         start_ns;
+
+    while (register_commands.size() > 0) begin
+      command = register_commands.pop_front();
+      case (command.kind)
+        "W": begin
+          cfg_write(command.a[15:0], command.b, done);
+          if (!done) $display("NOTE %0t: write of %h to %h withdrawn by a register-port reset", $realtime, command.b, command.a[15:0]);
+          register_pace();
+        end
+        "C": begin
+          cfg_read(command.a[15:0], rdata, done);
+          if (!done) $display("NOTE %0t: read of %h withdrawn by a register-port reset", $realtime, command.a[15:0]);
+          else if ((rdata & command.c) !== command.b)
+            report_error($sformatf("read of %h gave %h, expected %h under mask %h", command.a[15:0], rdata, command.b, command.c));
+          register_pace();
+        end
+        "P": begin
+          start_ns = $realtime;
+          forever begin
+            cfg_read(command.a[15:0], rdata, done);
+            if (done && (rdata & command.b) === command.c) break;
+            if ($realtime - start_ns > POLL_LIMIT_NS) begin
+              report_error($sformatf("poll of %h: %h under mask %h never reached %h", command.a[15:0], rdata, command.b, command.c));
+              finish_run();
+            end
+          end
+          register_pace();
+        end
+        "M": register_mark[command.a] = 1'b1;
+        "A": while (!video_mark.exists(command.a)) @(negedge clk_cfg);
+        "E": break;
+        default: report_error($sformatf("unknown register command %0d", command.kind));
+      endcase
+    end
+    register_done = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register-port reset
+  // --------------------------------------------------------------------------
+  int cfg_reset_edge = 0;
+
+  task automatic cfg_reset(int cycles);
+    rst_cfg_port_n = 1'b0;
+    cfg_reset_edge = cfg_edge;
+    repeat (cycles) @(negedge clk_cfg);
+    rst_cfg_port_n = 1'b1;
+    progress++;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk_cfg);
+      if (cfg_reset_requests.size() > 0) cfg_reset(cfg_reset_requests.pop_front());
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port monitor
+  // --------------------------------------------------------------------------
+  bit          port_checks  = 1'b0;
+  logic        ack_before   = 1'b0;
+  logic        req_before   = 1'b0;
+  logic [31:0] rdata_before = '0;
+  int          cfg_low_edges = 0;
+
+  always @(negedge clk_cfg) begin
+    if (rst_cfg_n !== 1'b1) cfg_low_edges++;
+    else cfg_low_edges = 0;
+
+    if (port_checks && !finishing) begin
+      if (cfg_low_edges >= CFG_RESET_MIN && cfg_ack !== 1'b0)
+        report_error("cfg_ack high during a register-port reset");
+      if (cfg_ack === 1'b1 && ack_before === 1'b0) begin
+        if (req_before !== 1'b1)
+          report_error("cfg_ack rose without a request");
+        if (core_in_reset && cfg_edge > core_reset_cfg_edge + CFG_RESET_MIN)
+          report_error("cfg_ack rose while the core is in reset");
+      end
+      if (cfg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1 && rst_cfg_n === 1'b1)
+        report_error("cfg_ack fell while the request was held");
+      if (cfg_ack === 1'b0 && cfg_rdata !== '0)
+        report_error($sformatf("cfg_rdata %h while cfg_ack is low", cfg_rdata));
+      if (cfg_ack === 1'b1 && ack_before === 1'b1 && cfg_rdata !== rdata_before)
+        report_error($sformatf("cfg_rdata changed from %h to %h while cfg_ack is high", rdata_before, cfg_rdata));
+      if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
+        report_error("cfg_ack is unknown");
+    end
+    ack_before   = cfg_ack;
+    req_before   = cfg_req;
+    rdata_before = cfg_rdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+  int progress_seen = 0;
+  int stalled       = 0;
+
+  always @(negedge clk_core) begin
+    if (progress != progress_seen) begin
+      progress_seen = progress;
+      stalled       = 0;
+    end else begin
+      stalled++;
+    end
+    if (stalled > STALL_CYCLES && !finishing) begin
+      report_error($sformatf("watchdog: no progress for %0d cycles (video commands left %0d, register commands left %0d)",
+                             STALL_CYCLES, video_commands.size(), register_commands.size()));
+      finish_run();
+    end
+    if ($realtime > real'(timeout_us) * 1000.0 && !finishing) begin
+      report_error($sformatf("watchdog: run longer than %0d us", timeout_us));
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start
+  // --------------------------------------------------------------------------
+  initial begin
+    int period_ps;
+    int high_ps;
+    real cfg_phase_ns;
+
+    for (int i = 0; i < HISTORY; i++) history[i] = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_path)) case_path = {"tests/cases/", test_name, ".case"};
+    if (!$value$plusargs("pace=%s", pace_name)) pace_name = "full";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.673;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000;
+    case (pace_name)
+      "full":   pace_mode = 0;
+      "four":   pace_mode = 1;
+      "random": pace_mode = 2;
+      default: begin
+        report_error($sformatf("unknown pace %s", pace_name));
+        finish_run();
+      end
+    endcase
+    video_state    = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    register_state = 32'hC2B2AE35 ^ (seed * 32'h27D4EB2F);
+    if (video_state == 0) video_state = 1;
+    if (register_state == 0) register_state = 2;
+
+    period_ps    = int'(period_ns * 1000.0);
+    high_ps      = period_ps / 2;
+    cfg_phase_ns = 0.5 + real'(register_random() % 4000) / 1000.0;
+    $display("RUN test %s case %s pace %s seed %0d clk_core %0d ps clk_cfg 5000 ps phase %0.3f ns",
+             test_name, case_path, pace_name, seed, period_ps, cfg_phase_ns);
+
+    read_case(case_path);
+
+    // clocks: clk_cfg starts at a seeded phase and drifts against clk_core
+    fork
+      forever begin
+        #(real'(period_ps - high_ps) / 1000.0) clk_core = 1'b1;
+        #(real'(high_ps) / 1000.0) clk_core = 1'b0;
+      end
+      begin
+        #(cfg_phase_ns);
+        forever begin
+          #2.5 clk_cfg = 1'b1;
+          #2.5 clk_cfg = 1'b0;
+        end
+      end
+    join_none
+
+    // both resets from time 0, longer than their minimum
+    fork
+      begin
+        repeat (2 * CFG_RESET_MIN) @(negedge clk_cfg);
+        rst_cfg_port_n = 1'b1;
+      end
+      begin
+        core_reset(2 * CORE_RESET_MIN, 1'b1);
+        run_video();
+      end
+      begin
+        wait (rst_cfg_n === 1'b1 && rst_core_n === 1'b1);
+        @(negedge clk_cfg);
+        port_checks = 1'b1;
+        run_registers();
+      end
+    join_none
+
+    wait (video_done && register_done);
+    repeat (4 * LATENCY_CYCLES) @(negedge clk_core);
+    if (sent.size() > 0) report_error($sformatf("%0d pixels never left the block", sent.size()));
+    while (expected.size() > 0 && expected[0].count == 0) void'(expected.pop_front());
+    if (expected.size() > 0) report_error("the case file has more EXP pixels than L pixels");
+    finish_run();
+  end
+
+endmodule
