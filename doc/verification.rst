@@ -48,6 +48,10 @@ Command                                 Action
 ``VID X count sof pace``                as L, but the outputs of the line are
                                         not held to EXP lines (their video
                                         and latency are still checked)
+``VID N count sof pace``                as L, but without end of line on the
+                                        last pixel, so the next command's
+                                        pixels continue the line unless it
+                                        starts a frame
 ``EXP count alpha``                     the next count valid output pixels
                                         have the 48-bit alpha value alpha
 ``RST core cfg cycles``                 assert the named resets (1 = assert)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 from .function import (CURVE_ENTRIES, IDENTITY, POINTS, SLOTS, WINDOWS,
-                       falloff, flatten, minimum_and_parity, pack_alphas,
+                       falloff, flatten, line_minimum_and_parity,
                        schedule, to_signed)
 
 # ----------------------------------------------------------------------------
@@ -404,15 +404,14 @@ class Block:
             return [0] * count
         settings = self.line_settings
         enabled = [w for w in range(WINDOWS) if settings.enables >> w & 1]
-        slots = self.line_slots
-        curves = self.curves
-        strict = self.strict
-        words = []
-        for x in range(first, first + count):
-            minimum, parity = minimum_and_parity(slots, x, strict)
-            alphas = [0] * WINDOWS
-            for w in enabled:
-                alphas[w] = falloff(minimum[w], parity[w],
-                                    settings.reaches[w], curves[w])
-            words.append(pack_alphas(alphas))
+        minimum, parity = line_minimum_and_parity(self.line_slots, first,
+                                                  count, self.strict)
+        words = [0] * count
+        for w in enabled:
+            curve = self.curves[w]
+            reach = settings.reaches[w]
+            mins = minimum[w]
+            bits = parity[w]
+            for i in range(count):
+                words[i] |= falloff(mins[i], bits[i], reach, curve) << (12 * w)
         return words

@@ -366,6 +366,45 @@ def minimum_and_parity(slots, x, strict=True):
     return minimum, parity
 
 
+def line_minimum_and_parity(slots, first, count, strict=True):
+    """minimum_and_parity for pixels first to first + count - 1, stepping
+    t and d as the evaluator's accumulators do."""
+    minimum = [[SQ_UNUSED] * count for _ in range(WINDOWS)]
+    parity = [[0] * count for _ in range(WINDOWS)]
+    last = first + count - 1
+    for slot in slots:
+        ux, uy, length = slot.ux, slot.uy, slot.length
+        t = slot.t_line + first * ux
+        d = slot.d_line - first * uy
+        for x, value in ((first, t), (last, slot.t_line + last * ux)):
+            wrap_signed(value, ACC_BITS, "t", strict)
+        for x, value in ((first, d), (last, slot.d_line - last * uy)):
+            wrap_signed(value, ACC_BITS, "d", strict)
+        mins = minimum[slot.window]
+        bits = parity[slot.window]
+        crossing = slot.crossing
+        for i in range(count):
+            if t < 0:
+                a = (-t) >> 10
+            elif t > length:
+                a = (t - length) >> 10
+            else:
+                a = 0
+            if a > DIST_MAX:
+                a = DIST_MAX
+            b = (d if d >= 0 else -d) >> 10
+            if b > DIST_MAX:
+                b = DIST_MAX
+            square = a * a + b * b
+            if square < mins[i]:
+                mins[i] = square
+            if crossing and ((d < 0) if uy > 0 else (d > 0)):
+                bits[i] ^= 1
+            t += ux
+            d -= uy
+    return minimum, parity
+
+
 # ----------------------------------------------------------------------------
 # Falloff
 # ----------------------------------------------------------------------------

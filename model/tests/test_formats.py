@@ -271,3 +271,15 @@ def test_parity_inside_a_square():
     plan = f.schedule(table, 1, (4,) * 4, 5)
     inside = [f.minimum_and_parity(plan.slots, x)[1][0] for x in range(40)]
     assert inside == [0] * 11 + [1] * 20 + [0] * 9
+
+
+def test_line_evaluation_matches_the_pixel_rule():
+    from model.geometry import ellipse
+    records = f.flatten_window(ellipse(60, 4, 30, 12, angle=0.4), f.IDENTITY)
+    table = _filled(records)
+    for line in (0, 4, 9):
+        plan = f.schedule(table, 1, (5, 4, 4, 4), line)
+        minimum, parity = f.line_minimum_and_parity(plan.slots, 3, 120)
+        for i in range(120):
+            m, p = f.minimum_and_parity(plan.slots, 3 + i)
+            assert (minimum[0][i], parity[0][i]) == (m[0], p[0])
