@@ -48,8 +48,11 @@ output after edge k + 51, with its sof, eol and data unchanged and its four
 alphas, and every output cycle repeats the input cycle 51 cycles earlier.
 While vout_valid is 0, vout_sof, vout_eol, vout_data and vout_alpha are 0.
 
-During a core reset and for 51 cycles after it, vout_valid is 0. Input
-pixels in cycles where the core is in reset are not transferred.
+Input pixels in cycles where the core is in reset are not transferred. The
+core reset reaches the east end of the block through the tiles, so pixels in
+flight when rst_core_n is asserted may still leave during its first 16
+cycles. From then until 51 cycles after rst_core_n is released, vout_valid
+is 0.
 
 3. Register port
 ================================================================================
