@@ -1,0 +1,138 @@
+# ============================================================================
+# Makefile : Malindi-WMR build, both levels
+# ============================================================================
+
+BUILD ?= build
+
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+VTS       := R L SL
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+vt_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+LIBS_SS := $(call corner_libs,SS)
+LIBS_TT := $(call corner_libs,TT)
+LIBS_FF := $(call corner_libs,FF)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+LEVELS := wmr_tile
+
+# RTL file lists follow the design description of each level where it exists.
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+wmr_tile_RTL ?= $(or $(call design_files,wmr_tile),\
+  $(wildcard rtl/wmr_pkg.sv rtl/wmr_clock_gate.sv rtl/wmr_eval*.sv rtl/wmr_tile*.sv))
+wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
+
+# The top level's flow adds its own settings and stages here.
+-include flow/wmr/wmr.mk
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage has a signature file holding the content hashes of its inputs.
+# The file is rewritten only when a hash changes, so a stage reruns only when
+# the content of an input changes, whatever the time stamps say.
+
+# $(call signature,FILES,SETTINGS)
+define signature
+@mkdir -p $(@D)/logs $(@D)/reports
+@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+STAGE_SCRIPTS_floorplan := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl
+STAGE_SCRIPTS_place     := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_views     := flow/lib/setup.tcl flow/lib/abstract.tcl flow/lib/timing_view.tcl
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(BUILD)/$(1)/synth.sig: FORCE
+	$$(call signature,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl,\
+	  $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(notdir $(LIBS_SS)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@echo "synthesis: $(1)"
+	@$$(call synthesis,$(1))
+
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v FORCE
+	$$(call signature,$$< $$($(1)_SDC) $(STAGE_SCRIPTS_floorplan) $$(wildcard flow/$(1)/*.tcl))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
+	@echo "layout: $(1) floorplan"
+	@$$(call layout,$(1),flow/lib/floorplan.tcl,floorplan)
+
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call signature,$$< $$($(1)_SDC) $(STAGE_SCRIPTS_place) $$(wildcard flow/$(1)/*.tcl))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
+	@echo "layout: $(1) place"
+	@$$(call layout,$(1),flow/lib/place.tcl,place)
+
+$(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/$(VIEW_SOURCE).odb FORCE
+	$$(call signature,$$< $$($(1)_SDC) $(STAGE_SCRIPTS_views) $$(wildcard flow/$(1)/*.tcl),$(VIEW_CORNERS))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sig
+	@mkdir -p $$(@D)
+	@echo "layout: $(1) abstract from $(VIEW_SOURCE)"
+	@VIEW_SOURCE=$(VIEW_SOURCE) $$(call layout,$(1),flow/lib/abstract.tcl,abstract)
+	@$$(foreach corner,$(VIEW_CORNERS),echo "layout: $(1) timing view $$(corner)" && \
+	  VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$(corner) \
+	  $$(call layout,$(1),flow/lib/timing_view.tcl,timing_view_$$(corner)) && ) true
+
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/place.odb
+$(1)-views:     $(BUILD)/$(1)/views/$(1).lef
+
+$(1)-early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-early
+endef
+
+# Views come from the latest stage that the flow reaches.
+VIEW_SOURCE  ?= place
+VIEW_CORNERS := SS TT FF
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Short names
+tile-%: wmr_tile-% ;
+top-%: wmr-% ;
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-flow: $(foreach level,$(LEVELS),$(level)-place $(level)-early)
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+help:
+	@echo "make LEVEL-STAGE, LEVEL one of $(LEVELS) (tile, top), STAGE one of synth floorplan place views early"
+	@echo "make ci-flow       every level through placement and the early sign-off run"
+	@echo "make tool-versions"
+
+.PHONY: FORCE ci-flow help
+FORCE:

@@ -1,0 +1,60 @@
+# ============================================================================
+# setup.tcl : session setup shared by every layout stage
+# ============================================================================
+
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set flow_dir  $::env(FLOW_DIR)
+set platform  $::env(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+# Defaults, which the level's setup.tcl may change
+set timing_corners   {SS}
+set test_enables     {}
+set signal_layers    M2-M6
+set clock_layers     M2-M6
+set place_density    0.60
+set layout_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+source $flow_dir/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+proc read_kit_lefs {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_kit_libs {} {
+  foreach corner $::timing_corners {
+    foreach lib $::env(LIBS_$corner) {
+      read_liberty $lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Test enables are left free in the flow, so that the shift paths get hold
+# repair, while the sign-off modes hold them by case analysis.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  foreach port $::test_enables {
+    unset_case_analysis [get_ports $port]
+  }
+  source $::platform/setRC.tcl
+  set_dont_use $::layout_dont_use
+}
+
+proc load_stage {stage} {
+  read_kit_libs
+  read_db $::level_dir/$stage.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

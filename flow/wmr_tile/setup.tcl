@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl : evaluator tile settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized from the synthesized cell area, for 68% utilization after
+# routing and 15% growth from synthesis to routing, in a tall 42 by 224 shape.
+set target_utilization 0.68
+set layout_growth      1.15
+set core_aspect        [expr {224.0 / 42.0}]
+set core_margin        1.08
+
+# Fixed outline {width height} in um; empty while the outline follows the
+# synthesized area.
+set die_size {}
+
+set chain_pin_layers {M4 M6}
+set edge_pin_layer   M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set tap_cell     TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Rails on M1 and M2, straps on M5 (north to south) and M6 (east to west).
+# The M6 straps are the supply pins.
+set rail_width       0.018
+set m5_strap_width   0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.400
+set m5_strap_offset  1.350
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   5.400
+set m6_strap_offset  1.350
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set test_enables  {scan_en}
+set chain_limit   500
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.62
+set max_fanout    24
