@@ -2,8 +2,8 @@
 # tools.mk : tool command lines and thread count
 # ============================================================================
 
-THREADS      ?= 4
-SYNTH_EFFORT ?= medium
+THREADS      := 4
+SYNTH_EFFORT := medium
 
 GATESYN ?= gatesyn
 LAYPNR  ?= laypnr
