@@ -44,7 +44,10 @@ wmr_tile_RTL ?= $(or $(call design_files,wmr_tile),\
   $(wildcard rtl/wmr_pkg.sv rtl/wmr_clock_gate.sv rtl/wmr_eval*.sv rtl/wmr_tile*.sv))
 wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 
-# The top level's flow adds its own settings and stages here.
+# The top level's flow joins here: its fragment adds wmr to LEVELS, sets
+# wmr_RTL and wmr_SDC, and keeps its stage scripts (setup.tcl, floorplan.tcl,
+# pdn.tcl) in flow/wmr/, so that the stage rules below serve it as they serve
+# the tile.  It may add the tile's views as inputs of its own stages.
 -include flow/wmr/wmr.mk
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,10 @@ source flow/lib/report.tcl
 load_stage floorplan
 set_max_fanout $max_fanout [current_design]
 
+# Every port keeps a buffer of its own, which sign-off asks for, and setup
+# repair goes on to the ends within reach where the worst one stays missed.
+set_opt_config -keep_port_buffers 1 -close_reachable 1
+
 # ----------------------------------------------------------------------------
 # First placement and scan stitch
 # ----------------------------------------------------------------------------

@@ -42,11 +42,15 @@ proc read_kit_libs {} {
 # Constraints
 # ----------------------------------------------------------------------------
 # Test enables are left free in the flow, so that the shift paths get hold
-# repair, while the sign-off modes hold them by case analysis.
+# repair, while the sign-off modes hold them by case analysis.  Their own
+# paths are not timed here: sign-off holds them constant in both modes, and
+# they switch only between shift and capture at the 10 ns test clock.
+# Repair still buffers them for slew and fanout.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   foreach port $::test_enables {
     unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
   }
   source $::platform/setRC.tcl
   set_dont_use $::layout_dont_use
