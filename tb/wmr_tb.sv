@@ -92,11 +92,61 @@ module wmr_tb;
   always @(posedge clk_cfg)  cfg_edge  <= cfg_edge + 1;
 
   // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  // directed frames: lines a frame, pixels a line, idle cycles after a line
+  localparam int DIRECTED_LINES = 4;
+  localparam int DIRECTED_WIDTH = 700;
+  localparam int DIRECTED_GAP   = 60;
+
+  int error_count         = 0;
+  int progress            = 0;
+  bit finishing           = 1'b0;
+  int input_pixels        = 0;
+  int output_pixels       = 0;
+  int alphas_checked      = 0;
+  int latency_count       = 0;
+  int latency_min         = 0;
+  int latency_max         = 0;
+  int first_output_edge   = 0;
+  int last_output_edge    = 0;
+  real first_output_ns    = 0.0;
+  real last_output_ns     = 0.0;
+  int transfers           = 0;
+  int core_reset_edge     = 0;
+  int core_release_edge   = 0;
+  bit core_in_reset       = 1'b1;
+  int settle_until        = 0;
+  int four_count          = 0;
+  bit video_done          = 1'b0;
+  bit register_done       = 1'b0;
+  int cfg_reset_requests[$];
+  int cfg_resets_done     = 0;
+  int cfg_reset_edge      = 0;
+  int video_barriers      = 0;
+  int register_barriers   = 0;
+  int barriers_done       = 0;
+  int lines_started       = 0;
+  int frames_sent         = 0;
+  real last_ack_ns        = 0.0;
+  real core_release_ns    = 0.0;
+
+  // Alphas of the directed rectangle: window 0 inside and outside, others 0.
+  localparam int          RECT_LEFT   = 100;       // pixels 101 to 400 inside
+  localparam int          RECT_RIGHT  = 400;
+  localparam logic [11:0] INNER_ALPHA = 12'hA00;
+  localparam logic [11:0] OUTER_ALPHA = 12'h155;
+
+  function automatic logic [WINDOWS*ALPHA_W-1:0] rectangle_alpha(int x);
+    logic [WINDOWS*ALPHA_W-1:0] alpha;
+    alpha = '0;
+    alpha[ALPHA_W-1:0] = (x > RECT_LEFT && x <= RECT_RIGHT) ? INNER_ALPHA : OUTER_ALPHA;
+    return alpha;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Errors and progress
   // --------------------------------------------------------------------------
-  int error_count = 0;
-  int progress    = 0;
-  bit finishing   = 1'b0;
 
   task automatic finish_run();
     if (finishing) return;
@@ -224,7 +274,7 @@ module wmr_tb;
         register_commands.push_back(make_command("M", n[0]));
       end else if (words[0] == "REG" && words[1] == "A" && words.size() == 3) begin
         register_commands.push_back(make_command("A", n[0]));
-      end else if (words[0] == "VID" && (words[1] == "L" || words[1] == "X") && words.size() == 5) begin
+      end else if (words[0] == "VID" && (words[1] == "L" || words[1] == "X" || words[1] == "N") && words.size() == 5) begin
         video_commands.push_back(make_command(words[1].getc(0), n[0], n[1], n[2]));
       end else if (words[0] == "VID" && words[1] == "G" && words.size() == 3) begin
         video_commands.push_back(make_command("G", n[0]));
@@ -236,6 +286,7 @@ module wmr_tb;
         expected.push_back('{count: n[0][31:0], alpha: n[1][47:0]});
       end else if (words[0] == "RST" && words.size() == 4) begin
         video_commands.push_back(make_command("R", n[0], n[1], n[2]));
+        register_commands.push_back(make_command("R", n[0], n[1], n[2]));
       end else if (words[0] == "END" && words.size() == 1) begin
         video_commands.push_back(make_command("E"));
         register_commands.push_back(make_command("E"));
@@ -270,23 +321,23 @@ module wmr_tb;
   sample_t history [HISTORY];
   sent_t   sent[$];
 
-  int core_reset_edge   = 0;
-  int core_release_edge = 0;
-  bit core_in_reset     = 1'b1;
   int core_reset_cfg_edge = 0;
-  int settle_until      = 0;
-  int four_count        = 0;
-  int input_pixels      = 0;
-  bit video_done        = 1'b0;
-  bit directed_done     = 1'b1;
 
-  // Drives one input cycle, sampled by the block on the next rising edge.
-  task automatic drive_cycle(bit valid, bit sof, bit eol, logic [VIDEO_W-1:0] data,
-                             bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
+  typedef struct packed {
+    logic [31:0] cycles;
+    logic        core;
+    logic        cfg;
+  } reset_request_t;
+
+  reset_request_t reset_requests[$];
+  int             resets_done = 0;
+
+  // Sets the input port for the next rising edge and records it.
+  function automatic void drive_now(bit valid, bit sof, bit eol, logic [VIDEO_W-1:0] data,
+                                    bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
     int sample;
     logic [31:0] junk;
 
-    @(negedge clk_core);
     sample = core_edge + 1;
     junk   = video_random();
     if (valid) begin
@@ -306,14 +357,64 @@ module wmr_tb;
     end
     history[sample % HISTORY] = '{sample_edge: sample, valid: valid, sof: sof & valid, eol: eol & valid,
                                   data: valid ? data : '0, check: check, alpha: alpha};
+  endfunction
+
+  // Core reset, alone or with the register-port reset, or the register-port
+  // reset alone, counted in cycles of the clock of the reset domain.
+  task automatic do_reset(reset_request_t request);
+    drive_now(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
+    if (request.core) begin
+      rst_core_n          = 1'b0;
+      core_in_reset       = 1'b1;
+      core_reset_edge     = core_edge;
+      core_reset_cfg_edge = cfg_edge;
+      if (request.cfg) rst_cfg_video_n = 1'b0;
+      repeat (request.cycles) begin
+        @(negedge clk_core);
+        drive_now(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
+      end
+      rst_core_n        = 1'b1;
+      rst_cfg_video_n   = 1'b1;
+      core_in_reset     = 1'b0;
+      core_release_edge = core_edge;
+      core_release_ns   = $realtime;
+      settle_until      = core_edge + 1 + RESET_SETTLE;
+    end else if (request.cfg) begin
+      int done_before;
+      done_before = cfg_resets_done;
+      cfg_reset_requests.push_back(request.cycles);
+      while (cfg_resets_done == done_before) begin
+        @(negedge clk_core);
+        drive_now(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
+      end
+    end
+    resets_done++;
+    progress++;
+  endtask
+
+  // Drives one input cycle, sampled by the block on the next rising edge. A
+  // requested reset is applied first, and a valid pixel waits out a core
+  // reset's settling time.
+  task automatic drive_cycle(bit valid, bit sof, bit eol, logic [VIDEO_W-1:0] data,
+                             bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
+    forever begin
+      @(negedge clk_core);
+      if (reset_requests.size() > 0) begin
+        do_reset(reset_requests.pop_front());
+      end else if (valid && core_edge + 1 < settle_until) begin
+        drive_now(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
+      end else begin
+        drive_now(valid, sof, eol, data, check, alpha);
+        break;
+      end
+    end
   endtask
 
   task automatic drive_idle();
     drive_cycle(1'b0, 1'b0, 1'b0, '0, 1'b0, '0);
   endtask
 
-  // Sends one valid pixel, idling first where pacing or a reset's settling
-  // time asks for it.
+  // Sends one valid pixel, after the idle cycles that the pacing asks for.
   task automatic drive_pixel(bit paced, bit sof, bit eol, bit check, logic [WINDOWS*ALPHA_W-1:0] alpha);
     logic [31:0] r;
     logic [VIDEO_W-1:0] data;
@@ -328,7 +429,6 @@ module wmr_tb;
       r = video_random();
       if (r[2:0] == 3'd0) repeat (1 + int'(r[5:4])) drive_idle();
     end
-    while (core_edge + 1 < settle_until) drive_idle();
     r = video_random();
     data = {r[3:0], video_random()};
     drive_cycle(1'b1, sof, eol, data, check, alpha);
@@ -343,58 +443,65 @@ module wmr_tb;
     return expected[0].alpha;
   endfunction
 
-  task automatic send_line(int count, bit sof, bit paced, int check_mode, logic [WINDOWS*ALPHA_W-1:0] fixed_alpha);
+  // Check modes: 0 none, 1 EXP values, 2 one fixed value, 3 the directed
+  // rectangle of window 0.
+  task automatic send_line(int count, bit sof, bit eol, bit paced, int check_mode,
+                           logic [WINDOWS*ALPHA_W-1:0] fixed_alpha);
     logic [WINDOWS*ALPHA_W-1:0] alpha;
     bit ok;
+    lines_started++;
     for (int i = 0; i < count; i++) begin
       alpha = fixed_alpha;
       if (check_mode == 1) begin
         alpha = next_expected(ok);
-        if (!ok) report_error("the case file has fewer EXP pixels than L pixels");
+        if (!ok) report_error("the case file has fewer EXP pixels than checked pixels");
+      end else if (check_mode == 3) begin
+        alpha = rectangle_alpha(i);
       end
-      drive_pixel(paced, sof && i == 0, i == count - 1, check_mode != 0, alpha);
+      drive_pixel(paced, sof && i == 0, eol && i == count - 1, check_mode != 0, alpha);
     end
   endtask
 
-  // Core reset, alone or with the register-port reset, in clk_core cycles.
-  task automatic core_reset(int cycles, bit with_cfg);
-    drive_idle();
-    rst_core_n          = 1'b0;
-    core_in_reset       = 1'b1;
-    core_reset_edge     = core_edge;
-    core_reset_cfg_edge = cfg_edge;
-    if (with_cfg) rst_cfg_video_n = 1'b0;
-    repeat (cycles) drive_idle();
-    rst_core_n        = 1'b1;
-    rst_cfg_video_n   = 1'b1;
-    core_in_reset     = 1'b0;
-    core_release_edge = core_edge;
-    settle_until      = core_edge + 1 + RESET_SETTLE;
-    progress++;
+  // A reset of the case file is a barrier: both streams reach it first.
+  task automatic reset_barrier_video(command_t command);
+    int done_before;
+    video_barriers++;
+    while (register_barriers < video_barriers) drive_idle();
+    done_before = resets_done;
+    reset_requests.push_back('{cycles: command.c, core: command.a[0], cfg: command.b[0]});
+    while (resets_done == done_before) drive_idle();
+    barriers_done = video_barriers;
   endtask
-
-  int cfg_reset_requests[$];
 
   task automatic run_video();
     command_t command;
     while (video_commands.size() > 0) begin
       command = video_commands.pop_front();
       case (command.kind)
-        "L": send_line(command.a, command.b[0], command.c[0], 1, '0);
-        "X": send_line(command.a, command.b[0], command.c[0], 0, '0);
-        "K": send_line(command.a, command.b[0], command.c[0], 2, command.alpha);
+        "L": send_line(command.a, command.b[0], 1'b1, command.c[0], 1, '0);
+        "N": send_line(command.a, command.b[0], 1'b0, command.c[0], 1, '0);
+        "X": send_line(command.a, command.b[0], 1'b1, command.c[0], 0, '0);
+        "K": send_line(command.a, command.b[0], 1'b1, command.c[0], 2, command.alpha);
         "G": repeat (command.a) drive_idle();
         "M": video_mark[command.a] = 1'b1;
         "A": while (!register_mark.exists(command.a)) drive_idle();
+        "R": reset_barrier_video(command);
         "B": begin
+          // lines until a register mark, alphas held to the command's value
           while (!register_mark.exists(command.a)) begin
-            send_line(command.b, 1'b0, 1'b1, 0, '0);
+            send_line(command.b, 1'b0, 1'b1, 1'b1, 2, command.alpha);
             repeat (command.c) drive_idle();
           end
         end
-        "R": begin
-          if (command.a[0]) core_reset(command.c, command.b[0]);
-          else if (command.b[0]) cfg_reset_requests.push_back(command.c);
+        "F": begin
+          // frames of directed lines until a register mark, each frame whole
+          while (!register_mark.exists(command.a)) begin
+            for (int line = 0; line < DIRECTED_LINES; line++) begin
+              send_line(DIRECTED_WIDTH, line == 0, 1'b1, 1'b0, command.b, '0);
+              repeat (DIRECTED_GAP) drive_idle();
+            end
+            frames_sent++;
+          end
         end
         "E": break;
         default: report_error($sformatf("unknown video command %0d", command.kind));
@@ -408,15 +515,6 @@ module wmr_tb;
   // --------------------------------------------------------------------------
   // Output monitor
   // --------------------------------------------------------------------------
-  int   output_pixels     = 0;
-  int   alphas_checked    = 0;
-  int   latency_count     = 0;
-  int   latency_min       = 0;
-  int   latency_max       = 0;
-  int   first_output_edge = 0;
-  int   last_output_edge  = 0;
-  real  first_output_ns   = 0.0;
-  real  last_output_ns    = 0.0;
   int   flushed_reset     = -1;
 
   always @(negedge clk_core) begin
@@ -490,8 +588,6 @@ module wmr_tb;
   // --------------------------------------------------------------------------
   // Register port master
   // --------------------------------------------------------------------------
-  int transfers      = 0;
-  bit register_done  = 1'b0;
 
   task automatic drive_port_noise();
     logic [31:0] r;
@@ -530,6 +626,7 @@ module wmr_tb;
       end
     end
     acked = 1'b1;
+    last_ack_ns = $realtime;
     rdata = cfg_rdata;
     cfg_req = 1'b0;
     drive_port_noise();
@@ -609,6 +706,11 @@ module wmr_tb;
         end
         "M": register_mark[command.a] = 1'b1;
         "A": while (!video_mark.exists(command.a)) @(negedge clk_cfg);
+        "R": begin
+          register_barriers++;
+          while (barriers_done < register_barriers) @(negedge clk_cfg);
+          wait_cfg_ready();
+        end
         "E": break;
         default: report_error($sformatf("unknown register command %0d", command.kind));
       endcase
@@ -617,9 +719,339 @@ module wmr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Directed reset checks
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] SWEEP_ADDR  = REG_HOMOGRAPHY + 16'd48;   // window 3, h0
+  localparam logic [31:0] SWEEP_RESET = 32'h0010_0000;
+
+  task automatic expect_read(logic [15:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] rdata;
+    bit done;
+    cfg_read(addr, rdata, done);
+    if (!done)
+      report_error($sformatf("%s: read of %h was withdrawn", what, addr));
+    else if ((rdata & mask) !== (value & mask))
+      report_error($sformatf("%s: read of %h gave %h, expected %h under mask %h", what, addr, rdata, value, mask));
+  endtask
+
+  task automatic must_write(logic [15:0] addr, logic [31:0] value, string what);
+    bit done;
+    cfg_write(addr, value, done);
+    if (!done) report_error($sformatf("%s: write of %h was withdrawn", what, addr));
+  endtask
+
+  task automatic poll_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    bit done;
+    real start_ns;
+    start_ns = $realtime;
+    forever begin
+      cfg_read(REG_STATUS, rdata, done);
+      if (done && (rdata & mask) === value) break;
+      if ($realtime - start_ns > POLL_LIMIT_NS) begin
+        report_error($sformatf("%s: STATUS %h under mask %h never reached %h", what, rdata, mask, value));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Requested of the video driver, which owns rst_core_n; returns at the
+  // release, so that the caller can start an access in the same cycle.
+  task automatic request_reset(int cycles, bit core, bit cfg);
+    int done_before;
+    done_before = resets_done;
+    reset_requests.push_back('{cycles: cycles, core: core, cfg: cfg});
+    if (core) begin
+      wait (rst_core_n === 1'b0);
+      wait (rst_core_n === 1'b1);
+    end else begin
+      wait (resets_done != done_before);
+    end
+  endtask
+
+  task automatic check_reset_values(string what);
+    logic [31:0] config_value;
+    config_value = {8'd0, 8'(SLOTS), 8'(TILES), 8'(EVALS_PER_TILE)};
+    expect_read(REG_ID,          ID_VALUE,     32'hFFFF_FFFF, what);
+    expect_read(REG_CONFIG,      config_value, 32'h00FF_FFFF, what);
+    expect_read(REG_CONTROL,     32'd0,        32'h0000_000F, what);
+    expect_read(REG_FRAME_LINES, 32'd2160,     32'h0000_0FFF, what);
+    expect_read(REG_COMMIT,      32'd0,        32'hFFFF_FFFF, what);
+    // lines after a core reset are off, so LINE_UNPREPARED may be set
+    expect_read(REG_STATUS,      32'd0,        32'h000F_003B, what);
+    expect_read(REG_DROP_COUNT,  32'd0,        32'h0000_FFFF, what);
+    for (int w = 0; w < WINDOWS; w++)
+      expect_read(REG_REACH + 16'(w), 32'd4, 32'h0000_000F, what);
+    for (int w = 0; w < WINDOWS; w++)
+      for (int k = 0; k < 9; k++)
+        expect_read(REG_HOMOGRAPHY + 16'(16 * w + k), (k % 4 == 0) ? 32'h0010_0000 : 32'd0, 32'hFFFF_FFFF, what);
+    expect_read(16'h0007,        32'd0,        32'hFFFF_FFFF, {what, ", unlisted address"});
+    expect_read(REG_POINT,       32'd0,        32'hFFFF_FFFF, {what, ", write-only POINT_X"});
+    expect_read(REG_CURVE,       32'd0,        32'hFFFF_FFFF, {what, ", write-only CURVE"});
+  endtask
+
+  task automatic write_changed_values();
+    must_write(REG_CONTROL,     32'h0000_000F, "changed values");
+    must_write(REG_FRAME_LINES, 32'd5,         "changed values");
+    for (int w = 0; w < WINDOWS; w++) must_write(REG_REACH + 16'(w), 32'd7, "changed values");
+    for (int w = 0; w < WINDOWS; w++) must_write(REG_HOMOGRAPHY + 16'(16 * w + 2), 32'h1234_5678, "changed values");
+  endtask
+
+  // Accesses in the first clk_cfg cycle after a reset ends, and a read
+  // started while the core is in reset.
+  task automatic first_cycle_accesses(bit core, bit cfg);
+    logic [31:0] rdata;
+    bit done;
+    string what;
+    what = core && cfg ? "after both resets" : core ? "after a core reset" : "after a register-port reset";
+
+    if (core) request_reset(CORE_RESET_MIN, 1'b1, cfg);
+    else cfg_reset(CFG_RESET_MIN);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ", first cycle"});
+
+    if (core) request_reset(CORE_RESET_MIN, 1'b1, cfg);
+    else cfg_reset(CFG_RESET_MIN);
+    must_write(SWEEP_ADDR, 32'h5A5A_0001, {what, ", first cycle"});
+    expect_read(SWEEP_ADDR, 32'h5A5A_0001, 32'hFFFF_FFFF, {what, ", write in the first cycle"});
+
+    if (core) begin
+      // no acknowledge while the core is in reset; the access completes after
+      fork
+        request_reset(CORE_RESET_MIN, 1'b1, 1'b0);
+        begin
+          wait (rst_core_n === 1'b0);
+          repeat (CORE_RESET_MIN / 4) @(negedge clk_core);
+          cfg_read(REG_ID, rdata, done);
+          if (!done || rdata !== ID_VALUE)
+            report_error($sformatf("read started in a core reset gave %h", rdata));
+          if (last_ack_ns < core_release_ns)
+            report_error("read started in a core reset was acknowledged before the reset ended");
+        end
+      join
+    end
+  endtask
+
+  // A reset asserted in each cycle of one write. At every point the write is
+  // performed exactly once or, where the outcome is open, not at all.
+  task automatic sweep_transfer(bit core, bit cfg);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit done;
+    bit acked;
+    int start_edge;
+    int length;
+    int points;
+    string what;
+    what = core && cfg ? "both resets" : core ? "core reset" : "register-port reset";
+
+    // length of one transfer, in the clock of the swept reset
+    start_edge = core ? core_edge : cfg_edge;
+    must_write(SWEEP_ADDR, 32'h0BAD_0000, "sweep calibration");
+    length = (core ? core_edge : cfg_edge) - start_edge;
+    points = length + (core ? 8 : 2);
+    previous = 32'h0BAD_0000;
+    $display("NOTE %0t: %s swept over %0d cycles of a %0d-cycle write", $realtime, what, points, length);
+
+    for (int k = 0; k < points; k++) begin
+      real assert_ns;
+      real write_ack_ns;
+      value = 32'hC0DE_0000 + 32'(k);
+      @(negedge clk_cfg);
+      fork
+        cfg_access(1'b1, SWEEP_ADDR, value, rdata, done, acked);
+        begin
+          if (core) begin
+            repeat (k) @(negedge clk_core);
+            assert_ns = $realtime;
+            request_reset(CORE_RESET_MIN, 1'b1, cfg);
+          end else begin
+            repeat (k) @(negedge clk_cfg);
+            assert_ns = $realtime;
+            cfg_reset(CFG_RESET_MIN);
+          end
+        end
+      join
+      write_ack_ns = last_ack_ns;
+      wait_cfg_ready();
+      cfg_read(SWEEP_ADDR, rdata, done);
+      if (!done) begin
+        report_error($sformatf("%s at cycle %0d of a write: the next read was withdrawn", what, k));
+      end else if (core && cfg) begin
+        if (rdata !== SWEEP_RESET)
+          report_error($sformatf("%s at cycle %0d of a write: read %h, expected the reset value %h", what, k, rdata, SWEEP_RESET));
+      end else if (core) begin
+        // performed after the reset unless acknowledged before its release
+        if (acked && write_ack_ns < core_release_ns) begin
+          if (rdata !== SWEEP_RESET)
+            report_error($sformatf("%s at cycle %0d of a write acknowledged before the release: read %h, expected %h", what, k, rdata, SWEEP_RESET));
+        end else if (rdata !== value) begin
+          report_error($sformatf("%s at cycle %0d of a write, acknowledged %s: read %h, expected %h",
+                                 what, k, acked ? $sformatf("at %0t after the release at %0t", write_ack_ns, core_release_ns) : "never",
+                                 rdata, value));
+        end
+      end else begin
+        if (acked && write_ack_ns <= assert_ns) begin
+          if (rdata !== value)
+            report_error($sformatf("%s at cycle %0d of an acknowledged write: read %h, expected %h", what, k, rdata, value));
+        end else if (rdata !== value && rdata !== previous) begin
+          report_error($sformatf("%s at cycle %0d of a write: read %h, expected %h or %h", what, k, rdata, value, previous));
+        end
+      end
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("%s at cycle %0d, read after", what, k));
+      cfg_read(SWEEP_ADDR, previous, done);
+      if (rdata !== previous)
+        report_error($sformatf("%s at cycle %0d: second read %h differs from the first %h", what, k, previous, rdata));
+    end
+  endtask
+
+  // Directed rectangle of window 0: corners at half pixels, so that the
+  // inside parity of every pixel is plain.
+  task automatic write_rectangle_points();
+    int corner_x [8];
+    int corner_y [8];
+    corner_x = '{25728, 64128, 102528, 102528, 102528, 64128, 25728, 25728};
+    corner_y = '{ -128,  -128,   -128,    384,    896,   896,   896,   384};
+    for (int span = 0; span < 8; span++) begin
+      int next;
+      next = (span + 1) % 8;
+      for (int point = 0; point < 3; point++) begin
+        int x;
+        int y;
+        int index;
+        x = corner_x[span] + (corner_x[next] - corner_x[span]) * point / 3;
+        y = corner_y[span] + (corner_y[next] - corner_y[span]) * point / 3;
+        index = 3 * span + point;
+        must_write(REG_POINT + 16'(2 * index),     32'(x) & 32'h00FF_FFFF, "rectangle");
+        must_write(REG_POINT + 16'(2 * index + 1), 32'(y) & 32'h00FF_FFFF, "rectangle");
+      end
+    end
+  endtask
+
+  task automatic wait_frames(int count);
+    int target;
+    target = frames_sent + count;
+    while (frames_sent < target) @(negedge clk_cfg);
+  endtask
+
+  // A write that waits in the core is cancelled by a register-port reset:
+  // it must not be performed, and the next read gets its own acknowledge.
+  task automatic cancel_waiting_write(logic [15:0] addr, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    bit done;
+    bit acked;
+    fork
+      cfg_access(1'b1, addr, value, rdata, done, acked);
+      begin
+        repeat (20) @(negedge clk_cfg);
+        if (cfg_ack !== 1'b0 || cfg_req !== 1'b1)
+          report_error($sformatf("%s was acknowledged without waiting", what));
+        cfg_reset(CFG_RESET_MIN);
+      end
+    join
+    if (done) report_error($sformatf("%s completed before the register-port reset", what));
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ", first read after the reset"});
+    expect_read(REG_STATUS, 32'd0, 32'h0000_0008, {what, ", WRITE_REJECTED"});
+  endtask
+
+  localparam logic [31:0] BUSY = 32'h0007_0000;   // COMMIT_PENDING, FLATTEN_BUSY, TABLE_WAITING
+
+  task automatic directed_cfg();
+    // sweep and first-cycle accesses in mid-traffic, with no table active
+    sweep_transfer(1'b0, 1'b1);
+    first_cycle_accesses(1'b0, 1'b1);
+    register_mark[-5] = 1'b1;
+
+    // rectangle and constant curves, written while the video is idle
+    must_write(REG_FRAME_LINES, DIRECTED_LINES, "rectangle");
+    write_rectangle_points();
+    for (int entry = 0; entry < 256; entry++)
+      must_write(REG_CURVE + 16'(entry), {entry < 128 ? INNER_ALPHA : OUTER_ALPHA, 20'd0}, "curves");
+    must_write(REG_CONTROL, 32'd1, "rectangle");
+    register_mark[-4] = 1'b1;
+    must_write(REG_COMMIT, 32'd3, "rectangle");
+    poll_status(32'h0008_0000 | BUSY, 32'h0008_0000, "first table");
+    register_mark[-2] = 1'b1;
+    wait_frames(2);
+
+    // control point write held by the pass of a POINTS commit
+    must_write(REG_POINT + 16'd6, 32'd64128, "moved point");
+    must_write(REG_COMMIT, 32'd1, "points commit");
+    cancel_waiting_write(REG_POINT + 16'd7, 32'd640, "control point write during a pass");
+    poll_status(BUSY, 32'd0, "pass after the cancelled point write");
+    must_write(REG_COMMIT, 32'd1, "points commit");
+    poll_status(BUSY, 32'd0, "table after the cancelled point write");
+    wait_frames(2);
+
+    // curve write held by a gap-free line
+    begin
+      int line;
+      line = lines_started;
+      while (lines_started == line) @(negedge clk_cfg);
+    end
+    cancel_waiting_write(REG_CURVE + 16'd255, 32'hFFF0_0000, "curve write during a gap-free line");
+    wait_frames(2);
+    expect_read(REG_STATUS, 32'd0, SLOTS >= 64 ? 32'h0000_0038 : 32'h0000_0008, "rectangle frames");
+  endtask
+
+  task automatic directed_core();
+    check_reset_values("after the first core reset");
+    sweep_transfer(1'b1, 1'b0);
+    first_cycle_accesses(1'b1, 1'b0);
+    write_changed_values();
+    request_reset(CORE_RESET_MIN, 1'b1, 1'b0);
+    check_reset_values("after a core reset");
+  endtask
+
+  task automatic directed_both();
+    sweep_transfer(1'b1, 1'b1);
+    first_cycle_accesses(1'b1, 1'b1);
+    write_changed_values();
+    request_reset(CORE_RESET_MIN, 1'b1, 1'b1);
+    check_reset_values("after both resets");
+  endtask
+
+  // The directed part runs first, then both resets clear the block for the
+  // case file.
+  task automatic run_directed();
+    $display("NOTE %0t: directed reset checks of %s begin", $realtime, test_name);
+    case (test_name)
+      "reset_core": directed_core();
+      "reset_cfg":  directed_cfg();
+      "reset_both": directed_both();
+      default: ;
+    endcase
+    register_mark[-1] = 1'b1;
+    while (!video_mark.exists(-1)) @(negedge clk_cfg);
+    request_reset(2 * CORE_RESET_MIN, 1'b1, 1'b1);
+    register_mark[-6] = 1'b1;
+    $display("NOTE %0t: directed reset checks end, %0d errors", $realtime, error_count);
+  endtask
+
+  function automatic bit directed_run();
+    return test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reset_both";
+  endfunction
+
+  // Video of the directed part: lines with every alpha 0 while no table is
+  // active, and for reset_cfg frames of the rectangle.
+  function automatic void queue_directed_video();
+    command_t prefix[$];
+    if (test_name == "reset_cfg") begin
+      prefix.push_back(make_command("B", -5, DIRECTED_WIDTH, DIRECTED_GAP, 0));
+      prefix.push_back(make_command("A", -4));
+      prefix.push_back(make_command("F", -2, 0));
+      prefix.push_back(make_command("F", -1, 3));
+    end else begin
+      prefix.push_back(make_command("B", -1, DIRECTED_WIDTH, DIRECTED_GAP, 0));
+    end
+    prefix.push_back(make_command("M", -1));
+    prefix.push_back(make_command("A", -6));
+    video_commands = {prefix, video_commands};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Register-port reset
   // --------------------------------------------------------------------------
-  int cfg_reset_edge = 0;
 
   task automatic cfg_reset(int cycles);
     rst_cfg_port_n = 1'b0;
@@ -632,7 +1064,10 @@ module wmr_tb;
   initial begin
     forever begin
       @(negedge clk_cfg);
-      if (cfg_reset_requests.size() > 0) cfg_reset(cfg_reset_requests.pop_front());
+      if (cfg_reset_requests.size() > 0) begin
+        cfg_reset(cfg_reset_requests.pop_front());
+        cfg_resets_done++;
+      end
     end
   end
 
@@ -732,6 +1167,7 @@ module wmr_tb;
              test_name, case_path, pace_name, seed, period_ps, cfg_phase_ns);
 
     read_case(case_path);
+    if (directed_run()) queue_directed_video();
 
     // clocks: clk_cfg starts at a seeded phase and drifts against clk_core
     fork
@@ -755,13 +1191,14 @@ module wmr_tb;
         rst_cfg_port_n = 1'b1;
       end
       begin
-        core_reset(2 * CORE_RESET_MIN, 1'b1);
+        reset_requests.push_back('{cycles: 2 * CORE_RESET_MIN, core: 1'b1, cfg: 1'b1});
         run_video();
       end
       begin
         wait (rst_cfg_n === 1'b1 && rst_core_n === 1'b1);
         @(negedge clk_cfg);
         port_checks = 1'b1;
+        if (directed_run()) run_directed();
         run_registers();
       end
     join_none
