@@ -533,3 +533,56 @@ wmr_video_in decides a line on when ``prepared`` is 1 and ``prepared_line``
 equals the new line number at the line start, and then uses the prepared
 settings for the line. wmr_sched starts the next preparation one cycle
 after the line start, so wmr_video_in samples the old values.
+
+9. Timing budgets
+================================================================================
+
+9.1 Clocks and modes
+--------------------------------------------------------------------------------
+
+The clocks and modes are listed in the following table. Every mode has 5%
+derates on cells and nets, early and late, and the specification's
+uncertainty of 20 ps for setup and 8 ps for hold.
+
+=========  ==========  ===========  ==========================================
+Mode       clk_core    clk_cfg      Case analysis
+=========  ==========  ===========  ==========================================
+func       673 ps      5 ns         scan_en = 0
+shift      10 ns       10 ns        scan_en = 1
+=========  ==========  ===========  ==========================================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. Every register
+stage of the evaluator, chain and falloff pipelines keeps 35 ps of setup
+slack after routing at SS.
+
+9.2 Top ports
+--------------------------------------------------------------------------------
+
+The top's port budgets are the specification's: 270 ps of input delay on
+``vin_*``, 300 ps of output delay on ``vout_*`` (both against clk_core) and
+2.5 ns each way on ``cfg_*`` against clk_cfg. Every port is driven by a
+BUFx2 and loaded with 4 fF. Budgets count from the mean clock arrival at the
+registers.
+
+9.3 Tile ports
+--------------------------------------------------------------------------------
+
+Every tile port is registered inside the tile, so a path between two tiles
+runs from the east output register of one tile across the channel to the
+west input register of the next. Of the 673 ps cycle, 20 ps are setup
+uncertainty. The tile's constraints give 380 ps to the outside of each
+chain port, which leaves each port path inside a tile 673 - 20 - 380 =
+273 ps. The joined path then takes at most 273 + 273 + 10 = 556 ps, with
+10 ps for the channel (at most 10 um of M4 or M6), and the remaining 97 ps
+cover the difference in clock arrival between two tiles. For hold, each side
+keeps at least 20 ps from the other. Flat timing across both levels checks
+the joined paths.
+
+9.4 Register port crossings
+--------------------------------------------------------------------------------
+
+The request and acknowledge cross between clk_cfg and clk_core through
+two-register synchronizers. Address, write data and read data are held
+stable by the handshake and captured under the synchronized request or
+acknowledge. Each crossing has a maximum delay of one period of the
+destination clock, with latency ignored, and no hold check.
