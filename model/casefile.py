@@ -269,10 +269,11 @@ def main(argv):
     for path in argv:
         with open(path) as handle:
             text = handle.read()
+        # Any failure of the model on the file is a failed check.
         try:
             problems = check_text(text)
-        except CaseError as error:
-            problems = [str(error)]
+        except Exception as error:
+            problems = [f"{type(error).__name__}: {error}"]
         for problem in problems:
             print(f"{path}: {problem}")
         print(f"{path}: {'FAIL' if problems else 'PASS'}")

@@ -89,6 +89,10 @@ def test_early_start_of_frame_and_extra_lines():
     for sof in (1, 0, 0, 1, 0):
         line(block, sof=bool(sof))
     block.write(b.STATUS, 0x3F)
+    line(block)
+    line(block, sof=True)
+    line(block)
+    assert block.read(b.STATUS) & 0x3F == 0
     assert not drawn(line(block, sof=True))
     assert block.read(b.STATUS) & 0x3F == b.SOF_EARLY
     line(block)
@@ -217,3 +221,42 @@ def test_core_reset_clears_the_table_and_keeps_curves():
     block.write(b.FRAME_LINES, 2)
     for sof in (1, 0, 1, 0):
         assert not drawn(line(block, sof=bool(sof)))
+
+
+def test_more_crossings_than_slots_sets_cross_drop():
+    from model.geometry import zigzag
+    block = b.Block()
+    block.write(b.FRAME_LINES, 2)
+    for w in range(3):
+        write_window(block, w, zigzag(20 + 30 * w, 440 - 20 * w, 2, 4 + w))
+    block.write(b.CONTROL, 0x7)
+    block.write(b.FRAME_LINES, 3)
+    commit(block)
+    for sof in (1, 0, 0, 1, 0, 0):
+        line(block, sof=bool(sof))
+    assert block.read(b.STATUS) & (b.SLOT_DROP | b.CROSS_DROP) \
+        == b.SLOT_DROP | b.CROSS_DROP
+
+
+def test_unwritten_curve_entry_is_refused():
+    block = b.Block()
+    block.write(b.FRAME_LINES, 2)
+    for i, (x, y) in enumerate(ellipse(300, 1, 100)):
+        block.write(b.POINT + 2 * i, x & 0xFFFFFF)
+        block.write(b.POINT + 2 * i + 1, y & 0xFFFFFF)
+    block.write(b.CONTROL, 1)
+    commit(block)
+    line(block, sof=True)
+    line(block)
+    with pytest.raises(ValueError):
+        line(block, sof=True)
+
+
+def test_start_of_frame_after_a_short_last_line_is_unprepared():
+    block = ready_block(frame_lines=3)
+    for sof in (1, 0, 0, 1, 0):
+        line(block, sof=bool(sof))
+    line(block, count=16)
+    block.write(b.STATUS, 0x3F)
+    assert not drawn(line(block, sof=True))
+    assert block.read(b.STATUS) & 0x3F == b.LINE_UNPREPARED

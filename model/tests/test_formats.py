@@ -283,3 +283,19 @@ def test_line_evaluation_matches_the_pixel_rule():
         for i in range(120):
             m, p = f.minimum_and_parity(plan.slots, 3 + i)
             assert (minimum[0][i], parity[0][i]) == (m[0], p[0])
+
+
+def test_cross_bit_marks_a_crossing_left_of_the_pixel():
+    for a, b_ in (((100 * 256, 0), (100 * 256, 2560)),
+                  ((100 * 256, 2560), (100 * 256, 0))):
+        plan = f.schedule(_filled([f.setup(a, b_)]), 1, (4,) * 4, 5)
+        slot = plan.slots[0]
+        assert slot.crossing
+        assert [f.evaluate(slot, x)[1] for x in (99, 101)] == [False, True]
+        _, parity = f.line_minimum_and_parity(plan.slots, 99, 3)
+        assert parity[0] == [0, 0, 1]
+
+
+def test_vertex_from_pixels_rounds():
+    assert f.vertex_from_pixels(-0.003) == -1
+    assert f.vertex_from_pixels(1.7 / 256) == 2
