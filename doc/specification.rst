@@ -101,8 +101,10 @@ Window w has nine coefficients h0 to h8 (s11.20), row major. For a vertex
 
 X, Y and W carry 28 fraction bits. If W > 0 the mapped vertex is
 ``x' = floor(256 X / W)`` and ``y' = floor(256 Y / W)``, each saturated to
-the s15.8 range (-2^23 to 2^23 - 1). If W <= 0 the vertex lies behind the
-camera and both coordinates are set to -2^23.
+-2^22 to 2^22 - 1 (16,384 px either way). If W <= 0 the vertex lies behind
+the camera and both coordinates are set to -2^22. The saturation keeps every
+chord shorter than 65,536 px and every projection and offset of an on-screen
+pixel within s16.16.
 
 The identity homography is h0 = h4 = h8 = 2^20, all others 0.
 
@@ -263,9 +265,13 @@ of an off line passes unchanged. The cause sets a sticky STATUS bit:
 * LINE_UNPREPARED: any other off line, such as the lines after a core reset
   or a line that started before its preparation finished.
 
-A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core, fewer
-only when beats wait for curve writes (5.4). A line must last at least that
-long, counted from its line start to the next.
+A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core when no
+curve write waits, and one cycle more for each curve write that takes a spine
+slot during it (5.4). A line must last at least 2 x 256 + 2 SLOTS + 32
+cycles, counted from its line start to the next. DROP_COUNT and the drop bits
+are updated when a preparation finishes, so an abandoned preparation counts
+nothing. SOF_EARLY and LINE_EXTRA compare with FRAME_LINES as it stands at
+the line start, and a FRAME_LINES of 0 acts as 1.
 
 4.3 Frame boundary
 --------------------------------------------------------------------------------
@@ -411,7 +417,10 @@ Falloff curves         fakeram7_256x32     4       falloff reads on valid
 A control point entry holds x in bits 23:0 and y in bits 47:24. The platform's
 models of these macros OR each write into the old word and drive X when not
 enabled, and fakeram7_128x64 ships an empty stub, so the project's own model
-of all three is used in simulation. SRAM contents are not reset.
+of all three is used in simulation. SRAM contents are not reset, so after a core reset both control point banks
+and the curves are unknown until they are written. POINT_X uses one staging
+register for all points, and a POINT_X write is rejected like a POINT_Y write
+while a commit is pending.
 
 7. Clocks and resets
 ================================================================================
