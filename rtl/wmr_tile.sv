@@ -47,8 +47,111 @@ module wmr_tile
 
   // scan
   input  logic                        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
+
+  localparam int WINDOW_W = COEF_CROSS_BIT - COEF_WIN_LSB;
+
+  logic                                     reset;
+  logic [EVALS_PER_TILE-1:0]                s1_pixel_valid;
+  logic [EVALS_PER_TILE-1:0]                s1_line_start;
+  logic [EVALS_PER_TILE-1:0]                load;
+  logic [SPINE_W-1:0]                       load_data;
+  logic [EVALS_PER_TILE-1:0]                s6_valid;
+  logic [EVALS_PER_TILE-1:0][SQ_W-1:0]      s6_sq;
+  logic [EVALS_PER_TILE-1:0][WINDOW_W-1:0]  s6_window;
+  logic [EVALS_PER_TILE-1:0]                s6_cross;
+  logic [WINDOWS*SQ_W-1:0]                  s9_lag_min;
+  logic [WINDOWS-1:0]                       s9_lag_parity;
+  logic [WINDOWS*SQ_W-1:0]                  merged_min;
+  logic [WINDOWS-1:0]                       merged_parity;
+
+  // --------------------------------------------------------------------------
+  // Chain registers and control
+  // --------------------------------------------------------------------------
+  wmr_tile_ctrl u_ctrl (
+    .clk_core         (clk_core),
+    .west_rst_n       (west_rst_n),
+    .east_rst_n       (east_rst_n),
+    .reset            (reset),
+    .west_lead_valid  (west_lead_valid),
+    .west_lead_start  (west_lead_start),
+    .east_lead_valid  (east_lead_valid),
+    .east_lead_start  (east_lead_start),
+    .west_spine_valid (west_spine_valid),
+    .west_spine_curve (west_spine_curve),
+    .west_spine_slot  (west_spine_slot),
+    .west_spine_data  (west_spine_data),
+    .east_spine_valid (east_spine_valid),
+    .east_spine_curve (east_spine_curve),
+    .east_spine_slot  (east_spine_slot),
+    .east_spine_data  (east_spine_data),
+    .west_lag_valid   (west_lag_valid),
+    .west_lag_sof     (west_lag_sof),
+    .west_lag_eol     (west_lag_eol),
+    .west_lag_data    (west_lag_data),
+    .west_lag_enable  (west_lag_enable),
+    .west_lag_reach   (west_lag_reach),
+    .west_lag_min     (west_lag_min),
+    .west_lag_parity  (west_lag_parity),
+    .east_lag_valid   (east_lag_valid),
+    .east_lag_sof     (east_lag_sof),
+    .east_lag_eol     (east_lag_eol),
+    .east_lag_data    (east_lag_data),
+    .east_lag_enable  (east_lag_enable),
+    .east_lag_reach   (east_lag_reach),
+    .east_lag_min     (east_lag_min),
+    .east_lag_parity  (east_lag_parity),
+    .s1_pixel_valid   (s1_pixel_valid),
+    .s1_line_start    (s1_line_start),
+    .load             (load),
+    .load_data        (load_data),
+    .s9_lag_min       (s9_lag_min),
+    .s9_lag_parity    (s9_lag_parity),
+    .merged_min       (merged_min),
+    .merged_parity    (merged_parity)
+  );
+
+  // --------------------------------------------------------------------------
+  // Evaluators
+  // --------------------------------------------------------------------------
+  for (genvar e = 0; e < EVALS_PER_TILE; e++) begin : g_eval
+    wmr_eval u_eval (
+      .clk_core       (clk_core),
+      .reset          (reset),
+      .scan_en        (scan_en),
+      .load           (load[e]),
+      .load_data      (load_data),
+      .s1_pixel_valid (s1_pixel_valid[e]),
+      .s1_line_start  (s1_line_start[e]),
+      .s6_valid       (s6_valid[e]),
+      .s6_sq          (s6_sq[e]),
+      .s6_window      (s6_window[e]),
+      .s6_cross       (s6_cross[e])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Minimum and parity
+  // --------------------------------------------------------------------------
+  wmr_tile_merge u_merge (
+    .clk_core      (clk_core),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .s6_valid      (s6_valid),
+    .s6_sq         (s6_sq),
+    .s6_window     (s6_window),
+    .s6_cross      (s6_cross),
+    .s9_lag_min    (s9_lag_min),
+    .s9_lag_parity (s9_lag_parity),
+    .merged_min    (merged_min),
+    .merged_parity (merged_parity)
+  );
+
+  // Scan chains are stitched in the layout.
+  assign scan_out = '0;
 
 endmodule
