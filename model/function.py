@@ -28,6 +28,8 @@ CURVE_ENTRIES = 256
 
 VERTEX_MIN = -(1 << (VERTEX_BITS - 1))
 VERTEX_MAX = (1 << (VERTEX_BITS - 1)) - 1
+MAPPED_MIN = -(1 << 22)
+MAPPED_MAX = (1 << 22) - 1
 LEN_MAX = (1 << LEN_BITS) - 1
 DIST_MAX = (1 << DIST_BITS) - 1
 SQ_UNUSED = (1 << SQ_BITS) - 1
@@ -107,7 +109,7 @@ def span_vertices(p0, p1, p2, p3):
 # Homography
 # ----------------------------------------------------------------------------
 def saturate_vertex(value):
-    return max(VERTEX_MIN, min(VERTEX_MAX, value))
+    return max(MAPPED_MIN, min(MAPPED_MAX, value))
 
 
 def transform(h, x, y):
@@ -115,7 +117,7 @@ def transform(h, x, y):
     big_y = h[3] * x + h[4] * y + (h[5] << 8)
     big_w = h[6] * x + h[7] * y + (h[8] << 8)
     if big_w <= 0:
-        return VERTEX_MIN, VERTEX_MIN
+        return MAPPED_MIN, MAPPED_MIN
     return (saturate_vertex((256 * big_x) // big_w),
             saturate_vertex((256 * big_y) // big_w))
 
@@ -451,7 +453,7 @@ def curve_entry(base, slope):
 # Points and formats at the register port
 # ----------------------------------------------------------------------------
 def vertex_from_pixels(value):
-    return saturate_vertex(round(value * 256))
+    return max(VERTEX_MIN, min(VERTEX_MAX, round(value * 256)))
 
 
 def pack_alphas(alphas):

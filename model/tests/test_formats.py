@@ -81,23 +81,31 @@ def test_subdivision_known_values():
 def test_identity_homography():
     rng = random.Random(5)
     for _ in range(200):
-        x = rng.randrange(f.VERTEX_MIN, f.VERTEX_MAX + 1)
-        y = rng.randrange(f.VERTEX_MIN, f.VERTEX_MAX + 1)
+        x = rng.randrange(f.MAPPED_MIN, f.MAPPED_MAX + 1)
+        y = rng.randrange(f.MAPPED_MIN, f.MAPPED_MAX + 1)
         assert f.transform(f.IDENTITY, x, y) == (x, y)
+
+
+def test_mapped_vertex_saturates_at_16384_px():
+    assert f.MAPPED_MIN == -(1 << 22)
+    assert f.MAPPED_MAX == (1 << 22) - 1
+    assert f.transform(f.IDENTITY, f.VERTEX_MAX, f.VERTEX_MIN) == (f.MAPPED_MAX, f.MAPPED_MIN)
+    longest = f.setup((f.MAPPED_MIN, f.MAPPED_MIN), (f.MAPPED_MAX, f.MAPPED_MAX))
+    assert longest.length < 1 << f.LEN_BITS
 
 
 def test_homography_floors_and_saturates():
     half = (1 << 19, 0, 0, 0, 1 << 19, 0, 0, 0, 1 << 20)
     assert f.transform(half, -3, 3) == (-2, 1)
     tiny_w = (1 << 20, 0, 0, 0, 1 << 20, 0, 0, 0, 1)
-    assert f.transform(tiny_w, 256, -256) == (f.VERTEX_MAX, f.VERTEX_MIN)
+    assert f.transform(tiny_w, 256, -256) == (f.MAPPED_MAX, f.MAPPED_MIN)
 
 
 def test_w_not_positive_gives_minimum_vertex():
     zero_w = (1 << 20, 0, 0, 0, 1 << 20, 0, 0, 0, 0)
-    assert f.transform(zero_w, 100, 100) == (f.VERTEX_MIN, f.VERTEX_MIN)
+    assert f.transform(zero_w, 100, 100) == (f.MAPPED_MIN, f.MAPPED_MIN)
     behind = (1 << 20, 0, 0, 0, 1 << 20, 0, -(1 << 10), 0, 1 << 20)
-    assert f.transform(behind, 1024 * 256, 5) == (f.VERTEX_MIN, f.VERTEX_MIN)
+    assert f.transform(behind, 1024 * 256, 5) == (f.MAPPED_MIN, f.MAPPED_MIN)
     assert f.transform(behind, 1023 * 256, 5)[0] > 0
 
 
