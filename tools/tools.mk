@@ -2,7 +2,7 @@
 # tools.mk : tool command lines and thread count
 # ============================================================================
 
-THREADS      := 4
+THREADS      := 8
 SYNTH_EFFORT := medium
 
 GATESYN ?= gatesyn
