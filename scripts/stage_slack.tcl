@@ -1,0 +1,149 @@
+# ============================================================================
+# stage_slack.tcl : worst setup slack of each pipeline register stage
+# ============================================================================
+
+set level   $::env(LEVEL)
+set stage   $::env(STAGE)
+set margin  $::env(STAGE_MARGIN_PS)
+set report  $::env(STAGE_REPORT)
+
+# ----------------------------------------------------------------------------
+# Slow corner
+# ----------------------------------------------------------------------------
+foreach lib [concat $::env(LIBS_SS) $::env(STAGE_LIBS)] {
+  read_liberty $lib
+}
+# A netlist stands in for a database in the check's own test cases.
+set netlist [string match *.v $::env(STAGE_DB)]
+if {$netlist} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(STAGE_DB)
+  link_design $level
+} else {
+  read_db $::env(STAGE_DB)
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The 5% derates are set again after the SDC, so that the report holds them
+# even if the SDC changes.  Cell-specific derates in the SDC still win.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set spef [file rootname $::env(STAGE_DB)].spef
+if {$netlist} {
+  set parasitics "none (netlist)"
+} elseif {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "read from [file tail $spef]"
+} elseif {$stage eq "place"} {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set parasitics "extracted from the routed wires"
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints by unit and stage
+# ----------------------------------------------------------------------------
+# A stage register is named sN_ in its unit.  The unit is the instance path
+# above it without array indices (g_eval[3].u_eval is g_eval.u_eval), or the
+# level itself for registers at its top.
+set worst {}
+set unconstrained {}
+set constant {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/D$} $name -> register]} continue
+  if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $register -> path number]} continue
+  set unit [regsub -all {\[\d+\]} $path ""]
+  if {$unit eq ""} {
+    set unit $level
+  }
+  set key [list $unit $number]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    # A clocked register without a slack has a constant data input (the low
+    # bits of a square, say), which no path can miss.
+    if {[llength [get_property [get_pins $register/CLK] clocks]]} {
+      dict lappend constant $key $register
+    } else {
+      dict lappend unconstrained $key $register
+    }
+    continue
+  }
+  dict incr count $key
+  if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+    dict set worst $key [list $slack $register]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+set keys [lsort -command {apply {{a b} {
+  set order [string compare [lindex $a 0] [lindex $b 0]]
+  expr {$order != 0 ? $order : [lindex $a 1] - [lindex $b 1]}
+}}} [dict keys $worst]]
+
+set out [open $report w]
+puts $out "stage slack $level at $stage, SS libraries, 5% derates, parasitics $parasitics"
+puts $out "database $::env(STAGE_DB), constraints $::env(SDC_FILE)"
+if {$stage eq "place"} {
+  puts $out "rule: at placement a report only; after routing every stage keeps $margin ps"
+} else {
+  puts $out "rule: every stage keeps at least $margin ps of setup slack"
+}
+puts $out ""
+puts $out [format "%-24s %5s %9s %10s  %s" unit stage endpoints slack_ps worst_register]
+set short 0
+foreach key $keys {
+  lassign [dict get $worst $key] slack register
+  set flag ""
+  if {$slack < $margin} {
+    incr short
+    set flag "  below $margin"
+  }
+  puts $out [format "%-24s s%-4s %9d %10.1f  %s%s" [lindex $key 0] [lindex $key 1] \
+    [dict get $count $key] $slack $register $flag]
+}
+dict for {key registers} $constant {
+  puts $out "constant data: [lindex $key 0] s[lindex $key 1], [llength $registers] endpoints without a path, such as [lindex $registers 0]"
+}
+dict for {key registers} $unconstrained {
+  puts $out "unconstrained: [lindex $key 0] s[lindex $key 1], [llength $registers] endpoints, such as [lindex $registers 0]"
+}
+
+set failures {}
+if {![llength $keys]} {
+  lappend failures "no stage registers (sN_) found"
+}
+if {[dict size $unconstrained]} {
+  lappend failures "[dict size $unconstrained] stages have unconstrained endpoints"
+}
+if {$stage ne "place" && $short} {
+  lappend failures "$short stages below $margin ps"
+}
+puts $out ""
+if {[llength $failures]} {
+  puts $out "stage slack: FAIL ([join $failures {; }])"
+} elseif {$stage eq "place"} {
+  puts $out "stage slack: reported ($short of [llength $keys] stages below $margin ps, judged after routing)"
+} else {
+  puts $out "stage slack: pass ([llength $keys] stages)"
+}
+close $out
+
+puts [exec cat $report]
+if {[llength $failures]} {
+  exit 1
+}
