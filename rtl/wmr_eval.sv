@@ -18,10 +18,10 @@ module wmr_eval
   input  logic                s1_line_start,
 
   // result
-  output logic                s6_valid,
-  output logic [SQ_W-1:0]     s6_sq,
-  output logic [COEF_CROSS_BIT-COEF_WIN_LSB-1:0] s6_window,
-  output logic                s6_cross
+  output logic                s7_valid,
+  output logic [SQ_W-1:0]     s7_sq,
+  output logic [COEF_CROSS_BIT-COEF_WIN_LSB-1:0] s7_window,
+  output logic                s7_cross
 );
 
   // --------------------------------------------------------------------------
@@ -119,7 +119,28 @@ module wmr_eval
   localparam tree_plan_t PLAN   = tree_plan();
   localparam int         LEVELS = tree_levels(PLAN);
   // Adder levels ahead of the stage 5 register, the rest go to stage 6
-  localparam int         SPLIT  = LEVELS;
+  localparam int         SPLIT  = LEVELS - 2;
+
+  // Accumulator step with a sign-extended increment. The upper part is
+  // selected from its three possible values by the carry of the lower part
+  // and the sign, so the loop holds only a LOW_W-bit add and a mux.
+  localparam int LOW_W = UNIT_W - 1;
+
+  function automatic logic [ACC_W-1:0] step(input logic [ACC_W-1:0] value, input logic [UNIT_W-1:0] increment);
+    logic [LOW_W:0]         low;
+    logic [ACC_W-1:LOW_W]   high;
+    logic [ACC_W-1:LOW_W]   high_up;
+    logic [ACC_W-1:LOW_W]   high_down;
+    high      = value[ACC_W-1:LOW_W];
+    high_up   = high + 1'b1;
+    high_down = high - 1'b1;
+    low       = {1'b0, value[LOW_W-1:0]} + {1'b0, increment[LOW_W-1:0]};
+    case ({increment[UNIT_W-1], low[LOW_W]})
+      2'b01:   return {high_up, low[LOW_W-1:0]};
+      2'b10:   return {high_down, low[LOW_W-1:0]};
+      default: return {high, low[LOW_W-1:0]};
+    endcase
+  endfunction
 
   // Magnitude of a negative value, shifted to a distance and clamped
   function automatic logic [DIST_W-1:0] negative_distance(input logic [ACC_W-1:0] value);
@@ -173,7 +194,7 @@ module wmr_eval
   // --------------------------------------------------------------------------
   logic                clk_active;
   logic [UNIT_W-1:0]   active_ux;
-  logic [UNIT_W-1:0]   active_uy;
+  logic [UNIT_W-1:0]   active_uy_negated;
   logic [LEN_W-1:0]    active_len;
   logic [WINDOW_W-1:0] active_window;
   logic                active_crossing;
@@ -187,11 +208,11 @@ module wmr_eval
   );
 
   always_ff @(posedge clk_active) begin
-    active_ux       <= shadow_ux;
-    active_uy       <= shadow_uy;
-    active_len      <= shadow_len;
-    active_window   <= shadow_window;
-    active_crossing <= shadow_crossing;
+    active_ux         <= shadow_ux;
+    active_uy_negated <= -shadow_uy;
+    active_len        <= shadow_len;
+    active_window     <= shadow_window;
+    active_crossing   <= shadow_crossing;
   end
 
   always_ff @(posedge clk_core) begin
@@ -225,8 +246,8 @@ module wmr_eval
       s2_t <= shadow_t;
       s2_d <= shadow_d;
     end else begin
-      s2_t <= s2_t + ACC_W'(signed'(active_ux));
-      s2_d <= s2_d - ACC_W'(signed'(active_uy));
+      s2_t <= step(s2_t, active_ux);
+      s2_d <= step(s2_d, active_uy_negated);
     end
   end
 
@@ -257,7 +278,7 @@ module wmr_eval
   assign s3_enable   = s2_valid & active_use;
   assign past_end    = {s2_t[ACC_W-1], s2_t[ACC_W-1:SHIFT]} - {2'b00, active_len[LEN_W-1:SHIFT]}
                        - (ACC_W+1-SHIFT)'(s2_t[SHIFT-1:0] < active_len[SHIFT-1:0]);
-  assign uy_positive = ~active_uy[UNIT_W-1] & (|active_uy);
+  assign uy_positive = active_uy_negated[UNIT_W-1];
   assign d_positive  = ~s2_d[ACC_W-1] & (|s2_d);
 
   wmr_clock_gate u_gate_s3 (
@@ -331,18 +352,29 @@ module wmr_eval
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: partial products of both squares, reduced to carry-save form
+  // Stages 5 and 6: partial products of both squares, reduced to two rows
   // --------------------------------------------------------------------------
   logic                clk_s5;
+  logic                clk_s6;
   logic                s5_valid;
+  logic                s6_valid;
   logic [WINDOW_W-1:0] s5_window;
+  logic [WINDOW_W-1:0] s6_window;
   logic                s5_cross;
+  logic                s6_cross;
 
   wmr_clock_gate u_gate_s5 (
     .clk         (clk_core),
     .enable      (s4_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_s5)
+  );
+
+  wmr_clock_gate u_gate_s6 (
+    .clk         (clk_core),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s6)
   );
 
   // Level 0 holds the product bits of each column, a first and b above.
@@ -402,12 +434,18 @@ module wmr_eval
           assign reduced[CARRY_BASE + FULLS_BELOW + h] = &below;
         end
 
-        if (l == SPLIT) begin : g_stage
+        if (l == SPLIT) begin : g_stage5
           logic [BITS-1:0] s5_sum;
           always_ff @(posedge clk_s5) begin
             s5_sum <= reduced;
           end
           assign bits = s5_sum;
+        end else if (l == LEVELS) begin : g_stage6
+          logic [BITS-1:0] s6_sum;
+          always_ff @(posedge clk_s6) begin
+            s6_sum <= reduced;
+          end
+          assign bits = s6_sum;
         end else begin : g_wire
           assign bits = reduced;
         end
@@ -420,18 +458,25 @@ module wmr_eval
     s5_cross  <= s4_cross;
   end
 
+  always_ff @(posedge clk_s6) begin
+    s6_window <= s5_window;
+    s6_cross  <= s5_cross;
+  end
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
       s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
     end else begin
       s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: squared distance
+  // Stage 7: squared distance
   // --------------------------------------------------------------------------
-  logic            clk_s6;
+  logic            clk_s7;
   logic [SQ_W-1:0] sum_row;
   logic [SQ_W-1:0] carry_row;
 
@@ -449,24 +494,24 @@ module wmr_eval
     end
   end
 
-  wmr_clock_gate u_gate_s6 (
+  wmr_clock_gate u_gate_s7 (
     .clk         (clk_core),
-    .enable      (s5_valid),
+    .enable      (s6_valid),
     .test_enable (scan_en),
-    .gated_clk   (clk_s6)
+    .gated_clk   (clk_s7)
   );
 
-  always_ff @(posedge clk_s6) begin
-    s6_sq     <= sum_row + carry_row;
-    s6_window <= s5_window;
-    s6_cross  <= s5_cross;
+  always_ff @(posedge clk_s7) begin
+    s7_sq     <= sum_row + carry_row;
+    s7_window <= s6_window;
+    s7_cross  <= s6_cross;
   end
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
-      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
     end
   end
 

@@ -60,10 +60,10 @@ module wmr_tile
   logic [EVALS_PER_TILE-1:0]                s1_line_start;
   logic [EVALS_PER_TILE-1:0]                load;
   logic [SPINE_W-1:0]                       load_data;
-  logic [EVALS_PER_TILE-1:0]                s6_valid;
-  logic [EVALS_PER_TILE-1:0][SQ_W-1:0]      s6_sq;
-  logic [EVALS_PER_TILE-1:0][WINDOW_W-1:0]  s6_window;
-  logic [EVALS_PER_TILE-1:0]                s6_cross;
+  logic [EVALS_PER_TILE-1:0]                s7_valid;
+  logic [EVALS_PER_TILE-1:0][SQ_W-1:0]      s7_sq;
+  logic [EVALS_PER_TILE-1:0][WINDOW_W-1:0]  s7_window;
+  logic [EVALS_PER_TILE-1:0]                s7_cross;
   logic [WINDOWS*SQ_W-1:0]                  s9_lag_min;
   logic [WINDOWS-1:0]                       s9_lag_parity;
   logic [WINDOWS*SQ_W-1:0]                  merged_min;
@@ -127,10 +127,10 @@ module wmr_tile
       .load_data      (load_data),
       .s1_pixel_valid (s1_pixel_valid[e]),
       .s1_line_start  (s1_line_start[e]),
-      .s6_valid       (s6_valid[e]),
-      .s6_sq          (s6_sq[e]),
-      .s6_window      (s6_window[e]),
-      .s6_cross       (s6_cross[e])
+      .s7_valid       (s7_valid[e]),
+      .s7_sq          (s7_sq[e]),
+      .s7_window      (s7_window[e]),
+      .s7_cross       (s7_cross[e])
     );
   end
 
@@ -141,10 +141,10 @@ module wmr_tile
     .clk_core      (clk_core),
     .reset         (reset),
     .scan_en       (scan_en),
-    .s6_valid      (s6_valid),
-    .s6_sq         (s6_sq),
-    .s6_window     (s6_window),
-    .s6_cross      (s6_cross),
+    .s7_valid      (s7_valid),
+    .s7_sq         (s7_sq),
+    .s7_window     (s7_window),
+    .s7_cross      (s7_cross),
     .s9_lag_min    (s9_lag_min),
     .s9_lag_parity (s9_lag_parity),
     .merged_min    (merged_min),
