@@ -1,0 +1,397 @@
+# ============================================================================
+# floorplan.tcl : scan swap, outline, macros, channels, pins and taps
+# ============================================================================
+
+source flow/lib/setup.tcl
+source $flow_dir/query.tcl
+
+read_kit_lefs
+read_macro_lefs
+read_kit_libs
+read_macro_libs
+read_verilog $level_dir/synth.v
+link_design $level
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  expr {round($microns * $::dbu)}
+}
+
+proc microns {units} {
+  expr {double($units) / $::dbu}
+}
+
+# Rounds up (or down) to a multiple of grid, in microns.
+proc grid_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+proc grid_down {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# Swapped before the outline is sized, so that the regions count the scan
+# flops' area.
+source $flow_dir/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Macros by kind
+# ----------------------------------------------------------------------------
+set tiles [tile_chain $block]
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width  [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+set segment_srams {}
+set point_srams   {}
+set curve_srams   {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64  { lappend segment_srams $inst }
+    fakeram7_128x64 { lappend point_srams $inst }
+    fakeram7_256x32 { lappend curve_srams $inst }
+  }
+}
+foreach {kind list count} [list segment $segment_srams 6 point $point_srams 2 curve $curve_srams 4] {
+  if {[llength $list] != $count} {
+    error "floorplan: [llength $list] $kind SRAMs, $count expected"
+  }
+}
+proc by_name {insts} {
+  set named [lmap inst $insts { list [$inst getName] $inst }]
+  lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }
+}
+set segment_srams [by_name $segment_srams]
+set point_srams   [by_name $point_srams]
+set curve_srams   [by_name $curve_srams]
+
+# ----------------------------------------------------------------------------
+# Region sizes
+# ----------------------------------------------------------------------------
+# Each region is sized from its own cells with the growth to routing, and
+# from its SRAMs with their halos.
+set east [east_units $block]
+set cell_area {west 0.0 east 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  dict set cell_area [region_of $inst $east] \
+    [expr {[dict get $cell_area [region_of $inst $east]] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc sram_area {srams} {
+  set area 0.0
+  foreach inst $srams {
+    set master [$inst getMaster]
+    set area [expr {$area + ([microns [$master getWidth]] + 2 * $::halo_x) * ([microns [$master getHeight]] + 2 * $::halo_y)}]
+  }
+  return $area
+}
+
+set region_height $tile_height
+set sram_width [microns [[[lindex $segment_srams 0] getMaster] getWidth]]
+set curve_width [microns [[[lindex $curve_srams 0] getMaster] getWidth]]
+
+set west_area [expr {[sram_area [concat $segment_srams $point_srams]] + [dict get $cell_area west] * $layout_growth / $target_utilization}]
+set west_width [expr {max($west_area / $region_height, 2 * $sram_width + $column_gap + 2 * $halo_x + 10.0)}]
+set west_width [grid_up $west_width $macro_grid]
+
+set east_area [expr {[sram_area $curve_srams] + [dict get $cell_area east] * $layout_growth / $target_utilization}]
+set east_width [expr {max($east_area / $region_height, $curve_width + 2 * $halo_x + 10.0)}]
+set east_width [grid_up $east_width $macro_grid]
+
+set tile_pitch [grid_up [expr {$tile_width + $channel_width}] $macro_grid]
+set tile_count [llength $tiles]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $west_width + $channel_width + $tile_count * $tile_pitch + $east_width}]
+set core_x1 [expr {$core_x0 + [grid_up [expr {$core_x1 - $core_x0}] $macro_grid]}]
+set core_y1 [expr {$core_y0 + [grid_up [expr {$tile_height + $strip_height}] $row_height]}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+puts [format "floorplan: west %.1f um (%.0f um2 of cells), east %.1f um (%.0f um2), die %.2f x %.2f um" \
+  $west_width [dict get $cell_area west] $east_width [dict get $cell_area east] $die_x1 $die_y1]
+
+# ----------------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------------
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+# West to east in chain order, all R0, on the core's south edge.
+set tile_x0 [expr {$core_x0 + $west_width + $channel_width}]
+set index 0
+foreach tile $tiles {
+  $tile setOrient R0
+  $tile setLocation [dbu [expr {$tile_x0 + $index * $tile_pitch}]] [dbu $core_y0]
+  $tile setPlacementStatus FIRM
+  incr index
+}
+set first_tile [lindex $tiles 0]
+set last_tile  [lindex $tiles end]
+set tile_top   [expr {$core_y0 + $tile_height}]
+set tile_x1    [microns [[$last_tile getBBox] xMax]]
+
+# Height range of a group of tile pins, in microns.
+proc pin_span {tile pattern} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [$tile getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set low  [expr {min($low, [microns [$box yMin]])}]
+    set high [expr {max($high, [microns [$box yMax]])}]
+  }
+  return [list $low $high]
+}
+set west_span [pin_span $first_tile west_*]
+set east_span [pin_span $last_tile east_*]
+
+# ----------------------------------------------------------------------------
+# SRAM columns
+# ----------------------------------------------------------------------------
+# Each column is split into a south stack on the core edge and a north stack
+# under the strip, leaving a gap at the height of the chain for the video
+# path.  The split puts the chain's centre deepest inside the gap.
+proc place_column {srams x orient chain_y} {
+  set heights [lmap inst $srams { expr {[microns [[$inst getMaster] getHeight]] + 2 * $::halo_y} }]
+  set best -1e9
+  set split 0
+  for {set k 0} {$k <= [llength $srams]} {incr k} {
+    set south [expr {$::core_y0 + [tcl::mathop::+ 0 {*}[lrange $heights 0 [expr {$k - 1}]]]}]
+    set north [expr {$::tile_top - [tcl::mathop::+ 0 {*}[lrange $heights $k end]]}]
+    if {$north < $south} continue
+    set depth [expr {min($chain_y - $south, $north - $chain_y)}]
+    if {$depth > $best} {
+      set best $depth
+      set split $k
+    }
+  }
+  set y [expr {$::core_y0}]
+  foreach inst [lrange $srams 0 [expr {$split - 1}]] {
+    set y_place [grid_up [expr {$y + ($y > $::core_y0 ? $::halo_y : 0)}] $::macro_grid]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y_place]
+    $inst setPlacementStatus FIRM
+    set y [expr {$y_place + [microns [[$inst getMaster] getHeight]] + $::halo_y}]
+  }
+  set y [expr {$::tile_top - $::halo_y}]
+  foreach inst [lreverse [lrange $srams $split end]] {
+    set height [microns [[$inst getMaster] getHeight]]
+    set y_place [grid_down [expr {$y - $height}] $::macro_grid]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y_place]
+    $inst setPlacementStatus FIRM
+    set y [expr {$y_place - 2 * $::halo_y}]
+  }
+}
+
+# West region: two columns on the west edge, pins facing east (MY).  Each
+# column holds one bank of the segment table and one control point SRAM.
+set chain_y [expr {([lindex $west_span 0] + [lindex $west_span 1]) / 2}]
+set half [expr {[llength $segment_srams] / 2}]
+set column_1 [concat [lrange $segment_srams 0 [expr {$half - 1}]] [lindex $point_srams 0]]
+set column_2 [concat [lrange $segment_srams $half end] [lindex $point_srams 1]]
+place_column $column_1 $core_x0 MY $chain_y
+place_column $column_2 [grid_up [expr {$core_x0 + $sram_width + $column_gap}] $macro_grid] MY $chain_y
+
+# East region: one column on the east edge, pins facing west (R0).
+set chain_y [expr {([lindex $east_span 0] + [lindex $east_span 1]) / 2}]
+place_column $curve_srams [grid_down [expr {$core_x1 - $curve_width}] $macro_grid] R0 $chain_y
+
+# ----------------------------------------------------------------------------
+# Channels and north strip
+# ----------------------------------------------------------------------------
+# Channels carry only wires: they lose their rows and become hard placement
+# blockages.  The strip loses its rows too and gets back one short row for
+# each trunk buffer below, exactly as wide as the buffer and its tap, so no
+# other cell can land there.
+proc cut_rows_by {x0 y0 x1 y1} {
+  set site_units [dbu $::site_width]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $y1] || [$box yMax] <= [dbu $y0]} continue
+    if {[$box xMin] >= [dbu $x1] || [$box xMax] <= [dbu $x0]} continue
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set name   [$row getName]
+    odb::dbRow_destroy $row
+    set left  [expr {([dbu $x0] - [$box xMin]) / $site_units}]
+    set right [expr {([$box xMax] - [dbu $x1]) / $site_units}]
+    if {$left >= 20} {
+      odb::dbRow_create $::block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $left $site_units
+    }
+    if {$right >= 20} {
+      set start [expr {[$box xMax] - $right * $site_units}]
+      odb::dbRow_create $::block ${name}_e $site $start [$box yMin] $orient HORIZONTAL $right $site_units
+    }
+  }
+}
+
+set channels [list [expr {$core_x0 + $west_width}]]
+foreach tile $tiles {
+  lappend channels [microns [[$tile getBBox] xMin]] [microns [[$tile getBBox] xMax]]
+}
+lappend channels [expr {$tile_x1 + $channel_width}]
+foreach {x0 x1} $channels {
+  cut_rows_by $x0 $core_y0 $x1 $tile_top
+  odb::dbBlockage_create $block [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $tile_top]
+}
+
+# The trunk row is the strip's middle row; its orientation is kept so that
+# the rails still alternate.
+set strip_rows [expr {int(round(($core_y1 - $tile_top) / $row_height))}]
+set strip_y [expr {$core_y1 - ($strip_rows / 2 + 1) * $row_height}]
+set strip_orient R0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $strip_y]} {
+    set strip_orient [$row getOrient]
+  }
+}
+cut_rows_by $core_x0 $tile_top $core_x1 $core_y1
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------------
+# Scan enable trunk
+# ----------------------------------------------------------------------------
+# A root buffer at the centre pin drives one buffer above each tile's
+# scan_en pin and one over each region, each with its own tap in the strip.
+set db [ord::get_db]
+set tap_master [$db findMaster $tap_cell]
+
+proc trunk_buffer {name cell x input output} {
+  set master [$::db findMaster $cell]
+  set site_units [dbu $::site_width]
+  set x [expr {$::core_x0 + [grid_down [expr {$x - $::core_x0}] $::site_width]}]
+  set tap_sites [expr {[$::tap_master getWidth] / $site_units}]
+  set sites [expr {$tap_sites + [$master getWidth] / $site_units}]
+  set site [[lindex [$::block getRows] 0] getSite]
+  odb::dbRow_create $::block ${name}_row $site [dbu $x] [dbu $::strip_y] $::strip_orient HORIZONTAL $sites $site_units
+
+  set tap [odb::dbInst_create $::block $::tap_master ${name}_tap]
+  $tap setOrient $::strip_orient
+  $tap setLocation [dbu $x] [dbu $::strip_y]
+  $tap setPlacementStatus FIRM
+
+  set inst [odb::dbInst_create $::block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setOrient $::strip_orient
+  $inst setLocation [expr {[dbu $x] + $tap_sites * $site_units}] [dbu $::strip_y]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [$scan_enable getITerms]
+set trunk [odb::dbNet_create $block scan_en_trunk]
+trunk_buffer scan_en_root BUFx12f_ASAP7_75t_R [expr {($core_x0 + $core_x1) / 2 + 4}] $scan_enable $trunk
+
+set leaf_nets {}
+set index 0
+foreach tile $tiles {
+  set net [odb::dbNet_create $block scan_en_tile$index]
+  set pin_x [microns [[[$tile findITerm scan_en] getBBox] xMin]]
+  trunk_buffer scan_en_tile${index}_buffer BUFx4f_ASAP7_75t_R [expr {$pin_x - 1.0}] $trunk $net
+  dict set leaf_nets [$tile getName] $net
+  incr index
+}
+foreach {region x} [list west [expr {$core_x0 + $west_width / 2}] east [expr {$core_x1 - $east_width / 2}]] {
+  set net [odb::dbNet_create $block scan_en_$region]
+  trunk_buffer scan_en_${region}_buffer BUFx12f_ASAP7_75t_R $x $trunk $net
+  dict set leaf_nets $region $net
+}
+
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if {[dict exists $leaf_nets [$inst getName]]} {
+    set net [dict get $leaf_nets [$inst getName]]
+  } else {
+    set net [dict get $leaf_nets [region_of $inst $east]]
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports {pattern} {
+  lmap bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    $bterm getName
+  }
+}
+
+# Clock and scan enable at the centre of the north edge
+set centre [expr {$die_x1 / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$centre - 1.0}] $die_y1] -pin_size {0.024 0.4}
+place_pin -pin_name scan_en  -layer M5 -location [list [expr {$centre + 1.0}] $die_y1] -pin_size {0.024 0.4}
+
+# Scan pins of the tiles, straight below the tile pin they join
+foreach tile $tiles {
+  foreach iterm [$tile getITerms] {
+    if {![string match scan_* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "scan_en"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      set x [microns [[$iterm getBBox] xMin]]
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list [expr {$x + 0.012}] 0] -pin_size {0.024 0.4}
+    }
+  }
+}
+
+# Scan pins of the top chains, in pairs below their region
+set plan [scan_plan $block $east]
+foreach {region x0 x1} [list west $core_x0 [expr {$core_x0 + $west_width}] east [expr {$core_x1 - $east_width}] $core_x1] {
+  set bits {}
+  dict for {group entry} $plan {
+    if {[string match $region,* $group]} {
+      set bits [concat $bits [dict get $entry bits]]
+    }
+  }
+  set step [expr {($x1 - $x0) / max(1, [llength $bits])}]
+  set x [expr {$x0 + $step / 2}]
+  foreach bit $bits {
+    place_pin -pin_name "scan_in\[$bit\]"  -layer M5 -location [list [expr {$x - 0.48}] 0] -pin_size {0.024 0.4}
+    place_pin -pin_name "scan_out\[$bit\]" -layer M5 -location [list [expr {$x + 0.48}] 0] -pin_size {0.024 0.4}
+    set x [expr {$x + $step}]
+  }
+}
+dict for {group entry} $plan {
+  puts "scan plan: $group [dict get $entry flops] flip-flops on chains [dict get $entry bits]"
+}
+
+# Video at the height of the chain, register port over the west region
+set_io_pin_constraint -pin_names [ports vin_*] -region "left:[join $west_span -]"
+set_io_pin_constraint -pin_names [ports vout_*] -region "right:[join $east_span -]"
+set_io_pin_constraint -pin_names [concat [ports cfg_*] clk_cfg rst_cfg_n rst_core_n] \
+  -region "top:[expr {$core_x0 + 2}]-[expr {$core_x0 + $west_width - 2}]"
+place_pins -hor_layers M4 -ver_layers M5
+
+report_design_area
+write_db $level_dir/floorplan.odb

@@ -1,0 +1,116 @@
+# ============================================================================
+# grid.tcl : power grid of the top level
+# ============================================================================
+
+source flow/lib/setup.tcl
+
+# Kit views first, since the first Liberty read sets the time unit and the
+# SRAMs' views are in ns.
+read_kit_libs
+read_macro_libs
+read_db $level_dir/floorplan.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2 and straps on M5 and M6 serve the top's own regions and
+# stop at the tiles.  M7 runs over everything and meets the tiles' M6 pins,
+# and the M8 and M9 mesh spreads the bump current over the whole die.  M9's
+# pitch keeps at least one strap of each net under every 16 um bump pad.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.800 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
+
+# V6 and V8 arrays need an explicit cut pitch, or their default spacing
+# breaks the technology's via rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Their supply pins run east to west on M4, under the core grid's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+# The tile's supply pins are its M6 straps, reached from the M7 straps above.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells wmr_tile -halo {0 0 0 0} \
+  -obstructions {M5 M6}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# The cells are not placed yet, and the grid's terminals are the bumps below.
+check_power_grid -net VDD -floorplanning -dont_require_terminals
+check_power_grid -net VSS -floorplanning -dont_require_terminals
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# A bump feeds the M9 straps of its net under its 16 um pad, at the
+# pad's centre height, and never whole straps.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_x [expr {double([$die xMax]) / $dbu}]
+set die_y [expr {double([$die yMax]) / $dbu}]
+set pad_half [expr {$bump_pad / 2}]
+
+set sources [open $level_dir/power_sources.toml w]
+puts $sources "# Bump feed points of the top level's grid, written by flow/wmr/grid.tcl"
+puts $sources "\[power.sources\]"
+dict for {name origin} $bump_origins {
+  set straps {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  set points {}
+  for {set bump_x $origin} {$bump_x + $pad_half <= $die_x} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y $origin} {$bump_y + $pad_half <= $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      set found 0
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if {abs($strap_x - $bump_x) <= $pad_half && $bump_y >= $low && $bump_y <= $high} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $bump_y]
+          incr found
+        }
+      }
+      if {!$found} {
+        error "bump at $bump_x $bump_y of $name has no M9 strap under its pad"
+      }
+    }
+  }
+  puts $sources "$name = \[\n  [join $points ",\n  "]\n\]"
+  puts "grid: $name fed at [llength $points] points"
+}
+close $sources
+
+write_db $level_dir/grid.odb

@@ -1,0 +1,154 @@
+# ============================================================================
+# scan_stitch.tcl : top scan chains, stitched by location
+# ============================================================================
+
+set block [ord::get_db_block]
+set east  [east_units $block]
+set plan  [scan_plan $block $east]
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# ----------------------------------------------------------------------------
+# Segments
+# ----------------------------------------------------------------------------
+# A register whose only load is the data pin of another register of the same
+# group is stitched directly ahead of it, so a synchronizer's first stage
+# never feeds anything but its second stage and never ends a chain.
+set group_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict set group_of [$inst getName] "[region_of $inst $east],[clock_of $inst]"
+}
+
+set successor {}
+set glued {}
+dict for {name group} $group_of {
+  set net [[[$block findInst $name] findITerm QN] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$load getName] eq $name || [[$iterm getMTerm] getName] ne "D"} continue
+    if {[dict exists $group_of [$load getName]] && [dict get $group_of [$load getName]] eq $group} {
+      dict set successor $name [$load getName]
+      dict set glued [$load getName] 1
+    }
+  }
+}
+
+set segments {}
+set taken {}
+dict for {name group} $group_of {
+  if {[dict exists $glued $name]} continue
+  set segment [list $name]
+  dict set taken $name 1
+  while {[dict exists $successor [lindex $segment end]]} {
+    set next [dict get $successor [lindex $segment end]]
+    if {[dict exists $taken $next]} break
+    lappend segment $next
+    dict set taken $next 1
+  }
+  dict lappend segments $group $segment
+}
+# Rings of glued registers have no head: cut each at one register.
+dict for {name group} $group_of {
+  if {[dict exists $taken $name]} continue
+  set segment [list $name]
+  dict set taken $name 1
+  while {[dict exists $successor [lindex $segment end]]} {
+    set next [dict get $successor [lindex $segment end]]
+    if {[dict exists $taken $next]} break
+    lappend segment $next
+    dict set taken $next 1
+  }
+  dict lappend segments $group $segment
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# A group's segments are cut by x into one column a chain, with equal
+# register counts.  Each chain runs north up the west half of its column and
+# back south down the east half, so both ends lie near its pins on the south
+# edge.
+proc port_x {name} {
+  set box [lindex [[$::block findBTerm $name] getBPins] 0]
+  [$box getBBox] xMin
+}
+
+set limit $chain_limit
+dict for {group entry} $plan {
+  set bits [dict get $entry bits]
+  if {![llength $bits]} continue
+  set bits [lsort -command {apply {{a b} {expr {[port_x "scan_in\[$a\]"] - [port_x "scan_in\[$b\]"]}}}} $bits]
+
+  set placed {}
+  set total 0
+  foreach segment [dict get $segments $group] {
+    lassign [location [$block findInst [lindex $segment 0]]] x y
+    lappend placed [list $x $y $segment]
+    incr total [llength $segment]
+  }
+  set placed [lsort -integer -index 0 $placed]
+
+  set chain_count [llength $bits]
+  set share [expr {double($total) / $chain_count}]
+  set columns [lrepeat $chain_count {}]
+  set count 0
+  foreach item $placed {
+    set column [expr {min($chain_count - 1, int($count / $share))}]
+    lset columns $column [concat [lindex $columns $column] [list $item]]
+    incr count [llength [lindex $item 2]]
+  }
+
+  foreach bit $bits column $columns {
+    set half [expr {[llength $column] / 2}]
+    set up   [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
+    set chain {}
+    foreach item [concat $up $down] {
+      set chain [concat $chain [lindex $item 2]]
+    }
+    if {[llength $chain] > $limit} {
+      error "scan chain $bit: [llength $chain] flip-flops, at most $limit"
+    }
+
+    # Stitch
+    set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$bit"]
+      [$block findBTerm "scan_in\[$bit\]"] connect $previous
+    }
+    foreach name $chain {
+      set inst [$block findInst $name]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "${name}_scan_q"]
+        $output connect $previous
+      }
+    }
+
+    # The port's constant driver goes once the chain takes its place.
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+      }
+      if {!$loads} {
+        foreach iterm [$old getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    puts "scan chain $bit: $group, [llength $chain] flip-flops"
+  }
+}
