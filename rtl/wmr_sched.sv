@@ -53,39 +53,69 @@ module wmr_sched
   localparam int GAP_W         = VERTEX_W + 1;
   localparam int VERTICAL_W    = VERTEX_W;
   localparam int RECORD_USED   = REC_YMAX_LSB + VERTEX_W;
-  localparam int PART_W        = UNIT_W + 3;
-  localparam int HALF_W        = UNIT_W + 6;
-  localparam int PRODUCT_W     = UNIT_W + LINE_W;
-  localparam int SETTLE_CYCLES = 3;
+  localparam int SETTLE_CYCLES = 4;
 
-  typedef enum logic [2:0] {
-    PHASE_IDLE,
-    PHASE_SETTLE,
-    PHASE_COUNT,
-    PHASE_THRESHOLD,
-    PHASE_LOAD,
-    PHASE_DONE
-  } phase_t;
+  // preparation phases, one flag each; none is set while idle or prepared
+  logic in_settle;
+  logic in_count;
+  logic in_threshold;
+  logic in_load;
 
-  phase_t phase;
+  // full adder row: {carry word, sum word}
+  function automatic logic [2*ACC_W-1:0] compress(logic [ACC_W-1:0] a, logic [ACC_W-1:0] b, logic [ACC_W-1:0] c);
+    logic [ACC_W-1:0] sum;
+    logic [ACC_W-1:0] carry;
+
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
   // --------------------------------------------------------------------------
   // Line to prepare
   // --------------------------------------------------------------------------
-  logic [LINE_W:0]   line_following;
-  logic [LINE_W-1:0] line_next;
-
-  assign line_following = {1'b0, line_number} + 1'b1;
-  assign line_next      = (line_following < {1'b0, frame_lines}) ? line_following[LINE_W-1:0] : '0;
-
+  // The line number is registered at the line start, and the line to prepare
+  // follows in the first settling cycle.
+  logic [LINE_W-1:0]          line_started;
+  logic [LINE_W:0]            line_following;
+  logic [LINE_W-1:0]          line_next;
   logic [LINE_W-1:0]          line_target;
-  logic [1:0]                 settle_count;
+  logic [2:0]                 settle_count;
+  logic                       settle_first;
   logic                       read_bank;
   logic [WINDOWS-1:0]         prep_enable;
   logic [WINDOWS*REACH_W-1:0] prep_reach;
 
+  logic                       frame_last;
+
+  // y + 1 is never 0, so line 0 is prepared exactly when the frame ends
+  assign line_following = {1'b0, line_started} + 1'b1;
+  assign frame_last     = line_following >= {1'b0, frame_lines};
+  assign line_next      = frame_last ? '0 : line_following[LINE_W-1:0];
+  assign settle_first   = in_settle & (settle_count == '0);
+
+  // The line start is registered once here, so that its fanout into the
+  // pipeline starts from a local register.
+  logic restart;
+  logic restart_known;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= line_start;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (line_start) begin
+      line_started  <= line_number;
+      restart_known <= line_known;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (settle_first) begin
       line_target <= line_next;
     end
   end
@@ -94,29 +124,29 @@ module wmr_sched
     if (!rst_n) begin
       boundary <= 1'b0;
     end else begin
-      boundary <= line_start & line_known & (line_next == '0);
+      boundary <= settle_first & ~restart & frame_last;
     end
   end
 
   // --------------------------------------------------------------------------
   // Record pipeline control
   // --------------------------------------------------------------------------
-  // r0 is the memory request, r2 the wrapper's read data, r7 the last stage.
+  // r0 is the memory request, r2 the wrapper's read data, r8 the last stage.
   logic [8:0] issue_address;
   logic       issue;
   logic       issue_done;
   logic       flush;
   logic       pipeline_busy;
 
-  logic       r0_valid, r1_valid, r2_valid, r3_valid, r4_valid, r5_valid, r6_valid, r7_valid;
-  logic [7:0] r0_address, r1_address, r2_address, r3_address, r4_address, r5_address, r6_address, r7_address;
+  logic       r0_valid, r1_valid, r2_valid, r3_valid, r4_valid, r5_valid, r6_valid, r7_valid, r8_valid;
+  logic [7:0] r0_address, r1_address, r2_address, r3_address, r4_address, r5_address, r6_address, r7_address, r8_address;
 
   assign issue_done    = issue_address[8];
-  assign issue         = ((phase == PHASE_COUNT) | (phase == PHASE_LOAD)) & ~issue_done & ~flush & ~line_start;
-  assign pipeline_busy = r0_valid | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | r7_valid;
+  assign issue         = (in_count | in_load) & ~issue_done & ~flush & ~restart;
+  assign pipeline_busy = r0_valid | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid | r7_valid | r8_valid;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n || line_start || flush) begin
+    if (!rst_n || restart || flush) begin
       r0_valid <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
@@ -125,6 +155,7 @@ module wmr_sched
       r5_valid <= 1'b0;
       r6_valid <= 1'b0;
       r7_valid <= 1'b0;
+      r8_valid <= 1'b0;
     end else begin
       r0_valid <= issue;
       r1_valid <= r0_valid;
@@ -134,6 +165,7 @@ module wmr_sched
       r5_valid <= r4_valid;
       r6_valid <= r5_valid;
       r7_valid <= r6_valid;
+      r8_valid <= r7_valid;
     end
   end
 
@@ -146,6 +178,7 @@ module wmr_sched
     r5_address <= r4_address;
     r6_address <= r5_address;
     r7_address <= r6_address;
+    r8_address <= r7_address;
   end
 
   // --------------------------------------------------------------------------
@@ -236,19 +269,150 @@ module wmr_sched
   end
 
   // --------------------------------------------------------------------------
-  // Stage r4, vertical gaps, reach and partial products
+  // Stage clocks
   // --------------------------------------------------------------------------
-  // The 12-bit line number is split into four 3-bit groups, so each partial
-  // product is a sum of three shifted copies of the direction component.
-  logic                      r4_clk;
-  logic signed [GAP_W-1:0]   r4_ymin_gap;
-  logic signed [GAP_W-1:0]   r4_ymax_gap;
+  logic r4_clk;
+  logic r5_clk;
+  logic r6_clk;
+  logic r7_clk;
+  logic r8_clk;
+
+  wmr_clock_gate u_gate_r4 (.clk(clk_core), .enable(r3_valid), .test_enable(scan_en), .gated_clk(r4_clk));
+  wmr_clock_gate u_gate_r5 (.clk(clk_core), .enable(r4_valid), .test_enable(scan_en), .gated_clk(r5_clk));
+  wmr_clock_gate u_gate_r6 (.clk(clk_core), .enable(r5_valid), .test_enable(scan_en), .gated_clk(r6_clk));
+  wmr_clock_gate u_gate_r7 (.clk(clk_core), .enable(r6_valid), .test_enable(scan_en), .gated_clk(r7_clk));
+  wmr_clock_gate u_gate_r8 (.clk(clk_core), .enable(r7_valid), .test_enable(scan_en), .gated_clk(r8_clk));
+
+  // --------------------------------------------------------------------------
+  // Line coefficients, stages r4 to r8
+  // --------------------------------------------------------------------------
+  // t_line = t0 + p * uy and d_line = d0 + p * ux, modulo 2^33. The line
+  // number is Booth recoded once a preparation into seven radix-4 digits.
+  // Each digit selects 0, 1 or 2 times the step, inverted for a negative
+  // digit, and the ones that complete those negations form one more row.
+  // Full adder rows reduce the nine rows to four words in r4 and to a sum
+  // and a carry word in r5. Stages r6 to r8 add the two words eleven bits a
+  // stage, because a full-width carry chain does not fit one cycle.
+  localparam int DIGITS = LINE_W / 2 + 1;
+  localparam int ROWS   = DIGITS + 2;
+  localparam int CHUNK  = ACC_W / 3;
+
+  logic [DIGITS-1:0] booth_one;
+  logic [DIGITS-1:0] booth_two;
+  logic [DIGITS-1:0] booth_negative;
+  logic [ACC_W-1:0]  booth_ones;
+  logic [LINE_W+2:0] booth_bits;
+
+  // p with a 0 below bit 0 and two 0s above bit 11
+  assign booth_bits = {2'b00, line_target, 1'b0};
+
+  always_ff @(posedge clk_core) begin
+    if (in_settle) begin
+      for (int j = 0; j < DIGITS; j++) begin
+        booth_one[j]      <= booth_bits[2*j+1] ^ booth_bits[2*j];
+        booth_two[j]      <= (booth_bits[2*j+2] & ~booth_bits[2*j+1] & ~booth_bits[2*j])
+                           | (~booth_bits[2*j+2] & booth_bits[2*j+1] & booth_bits[2*j]);
+        booth_negative[j] <= booth_bits[2*j+2] & ~(booth_bits[2*j+1] & booth_bits[2*j]);
+      end
+    end
+  end
+
+  always_comb begin
+    booth_ones = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      booth_ones[2*j] = booth_negative[j];
+    end
+  end
+
+  logic [ACC_W-1:0]  coef_base [2];
+  logic [UNIT_W-1:0] coef_step [2];
+  logic [ACC_W-1:0]  r8_line_word [2];
+
+  assign coef_base[0] = r3_t0;
+  assign coef_base[1] = r3_d0;
+  assign coef_step[0] = r3_uy;
+  assign coef_step[1] = r3_ux;
+
+  for (genvar c = 0; c < 2; c++) begin : g_coef
+    logic [ACC_W-1:0] row    [ROWS];
+    logic [ACC_W-1:0] second [6];
+    logic [ACC_W-1:0] third  [4];
+    logic [ACC_W-1:0] fourth [3];
+    logic [ACC_W-1:0] step_wide;
+
+    logic [ACC_W-1:0]       r4_word [4];
+    logic [ACC_W-1:0]       r5_sum;
+    logic [ACC_W-1:0]       r5_carry;
+    logic [CHUNK:0]         r6_low;
+    logic [ACC_W-1:CHUNK]   r6_sum;
+    logic [ACC_W-1:CHUNK]   r6_carry;
+    logic [CHUNK-1:0]       r7_low;
+    logic [CHUNK:0]         r7_middle;
+    logic [ACC_W-1:2*CHUNK] r7_sum;
+    logic [ACC_W-1:2*CHUNK] r7_carry;
+
+    assign step_wide = ACC_W'($signed(coef_step[c]));
+
+    // digit rows, the negation ones and the base
+    for (genvar j = 0; j < DIGITS; j++) begin : g_row
+      logic [ACC_W-1:0] multiple;
+
+      assign multiple = booth_two[j] ? (step_wide << 1) : (booth_one[j] ? step_wide : '0);
+      assign row[j]   = (multiple ^ {ACC_W{booth_negative[j]}}) << (2 * j);
+    end
+    assign row[DIGITS]     = booth_ones;
+    assign row[DIGITS + 1] = coef_base[c];
+
+    // 9 rows to 6 and 4
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        {second[2*i+1], second[2*i]} = compress(row[3*i], row[3*i+1], row[3*i+2]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        {third[2*i+1], third[2*i]} = compress(second[3*i], second[3*i+1], second[3*i+2]);
+      end
+    end
+
+    always_ff @(posedge r4_clk) begin
+      r4_word <= third;
+    end
+
+    // 4 words to 3 and 2
+    always_comb begin
+      {fourth[1], fourth[0]} = compress(r4_word[0], r4_word[1], r4_word[2]);
+      fourth[2] = r4_word[3];
+    end
+
+    always_ff @(posedge r5_clk) begin
+      {r5_carry, r5_sum} <= compress(fourth[0], fourth[1], fourth[2]);
+    end
+
+    // carry chain in three pieces
+    always_ff @(posedge r6_clk) begin
+      r6_low   <= {1'b0, r5_sum[CHUNK-1:0]} + {1'b0, r5_carry[CHUNK-1:0]};
+      r6_sum   <= r5_sum[ACC_W-1:CHUNK];
+      r6_carry <= r5_carry[ACC_W-1:CHUNK];
+    end
+
+    always_ff @(posedge r7_clk) begin
+      r7_low    <= r6_low[CHUNK-1:0];
+      r7_middle <= {1'b0, r6_sum[2*CHUNK-1:CHUNK]} + {1'b0, r6_carry[2*CHUNK-1:CHUNK]} + (CHUNK + 1)'(r6_low[CHUNK]);
+      r7_sum    <= r6_sum[ACC_W-1:2*CHUNK];
+      r7_carry  <= r6_carry[ACC_W-1:2*CHUNK];
+    end
+
+    always_ff @(posedge r8_clk) begin
+      r8_line_word[c] <= {r7_sum + r7_carry + CHUNK'(r7_middle[CHUNK]), r7_middle[CHUNK-1:0], r7_low};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage r4, vertical gaps and reach
+  // --------------------------------------------------------------------------
   logic                      r4_take;
   logic [REACH_W-1:0]        r4_reach;
-  logic signed [PART_W-1:0]  r4_t_part [4];
-  logic signed [PART_W-1:0]  r4_d_part [4];
-  logic [ACC_W-1:0]          r4_t0;
-  logic [ACC_W-1:0]          r4_d0;
+  logic signed [GAP_W-1:0]   r4_ymin_gap;
+  logic signed [GAP_W-1:0]   r4_ymax_gap;
   logic [UNIT_W-1:0]         r4_ux;
   logic [UNIT_W-1:0]         r4_uy;
   logic [LEN_W-1:0]          r4_len;
@@ -259,45 +423,24 @@ module wmr_sched
   assign line_y    = $signed({5'b0, line_target, 8'b0});
   assign r3_window = r3_address[7:6];
 
-  wmr_clock_gate u_gate_r4 (.clk(clk_core), .enable(r3_valid), .test_enable(scan_en), .gated_clk(r4_clk));
-
   always_ff @(posedge r4_clk) begin
     r4_ymin_gap <= $signed({r3_ymin[VERTEX_W-1], r3_ymin}) - line_y;
     r4_ymax_gap <= line_y - $signed({r3_ymax[VERTEX_W-1], r3_ymax});
     r4_take     <= prep_enable[r3_window];
     r4_reach    <= prep_reach[r3_window*REACH_W +: REACH_W];
-    r4_t0       <= r3_t0;
-    r4_d0       <= r3_d0;
     r4_ux       <= r3_ux;
     r4_uy       <= r3_uy;
     r4_len      <= r3_len;
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_part
-    logic signed [3:0] group;
-
-    assign group = $signed({1'b0, line_target[3*g +: 3]});
-
-    always_ff @(posedge r4_clk) begin
-      r4_t_part[g] <= PART_W'($signed(r3_uy) * group);
-      r4_d_part[g] <= PART_W'($signed(r3_ux) * group);
-    end
-  end
-
   // --------------------------------------------------------------------------
-  // Stage r5, vertical distance and half products
+  // Stage r5, vertical distance and reach decode
   // --------------------------------------------------------------------------
-  logic                      r5_clk;
   logic                      r5_cross;
-  logic [VERTICAL_W-1:0]         r5_distance;
+  logic [VERTICAL_W-1:0]     r5_distance;
   logic                      r5_take;
-  logic [REACH_W-1:0]        r5_reach;
-  logic signed [HALF_W-1:0]  r5_t_low;
-  logic signed [HALF_W-1:0]  r5_t_high;
-  logic signed [HALF_W-1:0]  r5_d_low;
-  logic signed [HALF_W-1:0]  r5_d_high;
-  logic [ACC_W-1:0]          r5_t0;
-  logic [ACC_W-1:0]          r5_d0;
+  logic [(1<<REACH_W)-1:0]   r5_reach_select;
+  logic [VERTICAL_W-1:0]     r5_reach_mask;
   logic [UNIT_W-1:0]         r5_ux;
   logic [UNIT_W-1:0]         r5_uy;
   logic [LEN_W-1:0]          r5_len;
@@ -309,125 +452,145 @@ module wmr_sched
   assign line_above_ymin = r4_ymin_gap[GAP_W-1] | (r4_ymin_gap == '0);
   assign line_below_ymax = r4_ymax_gap[GAP_W-1];
 
-  wmr_clock_gate u_gate_r5 (.clk(clk_core), .enable(r4_valid), .test_enable(scan_en), .gated_clk(r5_clk));
-
   always_ff @(posedge r5_clk) begin
     r5_cross    <= line_above_ymin & line_below_ymax;
     r5_distance <= line_above_ymin ? VERTICAL_W'(r4_ymax_gap) : VERTICAL_W'(r4_ymin_gap);
     r5_take     <= r4_take;
-    r5_reach    <= r4_reach;
-    r5_t_low    <= HALF_W'(r4_t_part[0]) + (HALF_W'(r4_t_part[1]) <<< 3);
-    r5_t_high   <= HALF_W'(r4_t_part[2]) + (HALF_W'(r4_t_part[3]) <<< 3);
-    r5_d_low    <= HALF_W'(r4_d_part[0]) + (HALF_W'(r4_d_part[1]) <<< 3);
-    r5_d_high   <= HALF_W'(r4_d_part[2]) + (HALF_W'(r4_d_part[3]) <<< 3);
-    r5_t0       <= r4_t0;
-    r5_d0       <= r4_d0;
     r5_ux       <= r4_ux;
     r5_uy       <= r4_uy;
     r5_len      <= r4_len;
   end
 
-  // --------------------------------------------------------------------------
-  // Stage r6, band and products
-  // --------------------------------------------------------------------------
-  logic                        r6_clk;
-  logic                        r6_cross;
-  logic                        r6_take;
-  logic [4:0]                  r6_band;
-  logic signed [PRODUCT_W-1:0] r6_t_product;
-  logic signed [PRODUCT_W-1:0] r6_d_product;
-  logic [ACC_W-1:0]            r6_t0;
-  logic [ACC_W-1:0]            r6_d0;
-  logic [UNIT_W-1:0]           r6_ux;
-  logic [UNIT_W-1:0]           r6_uy;
-  logic [LEN_W-1:0]            r6_len;
+  // one-hot reach and the distance bits at or above 2^(R + 8)
+  for (genvar i = 0; i < (1 << REACH_W); i++) begin : g_reach_select
+    always_ff @(posedge r5_clk) begin
+      r5_reach_select[i] <= r4_reach == REACH_W'(i);
+    end
+  end
 
-  logic [4:0]        reach_shift;
-  logic [4:0]        band_shift;
-  logic              in_reach;
-  logic [3:0]        band_bits;
-
-  // in reach: dv < 2^(R + 8); band 1 + (dv >> (R + 4))
-  assign reach_shift = {1'b0, r5_reach} + 5'd8;
-  assign band_shift  = {1'b0, r5_reach} + 5'd4;
-  assign in_reach    = (r5_distance >> reach_shift) == '0;
-  assign band_bits   = 4'(r5_distance >> band_shift);
-
-  wmr_clock_gate u_gate_r6 (.clk(clk_core), .enable(r5_valid), .test_enable(scan_en), .gated_clk(r6_clk));
-
-  always_ff @(posedge r6_clk) begin
-    r6_cross     <= r5_cross;
-    r6_take      <= r5_take & (r5_cross | in_reach);
-    r6_band      <= r5_cross ? 5'd0 : {1'b0, band_bits[3:0]} + 5'd1;
-    r6_t_product <= PRODUCT_W'(r5_t_low) + (PRODUCT_W'(r5_t_high) <<< 6);
-    r6_d_product <= PRODUCT_W'(r5_d_low) + (PRODUCT_W'(r5_d_high) <<< 6);
-    r6_t0        <= r5_t0;
-    r6_d0        <= r5_d0;
-    r6_ux        <= r5_ux;
-    r6_uy        <= r5_uy;
-    r6_len       <= r5_len;
+  for (genvar i = 0; i < VERTICAL_W; i++) begin : g_reach_mask
+    always_ff @(posedge r5_clk) begin
+      r5_reach_mask[i] <= i >= int'(r4_reach) + 8;
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Stage r7, line coefficients and band test
+  // Stage r6, reach test and band index
   // --------------------------------------------------------------------------
-  logic               r7_clk;
-  logic               r7_cross;
-  logic               r7_take;
-  logic [4:0]         r7_band;
-  logic               r7_below;
-  logic               r7_at;
-  logic [ACC_W-1:0]   r7_t_line;
-  logic [ACC_W-1:0]   r7_d_line;
-  logic [UNIT_W-1:0]  r7_ux;
-  logic [UNIT_W-1:0]  r7_uy;
-  logic [LEN_W-1:0]   r7_len;
+  logic              r6_cross;
+  logic              r6_take;
+  logic              r6_in_reach;
+  logic [3:0]        r6_band_index;
+  logic [UNIT_W-1:0] r6_ux;
+  logic [UNIT_W-1:0] r6_uy;
+  logic [LEN_W-1:0]  r6_len;
+
+  // band index (dv >> (R + 4)) & 15, selected by the one-hot reach
+  logic [3:0] band_index;
+
+  always_comb begin
+    band_index = '0;
+    for (int i = 0; i < (1 << REACH_W); i++) begin
+      band_index = band_index | ({4{r5_reach_select[i]}} & r5_distance[i+4 +: 4]);
+    end
+  end
+
+  always_ff @(posedge r6_clk) begin
+    r6_cross      <= r5_cross;
+    r6_take       <= r5_take;
+    r6_in_reach   <= (r5_distance & r5_reach_mask) == '0;
+    r6_band_index <= band_index;
+    r6_ux         <= r5_ux;
+    r6_uy         <= r5_uy;
+    r6_len        <= r5_len;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage r7, band and band test
+  // --------------------------------------------------------------------------
+  logic              r7_cross;
+  logic              r7_take;
+  logic [4:0]        r7_band;
+  logic              r7_below;
+  logic              r7_at;
+  logic [UNIT_W-1:0] r7_ux;
+  logic [UNIT_W-1:0] r7_uy;
+  logic [LEN_W-1:0]  r7_len;
 
   logic [4:0] threshold;
+  logic [4:0] band;
 
-  wmr_clock_gate u_gate_r7 (.clk(clk_core), .enable(r6_valid), .test_enable(scan_en), .gated_clk(r7_clk));
+  assign band = r6_cross ? 5'd0 : {1'b0, r6_band_index} + 5'd1;
 
   always_ff @(posedge r7_clk) begin
-    r7_cross  <= r6_cross;
-    r7_take   <= r6_take;
-    r7_band   <= r6_band;
-    r7_below  <= r6_band < threshold;
-    r7_at     <= r6_band == threshold;
-    r7_t_line <= r6_t0 + ACC_W'(r6_t_product);
-    r7_d_line <= r6_d0 + ACC_W'(r6_d_product);
-    r7_ux     <= r6_ux;
-    r7_uy     <= r6_uy;
-    r7_len    <= r6_len;
+    r7_cross <= r6_cross;
+    r7_take  <= r6_take & (r6_cross | r6_in_reach);
+    r7_band  <= band;
+    r7_below <= band < threshold;
+    r7_at    <= band == threshold;
+    r7_ux    <= r6_ux;
+    r7_uy    <= r6_uy;
+    r7_len   <= r6_len;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage r8, beat candidate
+  // --------------------------------------------------------------------------
+  logic               r8_cross;
+  logic               r8_take;
+  logic [4:0]         r8_band;
+  logic               r8_below;
+  logic               r8_at;
+  logic [ACC_W-1:0]   r8_t_line;
+  logic [ACC_W-1:0]   r8_d_line;
+  logic [UNIT_W-1:0]  r8_ux;
+  logic [UNIT_W-1:0]  r8_uy;
+  logic [LEN_W-1:0]   r8_len;
+
+  assign r8_t_line = r8_line_word[0];
+  assign r8_d_line = r8_line_word[1];
+
+  always_ff @(posedge r8_clk) begin
+    r8_cross <= r7_cross;
+    r8_take  <= r7_take;
+    r8_band  <= r7_band;
+    r8_below <= r7_below;
+    r8_at    <= r7_at;
+    r8_ux    <= r7_ux;
+    r8_uy    <= r7_uy;
+    r8_len   <= r7_len;
   end
 
   // --------------------------------------------------------------------------
   // Band counts and threshold search
   // --------------------------------------------------------------------------
-  // The search shifts the counts down one band a cycle, so it only ever adds
-  // count[0].
+  // The search shifts the counts down one band a cycle, so it only ever reads
+  // count[0]. It keeps the slots still free, so that the test for T is a
+  // compare and the quota is the free count at T.
   logic [COUNT_W-1:0] count [BANDS];
   logic [4:0]         search_band;
+  logic [SLOT_W-1:0]  search_room;
   logic [COUNT_W-1:0] search_total;
-  logic [COUNT_W:0]   search_next;
+  logic [COUNT_W-1:0] search_next;
   logic               search_over;
+  logic               search_last;
   logic [SLOT_W-1:0]  quota_left;
   logic [SLOT_W-1:0]  slot_next;
   logic [SLOT_W-1:0]  fill_slot;
   logic               fill_done;
 
-  localparam logic [COUNT_W:0] SLOT_LIMIT = (COUNT_W + 1)'(SLOTS);
-
-  assign search_next = {1'b0, search_total} + {1'b0, count[0]};
-  assign search_over = search_next > SLOT_LIMIT;
+  assign search_next = search_total + count[0];
+  assign search_over = count[0] > COUNT_W'(search_room);
+  assign search_last = search_over | (search_band == 5'(BANDS - 1));
   assign fill_done   = fill_slot == SLOT_W'(SLOTS);
 
   for (genvar b = 0; b < BANDS; b++) begin : g_count
     always_ff @(posedge clk_core) begin
-      if (phase == PHASE_SETTLE) begin
+      if (in_settle) begin
         count[b] <= '0;
-      end else if (phase == PHASE_THRESHOLD) begin
+      end else if (in_threshold) begin
         count[b] <= (b == BANDS - 1) ? '0 : count[(b + 1) % BANDS];
-      end else if (phase == PHASE_COUNT && r7_valid && r7_take && r7_band == 5'(b)) begin
+      end else if (in_count && r8_valid && r8_take && r8_band == 5'(b)) begin
         count[b] <= count[b] + 1'b1;
       end
     end
@@ -438,7 +601,9 @@ module wmr_sched
   // --------------------------------------------------------------------------
   // A curve write takes a cycle whose pixel is not valid and has priority. A
   // coefficient beat that it displaces is read again from the memory, so the
-  // record pipeline is flushed back to that record.
+  // record pipeline is flushed back to that record. A restart only clears
+  // spine_valid, because the counters it leaves behind are set up again
+  // before the next pass.
   logic curve_sent;
   logic curve_take;
   logic coef_ready;
@@ -448,10 +613,10 @@ module wmr_sched
   logic spine_clk;
 
   assign curve_take = curve_req & ~curve_sent & ~pixel_valid;
-  assign coef_ready = (phase == PHASE_LOAD) & r7_valid & r7_take & (r7_below | (r7_at & (quota_left != '0))) & ~line_start;
+  assign coef_ready = in_load & r8_valid & r8_take & (r8_below | (r8_at & (quota_left != '0)));
   assign flush      = coef_ready & curve_take;
   assign coef_take  = coef_ready & ~curve_take;
-  assign fill_take  = (phase == PHASE_LOAD) & ~fill_done & ~coef_ready & ~curve_take & ~line_start;
+  assign fill_take  = in_load & ~fill_done & ~coef_ready & ~curve_take;
   assign beat_take  = curve_take | coef_take | fill_take;
 
   logic [SPINE_W-1:0] curve_beat;
@@ -466,13 +631,13 @@ module wmr_sched
 
   always_comb begin
     coef_beat = '0;
-    coef_beat[COEF_T_LSB   +: ACC_W]  = r7_t_line;
-    coef_beat[COEF_D_LSB   +: ACC_W]  = r7_d_line;
-    coef_beat[COEF_UX_LSB  +: UNIT_W] = r7_ux;
-    coef_beat[COEF_UY_LSB  +: UNIT_W] = r7_uy;
-    coef_beat[COEF_LEN_LSB +: LEN_W]  = r7_len;
-    coef_beat[COEF_WIN_LSB +: 2]      = r7_address[7:6];
-    coef_beat[COEF_CROSS_BIT]         = r7_cross;
+    coef_beat[COEF_T_LSB   +: ACC_W]  = r8_t_line;
+    coef_beat[COEF_D_LSB   +: ACC_W]  = r8_d_line;
+    coef_beat[COEF_UX_LSB  +: UNIT_W] = r8_ux;
+    coef_beat[COEF_UY_LSB  +: UNIT_W] = r8_uy;
+    coef_beat[COEF_LEN_LSB +: LEN_W]  = r8_len;
+    coef_beat[COEF_WIN_LSB +: 2]      = r8_address[7:6];
+    coef_beat[COEF_CROSS_BIT]         = r8_cross;
     coef_beat[COEF_USE_BIT]           = 1'b1;
   end
 
@@ -484,7 +649,7 @@ module wmr_sched
       curve_ack   <= 1'b0;
       curve_sent  <= 1'b0;
     end else begin
-      spine_valid <= beat_take;
+      spine_valid <= curve_take | ((coef_take | fill_take) & ~restart);
       curve_ack   <= curve_take;
       curve_sent  <= curve_req & (curve_sent | curve_take);
     end
@@ -500,9 +665,35 @@ module wmr_sched
   // --------------------------------------------------------------------------
   // Preparation sequence
   // --------------------------------------------------------------------------
+  logic settle_end;
+  logic count_end;
+  logic load_end;
+
+  assign settle_end = settle_count == 3'(SETTLE_CYCLES - 1);
+  assign count_end  = issue_done & ~pipeline_busy;
+  assign load_end   = issue_done & ~pipeline_busy & fill_done;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      phase            <= PHASE_IDLE;
+      in_settle    <= 1'b0;
+      in_count     <= 1'b0;
+      in_threshold <= 1'b0;
+      in_load      <= 1'b0;
+    end else if (restart) begin
+      in_settle    <= restart_known;
+      in_count     <= 1'b0;
+      in_threshold <= 1'b0;
+      in_load      <= 1'b0;
+    end else begin
+      in_settle    <= in_settle & ~settle_end;
+      in_count     <= (in_count & ~count_end) | (in_settle & settle_end);
+      in_threshold <= (in_threshold & ~search_last) | (in_count & count_end);
+      in_load      <= (in_load & ~load_end) | (in_threshold & search_last);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
       prepared         <= 1'b0;
       prepared_line    <= '0;
       prepared_enable  <= '0;
@@ -512,52 +703,26 @@ module wmr_sched
     end else begin
       event_slot_drop  <= 1'b0;
       event_cross_drop <= 1'b0;
-
-      if (line_start) begin
-        phase    <= line_known ? PHASE_SETTLE : PHASE_IDLE;
+      if (restart) begin
         prepared <= 1'b0;
-      end else begin
-        case (phase)
-          PHASE_SETTLE: begin
-            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
-              phase <= PHASE_COUNT;
-            end
-          end
-          PHASE_COUNT: begin
-            if (issue_done && !pipeline_busy) begin
-              phase <= PHASE_THRESHOLD;
-            end
-          end
-          PHASE_THRESHOLD: begin
-            if (search_over || search_band == 5'(BANDS - 1)) begin
-              phase <= PHASE_LOAD;
-            end
-          end
-          PHASE_LOAD: begin
-            if (issue_done && !pipeline_busy && fill_done) begin
-              phase            <= PHASE_DONE;
-              prepared         <= 1'b1;
-              prepared_line    <= line_target;
-              prepared_enable  <= prep_enable;
-              prepared_reach   <= prep_reach;
-              event_slot_drop  <= threshold < 5'(BANDS);
-              event_cross_drop <= threshold == '0;
-            end
-          end
-          default: begin
-          end
-        endcase
+      end else if (in_load && load_end) begin
+        prepared         <= 1'b1;
+        prepared_line    <= line_target;
+        prepared_enable  <= prep_enable;
+        prepared_reach   <= prep_reach;
+        event_slot_drop  <= threshold < 5'(BANDS);
+        event_cross_drop <= threshold == '0;
       end
     end
   end
 
   // settings and bank of the active table, after the boundary has settled
   always_ff @(posedge clk_core) begin
-    if (line_start) begin
+    if (restart) begin
       settle_count <= '0;
-    end else if (phase == PHASE_SETTLE) begin
+    end else if (in_settle) begin
       settle_count <= settle_count + 1'b1;
-      if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+      if (settle_end) begin
         read_bank   <= active_bank;
         prep_enable <= active_enable;
         prep_reach  <= active_reach;
@@ -567,10 +732,10 @@ module wmr_sched
 
   // read address, rolled back by a flush
   always_ff @(posedge clk_core) begin
-    if (phase == PHASE_SETTLE || (phase == PHASE_THRESHOLD && (search_over || search_band == 5'(BANDS - 1)))) begin
+    if (in_settle || in_threshold) begin
       issue_address <= '0;
     end else if (flush) begin
-      issue_address <= {1'b0, r7_address};
+      issue_address <= {1'b0, r8_address};
     end else if (issue) begin
       issue_address <= issue_address + 1'b1;
     end
@@ -578,16 +743,18 @@ module wmr_sched
 
   // threshold T, quota and slot counters
   always_ff @(posedge clk_core) begin
-    if (phase == PHASE_COUNT) begin
+    if (in_count) begin
       search_band  <= '0;
+      search_room  <= SLOT_W'(SLOTS);
       search_total <= '0;
-    end else if (phase == PHASE_THRESHOLD) begin
+    end else if (in_threshold) begin
       search_band  <= search_band + 1'b1;
-      search_total <= search_next[COUNT_W-1:0];
+      search_room  <= search_room - SLOT_W'(count[0]);
+      search_total <= search_next;
       slot_next    <= '0;
       if (search_over) begin
         threshold  <= search_band;
-        quota_left <= SLOT_W'(SLOT_LIMIT - {1'b0, search_total});
+        quota_left <= search_room;
         fill_slot  <= SLOT_W'(SLOTS);
       end else if (search_band == 5'(BANDS - 1)) begin
         threshold  <= 5'(BANDS);
@@ -596,7 +763,7 @@ module wmr_sched
       end
     end else if (coef_take) begin
       slot_next <= slot_next + 1'b1;
-      if (!r7_below) begin
+      if (!r8_below) begin
         quota_left <= quota_left - 1'b1;
       end
     end else if (fill_take) begin

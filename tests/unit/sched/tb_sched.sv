@@ -251,6 +251,7 @@ module tb_sched;
   int                 errors;
   int                 curve_sent_count;
   int                 curve_acked;
+  logic               start_before;
   logic               pixel_before;
   logic               curve_before;
   logic [41:0]        curve_fields_before;
@@ -264,6 +265,7 @@ module tb_sched;
 
   // inputs seen in the cycle before each edge
   always @(posedge clk_core) begin
+    start_before        <= line_start;
     pixel_before        <= pixel_valid;
     curve_before        <= curve_req;
     curve_fields_before <= {curve_window, curve_entry, curve_value};
@@ -273,8 +275,14 @@ module tb_sched;
   // beat is seen one cycle after the edge that loaded it.
   always @(posedge clk_core) begin
     if (rst_n) begin
+      // Edges from the one that raised line_start to the one that raised
+      // prepared. The previous line's prepared flag is still seen at the
+      // first two edges.
       prep_cycles++;
-      if (prepared && prep_length < 0) begin
+      if (line_start) begin
+        prep_cycles = 1;
+        prep_length = -1;
+      end else if (prepared && prep_length < 0 && prep_cycles > 2) begin
         prep_length = prep_cycles - 1;
       end
       if (u_sched.flush) begin
@@ -311,11 +319,10 @@ module tb_sched;
         end
       end
 
-      // beats loaded after this edge belong to the new preparation
-      if (line_start) begin
+      // The scheduler registers the line start, so beats loaded from the edge
+      // after the next one on belong to the new preparation.
+      if (start_before) begin
         got_count       = '{default: 0};
-        prep_cycles     = 0;
-        prep_length     = -1;
         prep_curves     = 0;
         slot_drop_seen  = 1'b0;
         cross_drop_seen = 1'b0;
@@ -390,7 +397,9 @@ module tb_sched;
     @(negedge clk_core);
     line_start = 1'b0;
 
-    waited = 1;
+    // the previous line's prepared flag clears two edges after the line start
+    repeat (2) @(negedge clk_core);
+    waited = 3;
     while (!prepared && waited < length) begin
       @(negedge clk_core);
       waited++;
@@ -522,6 +531,7 @@ module tb_sched;
     write_table(50, 2000, 10, 4'b1111, {4'd5, 4'd5, 4'd5, 4'd5});
     run_line(99, 1'b1, 300, 1'b0);
     run_line(49, 1'b1, 20, 1'b0);
+    run_line(49, 1'b1, 450, 1'b0);
     run_line(50, 1'b0, 100, 1'b0);
     run_line(49, 1'b1, 700, 1'b1);
 
