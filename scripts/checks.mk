@@ -82,6 +82,7 @@ checks-selftest:
 	@$(CHECK_PYTHON) scripts/checks_selftest.py --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
 	  --macro-lefs $(SRAM_LEFS)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk stage-slack-selftest
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk xprop-selftest
 
 SELFTEST_DIR := $(BUILD)/checks
 
@@ -102,3 +103,42 @@ stage-slack-selftest:
 	  || { echo "WRONG stage slack bad          failed without naming s2"; cat $(SELFTEST_DIR)/stage_slack_bad.out; exit 1; }
 
 .PHONY: floorplan-check stage-slack slvt-share check-cases checks-selftest stage-slack-selftest
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+# The files are the top's design description with the cell models and the
+# harness.  A missing file fails the compile, which fails the check.
+XPROP_DESIGN  ?= design.json
+XPROP_HARNESS := tests/xprop/tb_xprop.sv
+XPROP_DIR     ?= $(BUILD)/checks/xprop
+XPROP_FILES   ?= $(if $(wildcard $(XPROP_DESIGN)),$(shell $(CHECK_PYTHON) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XPROP_DESIGN)),\
+  $(XPROP_DESIGN)) $(wildcard tb/cells/*.v)
+
+xprop:
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(XPROP_FILES) $(XPROP_HARNESS) > $(XPROP_DIR)/files.f
+	@$(call xprop_sim,$(XPROP_DIR)/files.f,tb_xprop,$(XPROP_DIR)/sim.log); status=$$?; \
+	  grep -E "xprop:|rror" $(XPROP_DIR)/sim.log | head -40; \
+	  if [ $$status -ne 0 ] || ! grep -q "xprop: 0 of .* control outputs unknown" $(XPROP_DIR)/sim.log; then \
+	    echo "xprop: FAIL (log $(XPROP_DIR)/sim.log)"; exit 1; fi; \
+	  echo "xprop: pass"
+
+# A stand-in top with every control output reset must pass, and one with an
+# unreset vout_sof flop must fail on vout_sof alone.
+xprop-selftest:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk xprop \
+	  XPROP_DIR=$(BUILD)/checks/xprop_known XPROP_FILES="rtl/wmr_pkg.sv $(CHECK_CASES)/xprop_known.sv" \
+	  > $(BUILD)/checks/xprop_known.out 2>&1 \
+	  && echo "ok    xprop known              expected pass; got pass" \
+	  || { echo "WRONG xprop known              expected pass"; cat $(BUILD)/checks/xprop_known.out; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk xprop \
+	  XPROP_DIR=$(BUILD)/checks/xprop_unreset XPROP_FILES="rtl/wmr_pkg.sv $(CHECK_CASES)/xprop_unreset.sv" \
+	  > $(BUILD)/checks/xprop_unreset.out 2>&1; then \
+	  echo "WRONG xprop unreset            expected vout_sof unknown; got pass"; exit 1; fi; \
+	  grep -q "xprop: 1 of" $(BUILD)/checks/xprop_unreset.out && grep -q "vout_sof unknown" $(BUILD)/checks/xprop_unreset.out \
+	  && echo "ok    xprop unreset            expected vout_sof unknown; got it" \
+	  || { echo "WRONG xprop unreset            failed otherwise"; cat $(BUILD)/checks/xprop_unreset.out; exit 1; }
+
+.PHONY: xprop xprop-selftest
