@@ -55,9 +55,9 @@ if {$netlist} {
 # ----------------------------------------------------------------------------
 # Endpoints by unit and stage
 # ----------------------------------------------------------------------------
-# A stage register is named sN_ in its unit.  The unit is the instance path
-# above it without array indices (g_eval[3].u_eval is g_eval.u_eval), or the
-# level itself for registers at its top.
+# A stage register is named sN_ in its unit.  The unit is the path of
+# module instances (u_) above it, without generate blocks and indices
+# (g_eval[3].u_eval is u_eval), or the level itself for its own registers.
 set worst {}
 set unconstrained {}
 set constant {}
@@ -65,7 +65,7 @@ foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
   if {![regexp {^(.*)/D$} $name -> register]} continue
   if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $register -> path number]} continue
-  set unit [regsub -all {\[\d+\]} $path ""]
+  set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
   if {$unit eq ""} {
     set unit $level
   }
@@ -104,7 +104,7 @@ if {$stage eq "place"} {
   puts $out "rule: every stage keeps at least $margin ps of setup slack"
 }
 puts $out ""
-puts $out [format "%-24s %5s %9s %10s  %s" unit stage endpoints slack_ps worst_register]
+puts $out [format "%-20s %5s %9s %10s  %s" unit stage endpoints slack_ps worst_register]
 set short 0
 foreach key $keys {
   lassign [dict get $worst $key] slack register
@@ -113,7 +113,7 @@ foreach key $keys {
     incr short
     set flag "  below $margin"
   }
-  puts $out [format "%-24s s%-4s %9d %10.1f  %s%s" [lindex $key 0] [lindex $key 1] \
+  puts $out [format "%-20s s%-4s %9d %10.1f  %s%s" [lindex $key 0] [lindex $key 1] \
     [dict get $count $key] $slack $register $flag]
 }
 dict for {key registers} $constant {
