@@ -2,7 +2,7 @@
 # block.py : register, table and frame behaviour at event level
 # ============================================================================
 
-from .function import (CURVE_ENTRIES, IDENTITY, POINTS, SLOTS, WINDOWS,
+from .function import (CURVE_ENTRIES, EVALS_PER_TILE, IDENTITY, POINTS, SLOTS, TILES, WINDOWS,
                        falloff, flatten, line_minimum_and_parity,
                        schedule, to_signed)
 
@@ -22,7 +22,7 @@ POINT = 0x0100
 CURVE = 0x1000
 
 ID_VALUE = 0x574D5201
-CONFIG_VALUE = 8 | (8 << 8) | (SLOTS << 16)
+CONFIG_VALUE = EVALS_PER_TILE | (TILES << 8) | (SLOTS << 16)
 
 COMMIT_POINTS = 1
 COMMIT_HOMOGRAPHY = 2

@@ -461,8 +461,8 @@ def case_overflow():
     case.write(b.DROP_COUNT, 0)
     case.check(b.DROP_COUNT, 0xFFFF, 0)
 
-    case.note("three outlines crossing line 2 24 times each")
-    for w in range(3):
+    case.note("four outlines crossing line 2 24 times each")
+    for w in range(4):
         case.points(w, zigzag(20 + 30 * w, 440 - 20 * w, 2 + 0.3 * w,
                               4 + w))
     case.write(b.REACH + 3, 3)

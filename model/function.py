@@ -7,7 +7,7 @@ from math import isqrt
 # ----------------------------------------------------------------------------
 # Sizes and formats
 # ----------------------------------------------------------------------------
-EVALS_PER_TILE = 8
+EVALS_PER_TILE = 10
 TILES = 8
 SLOTS = TILES * EVALS_PER_TILE
 WINDOWS = 4

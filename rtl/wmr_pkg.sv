@@ -7,7 +7,7 @@ package wmr_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int EVALS_PER_TILE   = 8;
+  localparam int EVALS_PER_TILE   = 10;
   localparam int TILES            = 8;
   localparam int SLOTS            = TILES * EVALS_PER_TILE;
   localparam int WINDOWS          = 4;
@@ -23,7 +23,7 @@ package wmr_pkg;
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  localparam int TILE_SCAN_CHAINS = 12;
+  localparam int TILE_SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS  = 24;
   localparam int SCAN_CHAINS      = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

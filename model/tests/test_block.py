@@ -48,7 +48,7 @@ def drawn(words):
 def test_reset_values():
     block = b.Block()
     assert block.read(b.ID) == 0x574D5201
-    assert block.read(b.CONFIG) == 0x00400808
+    assert block.read(b.CONFIG) == f.EVALS_PER_TILE | (f.TILES << 8) | (f.SLOTS << 16)
     assert block.read(b.FRAME_LINES) == 2160
     assert block.read(b.CONTROL) == 0
     assert [block.read(b.REACH + w) for w in range(4)] == [4] * 4
@@ -227,9 +227,9 @@ def test_more_crossings_than_slots_sets_cross_drop():
     from model.geometry import zigzag
     block = b.Block()
     block.write(b.FRAME_LINES, 2)
-    for w in range(3):
+    for w in range(4):
         write_window(block, w, zigzag(20 + 30 * w, 440 - 20 * w, 2, 4 + w))
-    block.write(b.CONTROL, 0x7)
+    block.write(b.CONTROL, 0xF)
     block.write(b.FRAME_LINES, 3)
     commit(block)
     for sof in (1, 0, 0, 1, 0, 0):

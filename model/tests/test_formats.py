@@ -3,8 +3,10 @@
 # ============================================================================
 
 import random
+import re
 from fractions import Fraction
 from math import isqrt
+from pathlib import Path
 
 import pytest
 
@@ -242,22 +244,22 @@ def test_exactly_slots_in_reach_drops_nothing():
 
 
 def test_quota_fills_last_band_in_record_order():
-    # 60 records in band 1, then 10 in band 2: 4 of band 2 are loaded.
-    table = [_horizontal(256 * 5 + 8) for _ in range(60)]
+    # SLOTS - 4 records in band 1, then 10 in band 2: 4 of band 2 are loaded.
+    table = [_horizontal(256 * 5 + 8) for _ in range(f.SLOTS - 4)]
     table += [_horizontal(256 * 5 + 300) for _ in range(10)]
     plan = f.schedule(_filled(table), 0xF, (4,) * 4, 5)
     assert plan.threshold == 2
-    assert [s.record for s in plan.slots] == list(range(64))
+    assert [s.record for s in plan.slots] == list(range(f.SLOTS))
     assert plan.slot_drop and not plan.cross_drop
 
 
 def test_more_crossings_than_slots():
     y = 256 * 3
     table = _filled(f.setup((r * 256, y - 100), (r * 256, y + 100))
-                    for r in range(70))
+                    for r in range(f.SLOTS + 6))
     plan = f.schedule(table, 0xF, (4,) * 4, 3)
     assert plan.threshold == 0 and plan.cross_drop
-    assert [s.record for s in plan.slots] == list(range(64))
+    assert [s.record for s in plan.slots] == list(range(f.SLOTS))
 
 
 def test_disabled_window_takes_no_slot():
@@ -307,3 +309,11 @@ def test_cross_bit_marks_a_crossing_left_of_the_pixel():
 def test_vertex_from_pixels_rounds():
     assert f.vertex_from_pixels(-0.003) == -1
     assert f.vertex_from_pixels(1.7 / 256) == 2
+
+
+def test_sizes_follow_the_rtl_package():
+    package = (Path(__file__).resolve().parents[2] / "rtl" / "wmr_pkg.sv").read_text()
+    sizes = dict(re.findall(r"localparam int (\w+)\s*=\s*(\d+);", package))
+    assert int(sizes["EVALS_PER_TILE"]) == f.EVALS_PER_TILE
+    assert int(sizes["TILES"]) == f.TILES
+    assert int(sizes["WINDOWS"]) == f.WINDOWS
