@@ -47,7 +47,6 @@ module wmr_sched
   output logic [SPINE_W-1:0]          spine_data
 );
 
-  localparam int RECORDS       = 256;
   localparam int BANDS         = 17;
   localparam int COUNT_W       = 9;
   localparam int GAP_W         = VERTEX_W + 1;
