@@ -172,14 +172,16 @@ module wmr_video_in
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_sof   <= 1'b0;
+      s1_eol   <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
+      s1_sof   <= s0_valid & s0_sof;
+      s1_eol   <= s0_valid & s0_eol;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    s1_sof  <= s0_valid & s0_sof;
-    s1_eol  <= s0_valid & s0_eol;
     s1_data <= s0_data;
   end
 
@@ -191,20 +193,30 @@ module wmr_video_in
   // --------------------------------------------------------------------------
   localparam int LAG_FIRST = 2;
   localparam int LAG_LAST  = 1 + EVAL_DEPTH;
-  localparam int LAG_W     = 2 + VIDEO_W + WINDOWS + WINDOWS * REACH_W;
+  localparam int LAG_W     = VIDEO_W + WINDOWS + WINDOWS * REACH_W;
 
+  // Valid, start of frame and end of line are reset, so the chain never
+  // carries an unknown frame flag. The rest loads only with a valid pixel.
   for (genvar s = LAG_FIRST; s <= LAG_LAST; s++) begin : g_lag
     logic             prior_valid;
+    logic             prior_sof;
+    logic             prior_eol;
     logic [LAG_W-1:0] prior_pixel;
     logic             stage_clk;
     logic             stage_valid;
+    logic             stage_sof;
+    logic             stage_eol;
     logic [LAG_W-1:0] stage_pixel;
 
     if (s == LAG_FIRST) begin : g_head
       assign prior_valid = s1_valid;
-      assign prior_pixel = {s1_sof, s1_eol, s1_data, s1_enable, s1_reach};
+      assign prior_sof   = s1_sof;
+      assign prior_eol   = s1_eol;
+      assign prior_pixel = {s1_data, s1_enable, s1_reach};
     end else begin : g_body
       assign prior_valid = g_lag[s-1].stage_valid;
+      assign prior_sof   = g_lag[s-1].stage_sof;
+      assign prior_eol   = g_lag[s-1].stage_eol;
       assign prior_pixel = g_lag[s-1].stage_pixel;
     end
 
@@ -218,8 +230,12 @@ module wmr_video_in
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         stage_valid <= 1'b0;
+        stage_sof   <= 1'b0;
+        stage_eol   <= 1'b0;
       end else begin
         stage_valid <= prior_valid;
+        stage_sof   <= prior_sof;
+        stage_eol   <= prior_eol;
       end
     end
 
@@ -229,6 +245,8 @@ module wmr_video_in
   end
 
   assign lag_valid = g_lag[LAG_LAST].stage_valid;
-  assign {lag_sof, lag_eol, lag_data, lag_enable, lag_reach} = g_lag[LAG_LAST].stage_pixel;
+  assign lag_sof   = g_lag[LAG_LAST].stage_sof;
+  assign lag_eol   = g_lag[LAG_LAST].stage_eol;
+  assign {lag_data, lag_enable, lag_reach} = g_lag[LAG_LAST].stage_pixel;
 
 endmodule
