@@ -1,0 +1,107 @@
+{
+  "top": "wmr",
+  "files": [
+    "rtl/wmr_pkg.sv",
+    "rtl/wmr_clock_gate.sv",
+    "rtl/wmr_sync.sv",
+    "rtl/wmr_reset_sync.sv",
+    "rtl/wmr_sram_128x64.sv",
+    "rtl/wmr_sram_256x64.sv",
+    "rtl/wmr_sram_256x32.sv",
+    "rtl/wmr_eval.sv",
+    "rtl/wmr_tile_merge.sv",
+    "rtl/wmr_tile_ctrl.sv",
+    "rtl/wmr_tile.sv",
+    "rtl/wmr_regs.sv",
+    "rtl/wmr_divider.sv",
+    "rtl/wmr_isqrt.sv",
+    "rtl/wmr_subdivide.sv",
+    "rtl/wmr_homography.sv",
+    "rtl/wmr_segment.sv",
+    "rtl/wmr_flatten.sv",
+    "rtl/wmr_video_in.sv",
+    "rtl/wmr_sched.sv",
+    "rtl/wmr_falloff_lane.sv",
+    "rtl/wmr_falloff.sv",
+    "rtl/wmr_video_out.sv",
+    "rtl/wmr.sv",
+    "tb/macros/fakeram_256x64.sv",
+    "tb/macros/fakeram7_128x64.sv",
+    "tb/macros/fakeram7_256x32.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.673,
+      "target_ns": 0.673
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wmr_tb",
+    "files": [
+      "tb/wmr_tb_pkg.sv",
+      "tb/wmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +pace=full",
+      "+test=paced +pace=four",
+      "+test=gaps +pace=random +seed=7",
+      "+test=frames +pace=four",
+      "+test=overflow +pace=full",
+      "+test=curves +pace=random +seed=3",
+      "+test=commits +pace=random +seed=5",
+      "+test=far +pace=full",
+      "+test=reset_core +pace=random +seed=13",
+      "+test=reset_cfg +pace=random +seed=17",
+      "+test=reset_both +pace=four"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "wmr_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/wmr/wmr.func.sdc",
+      "flow/wmr/wmr.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pixel_rate_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
