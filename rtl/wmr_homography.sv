@@ -36,7 +36,6 @@ module wmr_homography
   logic                mul_busy;
   logic                mul_done;
   logic [4:0]          mul_bit;
-  logic [1:0]          mul_window;
   logic [VERTEX_W-1:0] mul_x;
   logic [VERTEX_W-1:0] mul_y;
   logic [PRODUCT_W-1:0]    acc [3];
@@ -45,14 +44,15 @@ module wmr_homography
 
   assign in_ready = !mul_busy && !mul_done;
 
+  // Coefficients of the vertex's window, selected by a one-hot code
+  logic [WINDOWS-1:0] window_select;
+
   always_comb begin
     for (int k = 0; k < 9; k++) begin
-      case (mul_window)
-        2'd0:    coefficient[k] = homography[HOMOG_W*k +: HOMOG_W];
-        2'd1:    coefficient[k] = homography[HOMOG_W*(9+k) +: HOMOG_W];
-        2'd2:    coefficient[k] = homography[HOMOG_W*(18+k) +: HOMOG_W];
-        default: coefficient[k] = homography[HOMOG_W*(27+k) +: HOMOG_W];
-      endcase
+      coefficient[k] = '0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        coefficient[k] = coefficient[k] | ({HOMOG_W{window_select[w]}} & homography[HOMOG_W*(9*w+k) +: HOMOG_W]);
+      end
     end
   end
 
@@ -114,9 +114,11 @@ module wmr_homography
   );
 
   always_ff @(posedge mul_clk) begin
-    mul_x      <= in_x;
-    mul_y      <= in_y;
-    mul_window <= in_window;
+    mul_x <= in_x;
+    mul_y <= in_y;
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_select[w] <= in_window == 2'(w);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -133,7 +133,7 @@ module tb_regs;
   always @(posedge clk_core) begin
     point_ack <= 1'b0;
     curve_ack <= 1'b0;
-    if (!core_rst_n) begin
+    if (core_rst_n !== 1'b1) begin
       pass_remaining <= 0;
       table_waiting  <= 1'b0;
       table_active   <= 1'b0;
@@ -259,7 +259,7 @@ module tb_regs;
 
   // Port rules seen at the pins
   always @(posedge clk_cfg) begin
-    if (!cfg_ack && cfg_rdata != 0) begin
+    if (cfg_rst_n === 1'b1 && !cfg_ack && cfg_rdata != 0) begin
       fail("cfg_rdata is not 0 while cfg_ack is low");
     end
   end
