@@ -335,7 +335,6 @@ module wmr_flatten
 
   wmr_homography u_homography (
     .clk        (pass_clk),
-    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .homography (homography),
     .in_valid   (sub_valid),
