@@ -51,3 +51,52 @@ tool-versions:
 	@$(POPPY) --version
 
 .PHONY: tool-versions
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The routed netlist is proved against a reference written from the RTL, in
+# the functional mode (scan_en held at 0).  The scan outputs, which the
+# RTL ties low, leave both designs.  eqcheck refuses paths through symbolic
+# links and inputs in its working folder, so it runs in the real folder with
+# its inputs one folder below.
+EQCHECK_WALL_S := 1800
+comma := ,
+space := $(subst ,, )
+
+# $(call eqcheck_job,LEVEL,NETLIST,CLOCKS)
+define eqcheck_job
+rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
+$(GATESYN) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
+  --findings $(BUILD)/$(1)/eqcheck/in/ref.findings -o $(BUILD)/$(1)/eqcheck/in/ref.v $($(1)_RTL) \
+  > $(BUILD)/$(1)/logs/eqcheck_ref.log 2>&1
+python3 tools/drop_ports.py $(2) $(BUILD)/$(1)/eqcheck/in/net.v scan_out
+cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages
+$(foreach lib,$(LIBS_SS),zcat -f $(lib) > $(BUILD)/$(1)/eqcheck/in/$(notdir $(lib:.gz=)) &&) true
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_SS),'in/$(notdir $(lib:.gz=))'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(3)]"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+  echo "report_json: eqcheck.json"; } > $(BUILD)/$(1)/eqcheck/job.yaml
+cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > ../logs/eqcheck.log 2>&1; \
+  status=$$?; tail -n 5 ../logs/eqcheck.log; exit $$status
+endef
+
+$(BUILD)/wmr_tile/eqcheck.pass: $(BUILD)/wmr_tile/final.odb tools/drop_ports.py
+	@echo "equivalence: wmr_tile routed netlist against the RTL"
+	@$(call eqcheck_job,wmr_tile,$(BUILD)/wmr_tile/final.v,clk_core)
+	@touch $@
+
+wmr_tile-eqcheck: $(BUILD)/wmr_tile/eqcheck.pass
+
+.PHONY: wmr_tile-eqcheck
