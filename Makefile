@@ -49,6 +49,7 @@ wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 # pdn.tcl) in flow/wmr/, so that the stage rules below serve it as they serve
 # the tile.  It may add the tile's views as inputs of its own stages.
 -include flow/wmr/wmr.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -65,7 +66,12 @@ define signature
 endef
 
 STAGE_SCRIPTS_floorplan := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl
-STAGE_SCRIPTS_place     := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_place     := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl \
+                           flow/lib/fanout_tree.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_cts       := flow/lib/setup.tcl flow/lib/cts.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_grt       := flow/lib/setup.tcl flow/lib/grt.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_route     := flow/lib/setup.tcl flow/lib/route.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_final     := flow/lib/setup.tcl flow/lib/final.tcl flow/lib/report.tcl
 STAGE_SCRIPTS_views     := flow/lib/setup.tcl flow/lib/abstract.tcl flow/lib/timing_view.tcl
 
 # $(call level_rules,LEVEL)
@@ -92,6 +98,58 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	@echo "layout: $(1) place"
 	@$$(call layout,$(1),flow/lib/place.tcl,place)
 
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/place.odb
+
+$(1)-early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-early
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off views
+# ----------------------------------------------------------------------------
+# A level whose placement writes place.odb joins these stages with
+# $(eval $(call closing_rules,LEVEL)).  Each stage writes its database and
+# DEF, and its reports go to reports/STAGE.*.
+
+# $(call stage_rule,LEVEL,STAGE,PREVIOUS)
+define stage_rule
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call signature,$$< $$($(1)_SDC) $(STAGE_SCRIPTS_$(2)) $$(wildcard flow/$(1)/*.tcl))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	@echo "layout: $(1) $(2)"
+	@$$(call layout,$(1),flow/lib/$(2).tcl,$(2))
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+# $(call closing_rules,LEVEL)
+define closing_rules
+$(call stage_rule,$(1),cts,place)
+$(call stage_rule,$(1),grt,cts)
+$(call stage_rule,$(1),route,grt)
+$(call stage_rule,$(1),final,route)
+
+$(BUILD)/$(1)/reports/grt.congestion.txt: $(BUILD)/$(1)/grt.odb
+	@sed -n '/Final congestion report/,/Tightest area/p' $(BUILD)/$(1)/logs/grt.log > $$@
+	@grep -q 'Tightest area' $$@ || { echo "no congestion report in $(BUILD)/$(1)/logs/grt.log"; exit 1; }
+	@cat $$@
+
+$(BUILD)/$(1)/reports/route.png: $(BUILD)/$(1)/route.odb flow/lib/picture.tcl
+	@echo "picture: $(1) route"
+	@$$(call picture,$(1),$(BUILD)/$(1)/route.def,$$@)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds_merge.py
+	@echo "gds: $(1)"
+	@$$(call gds_merge,$(1),$(BUILD)/$(1)/final.def,$$@)
+
 $(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/$(VIEW_SOURCE).odb FORCE
 	$$(call signature,$$< $$($(1)_SDC) $(STAGE_SCRIPTS_views) $$(wildcard flow/$(1)/*.tcl),$(VIEW_CORNERS))
 
@@ -103,22 +161,40 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sig
 	  VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$(corner) \
 	  $$(call layout,$(1),flow/lib/timing_view.tcl,timing_view_$$(corner)) && ) true
 
-$(1)-synth:     $(BUILD)/$(1)/synth.v
-$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
-$(1)-place:     $(BUILD)/$(1)/place.odb
-$(1)-views:     $(BUILD)/$(1)/views/$(1).lef
+$(1)-picture: $(BUILD)/$(1)/reports/grt.congestion.txt $(BUILD)/$(1)/reports/route.png
+$(1)-gds:     $(BUILD)/$(1)/final.gds
+$(1)-views:   $(BUILD)/$(1)/views/$(1).lef
 
-$(1)-early: $(BUILD)/$(1)/place.odb
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
-
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-early
+.PHONY: $(1)-picture $(1)-gds $(1)-views
 endef
 
-# Views come from the latest stage that the flow reaches.
-VIEW_SOURCE  ?= place
+# ----------------------------------------------------------------------------
+# Pictures and streams
+# ----------------------------------------------------------------------------
+# $(call picture,LEVEL,DEF,PNG)
+define picture
+LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=flow/$(1) PLATFORM_DIR='$(PLATFORM_DIR)' \
+TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PICTURE_DEF=$(2) PICTURE=$(abspath $(3)) \
+PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
+openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+endef
+
+# The cells' layouts are merged by KLayout with the platform's layer map.
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call gds_merge,LEVEL,DEF,GDS)
+define gds_merge
+klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd def=$(2) -rd out=$(3) \
+  > $(BUILD)/$(1)/logs/gds.log 2>&1 && tail -n 1 $(BUILD)/$(1)/logs/gds.log
+endef
+
+# Views come from the routed and filled database.
+VIEW_SOURCE  ?= final
 VIEW_CORNERS := SS TT FF
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(eval $(call closing_rules,wmr_tile))
 
 # Short names
 tile-%: wmr_tile-% ;
@@ -127,13 +203,21 @@ top-%: wmr-% ;
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The tile is taken through detailed routing, and its routed netlist is
+# proved equal to the RTL.
+wmr_tile-ci: wmr_tile-final wmr_tile-picture wmr_tile-eqcheck
+
 ci-flow: $(foreach level,$(LEVELS),$(level)-place $(level)-early)
+
+.PHONY: wmr_tile-ci
 
 # ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 help:
-	@echo "make LEVEL-STAGE, LEVEL one of $(LEVELS) (tile, top), STAGE one of synth floorplan place views early"
+	@echo "make LEVEL-STAGE, LEVEL one of $(LEVELS) (tile, top), STAGE one of synth floorplan place early"
+	@echo "make tile-STAGE, STAGE one of cts grt route final picture gds views eqcheck"
+	@echo "make tile-ci       the tile through detailed routing, with the proof of its routed netlist"
 	@echo "make ci-flow       every level through placement and the early sign-off run"
 	@echo "make tool-versions"
 

@@ -1,12 +1,12 @@
 # ============================================================================
-# abstract.tcl : LEF abstract of a placed or routed block
+# abstract.tcl : LEF abstract and netlist of a routed block
 # ============================================================================
 
 source flow/lib/setup.tcl
 
-set source_stage $::env(VIEW_SOURCE)
-load_stage $source_stage
+set clock_tree_built 1
+load_stage $::env(VIEW_SOURCE)
 
 file mkdir $level_dir/views
 write_abstract_lef -bloat_occupied_layers $level_dir/views/$level.lef
-write_verilog $level_dir/views/$level.v
+write_verilog -remove_cells [get_lib_cells [concat $fill_cells $tap_cell]] $level_dir/views/$level.v

@@ -5,6 +5,7 @@
 source flow/lib/setup.tcl
 source flow/lib/pins.tcl
 source flow/lib/report.tcl
+source flow/lib/fanout_tree.tcl
 
 load_stage floorplan
 set_max_fanout $max_fanout [current_design]
@@ -23,6 +24,9 @@ source flow/lib/scan_stitch.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 buffer_ports
+foreach port $fanout_trees {
+  build_fanout_tree $port $fanout_leaf_cell $fanout_branch_cell $fanout_limit
+}
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

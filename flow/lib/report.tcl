@@ -42,7 +42,37 @@ proc vt_shares {} {
   return $counts
 }
 
-proc report_stage {stage} {
+# Clock arrival at the registers, read once the tree stands: mean, earliest
+# and latest register (the spread is the tree's global skew)
+proc report_clock_tree {out} {
+  report_clock_skew -digits 1 > $out.clock_skew.txt
+  report_clock_skew -hold -digits 1 >> $out.clock_skew.txt
+  report_clock_latency -digits 1 > $out.clock_latency.txt
+  set figures {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low  [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      dict set figures ${name}_arrival_${corner}_ps [format "%.1f mean, %.1f to %.1f, spread %.1f" \
+        $mean $low $high [expr {$high - $low}]]
+    }
+  }
+  return $figures
+}
+
+# Markers in a report of the router's checker, one 'violation type' line each
+proc marker_count {path} {
+  set stream [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Extra figures are given as a dict of name and value.
+proc report_stage {stage {extra {}}} {
   set out $::level_dir/reports/$stage
 
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
@@ -53,19 +83,29 @@ proc report_stage {stage} {
     > $out.electrical.txt
 
   set block [ord::get_db_block]
+  # Utilization counts taps and leaves out fill, over the rows of the core.
   set cell_area 0.0
+  set tap_area 0.0
   set cells 0
   set flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^TAPCELL} [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     incr cells
     if {[$inst findITerm SI] ne "NULL"} { incr flops }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
   }
   set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
 
   set summary [open $out.summary.txt w]
   puts $summary [format "%-22s %s" stage $stage]
@@ -75,9 +115,15 @@ proc report_stage {stage} {
   puts $summary [format "%-22s %d" cells $cells]
   puts $summary [format "%-22s %d" flops $flops]
   puts $summary [format "%-22s %.1f" cell_area_um2 [expr {$cell_area / $dbu / $dbu}]]
-  puts $summary [format "%-22s %.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
+  puts $summary [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $tap_area) / $row_area}]]
   dict for {vt share} [vt_shares] {
     puts $summary [format "%-22s %.1f" vt_${vt}_pct $share]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set extra [dict merge [report_clock_tree $out] $extra]
+  }
+  dict for {name value} $extra {
+    puts $summary [format "%-22s %s" $name $value]
   }
   puts $summary ""
   puts $summary [format "%-6s %6s %10s  %s" stage flops slack_ps worst_register]

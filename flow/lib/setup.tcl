@@ -12,10 +12,18 @@ set platform  $::env(PLATFORM_DIR)
 # ----------------------------------------------------------------------------
 # Defaults, which the level's setup.tcl may change
 set timing_corners   {SS}
+set closing_corners  {SS}
 set test_enables     {}
 set signal_layers    M2-M6
 set clock_layers     M2-M6
 set place_density    0.60
+set fanout_trees     {}
+set clock_wire_layer {}
+set setup_margin     0
+set hold_margin      0
+set route_adjustments {}
+set antenna_diode    {}
+set fill_cells       {}
 set layout_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL*}
 
 source $flow_dir/setup.tcl
@@ -30,11 +38,20 @@ proc read_kit_lefs {} {
   }
 }
 
+# With several corners each library is read for its own corner, so that
+# repair sees setup at the slow corner and hold at the fast one together.
 proc read_kit_libs {} {
-  foreach corner $::timing_corners {
-    foreach lib $::env(LIBS_$corner) {
-      read_liberty $lib
+  if {[llength $::timing_corners] > 1} {
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+      foreach lib $::env(LIBS_$corner) {
+        read_liberty -corner $corner $lib
+      }
     }
+    return
+  }
+  foreach lib $::env(LIBS_[lindex $::timing_corners 0]) {
+    read_liberty $lib
   }
 }
 
@@ -53,12 +70,29 @@ proc read_constraints {} {
     set_false_path -from [get_ports $port]
   }
   source $::platform/setRC.tcl
+  if {$::clock_wire_layer ne ""} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_dont_use $::layout_dont_use
 }
 
+# Stages behind the clock tree set clock_tree_built before they load, so
+# that the SDC's port budgets count from the tree's mean arrival.
 proc load_stage {stage} {
   read_kit_libs
   read_db $::level_dir/$stage.odb
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  write_db  $::level_dir/$stage.odb
+  write_def $::level_dir/$stage.def
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+proc extract_routed {} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 }

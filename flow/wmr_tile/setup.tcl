@@ -6,9 +6,10 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # The core is sized from the synthesized cell area, for 68% utilization after
-# routing and 15% growth from synthesis to routing, in a tall 42 by 224 shape.
+# routing and 26% growth from synthesis to routing (17% of it by placement),
+# in a tall 42 by 224 shape.
 set target_utilization 0.68
-set layout_growth      1.15
+set layout_growth      1.26
 set core_aspect        [expr {224.0 / 42.0}]
 set core_margin        1.08
 
@@ -48,3 +49,38 @@ set chain_limit   500
 # ----------------------------------------------------------------------------
 set place_density 0.70
 set max_fanout    24
+
+# Scan enable tree, built after timing-driven placement
+set fanout_trees       {scan_en}
+set fanout_leaf_cell   BUFx4f_ASAP7_75t_R
+set fanout_branch_cell BUFx6f_ASAP7_75t_R
+set fanout_limit       20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um, and the tree is routed on
+# M5 at 19, so its estimate takes M5.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers     {BUFx12f_ASAP7_75t_SL}
+set clock_max_skew    25
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both.  Hold keeps 10 ps in
+# hand, because flat timing across both levels reads a block's hold 4 to
+# 6 ps worse than the block alone.
+set closing_corners {SS FF}
+set setup_margin    5
+set hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustments {}
+# Each threshold flavour gets fill of its own implant.
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
