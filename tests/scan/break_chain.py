@@ -59,6 +59,7 @@ def main():
         change = f"{following} SI moved to {source}, skipping {victim}"
 
     Path(args.out).write_text(text)
+    Path(args.out).with_suffix(".chain").write_text(f"{chain['chain']}\n")
     print(f"break_chain: chain {chain['chain']}, {change}")
 
 

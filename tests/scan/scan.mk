@@ -60,28 +60,43 @@ scan-shift-top: $(SCAN_SOURCES)
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# Two copies of the tile's netlist each break one chain: one flip-flop's scan
-# input left undriven, and one flip-flop skipped.  Each must fail the trace,
-# and fail the simulation against the chains of the good netlist.
+# Copies of each level's netlist break one chain of the level's own
+# flip-flops, with one scan input left undriven or one flip-flop skipped.
+# Each copy must fail the trace, and fail the simulation against the chains
+# of the good netlist in the broken chain and no other.
 SCAN_MUTANTS := open skip
 
-scan-shift-selftest: scan-shift-tile tests/scan/break_chain.py
-	@set -e; netlist='$(call scan_netlist,wmr_tile)'; \
-	  for mode in $(SCAN_MUTANTS); do \
-	    out=$(SCAN_DIR)/selftest/$$mode; mkdir -p $$out; \
-	    $(SCAN_PYTHON) tests/scan/break_chain.py --netlist $$netlist \
-	      --chains $(SCAN_DIR)/wmr_tile/chains.json --mode $$mode --out $$out/wmr_tile.v; \
-	    if $(call scan_prepare,wmr_tile,$$out/wmr_tile.v,$$out/trace) > $$out/trace.log 2>&1; then \
-	      echo "scan selftest: FAIL, the trace passed the $$mode mutant"; exit 1; fi; \
-	    grep '^problem' $$out/trace.log | head -3; \
-	    $(call scan_prepare,wmr_tile,$$out/wmr_tile.v,$$out/sim,--expect $(SCAN_DIR)/wmr_tile/chains.json) \
-	      > $$out/sim_prepare.log 2>&1 || { cat $$out/sim_prepare.log; exit 1; }; \
-	    if ( $(call scan_run,$$out/sim) ); then \
-	      echo "scan selftest: FAIL, the simulation passed the $$mode mutant"; exit 1; fi; \
-	    grep -q 'SCAN SHIFT FAIL' $$out/sim/sim.log || \
-	      { echo "scan selftest: FAIL, the $$mode mutant's simulation did not finish"; exit 1; }; \
-	    echo "scan selftest: $$mode mutant fails the trace and the simulation"; \
-	  done; \
-	  echo "SCAN SELFTEST PASS"
+scan_block_wmr_tile :=
+scan_block_wmr       = --block-netlist $(call scan_netlist,wmr_tile)
+
+# $(call scan_mutants,LEVEL)
+define scan_mutants
+set -e; netlist='$(call scan_netlist,$(1))'; \
+  for mode in $(SCAN_MUTANTS); do \
+    out=$(SCAN_DIR)/selftest/$(1)/$$mode; mkdir -p $$out; \
+    $(SCAN_PYTHON) tests/scan/break_chain.py --netlist $$netlist \
+      --chains $(SCAN_DIR)/$(1)/chains.json --mode $$mode --out $$out/$(1).v; \
+    if $(call scan_prepare,$(1),$$out/$(1).v,$$out/trace,$(scan_block_$(1))) > $$out/trace.log 2>&1; then \
+      echo "scan selftest: FAIL, the trace passed the $(1) $$mode copy"; exit 1; fi; \
+    grep '^problem' $$out/trace.log | cut -c1-160 | head -3; \
+    $(call scan_prepare,$(1),$$out/$(1).v,$$out/sim,$(scan_block_$(1)) --expect $(SCAN_DIR)/$(1)/chains.json) \
+      > $$out/sim_prepare.log 2>&1 || { cat $$out/sim_prepare.log; exit 1; }; \
+    if $(call scan_run,$$out/sim); then \
+      echo "scan selftest: FAIL, the simulation passed the $(1) $$mode copy"; exit 1; fi; \
+    chain=$$(cat $$out/$(1).chain); \
+    grep -q "SCAN SHIFT FAIL $(1): 1 of" $$out/sim/sim.log && \
+      grep -q "^chain $$chain: .*fail" $$out/sim/sim.log || \
+      { echo "scan selftest: FAIL, the $(1) $$mode copy did not fail chain $$chain alone"; exit 1; }; \
+    echo "scan selftest: the $(1) $$mode copy fails the trace and the simulation of chain $$chain alone"; \
+  done
+endef
+
+SCAN_SELFTEST_LEVELS ?= wmr_tile wmr
+scan_target_wmr_tile := scan-shift-tile
+scan_target_wmr      := scan-shift-top
+
+scan-shift-selftest: $(foreach level,$(SCAN_SELFTEST_LEVELS),$(scan_target_$(level))) tests/scan/break_chain.py
+	@$(foreach level,$(SCAN_SELFTEST_LEVELS),$(call scan_mutants,$(level)) && ) true
+	@echo "SCAN SELFTEST PASS $(SCAN_SELFTEST_LEVELS)"
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-selftest
