@@ -77,12 +77,13 @@ set curve_srams   [by_name $curve_srams]
 # Each region is sized from its own cells with the growth to routing, and
 # from its SRAMs with their halos.
 set east [east_units $block]
+map_regions $block $east
 set cell_area {west 0.0 east 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  dict set cell_area [region_of $inst $east] \
-    [expr {[dict get $cell_area [region_of $inst $east]] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  dict set cell_area [region_of $inst] \
+    [expr {[dict get $cell_area [region_of $inst]] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
 proc sram_area {srams} {
@@ -331,7 +332,7 @@ foreach iterm $loads {
   if {[dict exists $leaf_nets [$inst getName]]} {
     set net [dict get $leaf_nets [$inst getName]]
   } else {
-    set net [dict get $leaf_nets [region_of $inst $east]]
+    set net [dict get $leaf_nets [region_of $inst]]
   }
   $iterm disconnect
   $iterm connect $net
@@ -366,7 +367,7 @@ foreach tile $tiles {
 }
 
 # Scan pins of the top chains, in pairs below their region
-set plan [scan_plan $block $east]
+set plan [scan_plan $block]
 foreach {region x0 x1} [list west $core_x0 [expr {$core_x0 + $west_width}] east [expr {$core_x1 - $east_width}] $core_x1] {
   set bits {}
   dict for {group entry} $plan {

@@ -19,7 +19,7 @@ set_max_fanout $max_fanout [current_design]
 # First placement and scan stitch
 # ----------------------------------------------------------------------------
 # Macros, tiles and trunk buffers keep the places that the floorplan gave.
-global_placement -density $place_density -pad_left 1 -pad_right 1 -skip_io
+global_placement -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
 write_db $level_dir/place_global.odb
 
@@ -28,7 +28,7 @@ write_db $level_dir/place_global.odb
 # ----------------------------------------------------------------------------
 buffer_ports
 global_placement -incremental -timing_driven -routability_driven \
-  -density $place_density -pad_left 1 -pad_right 1 -skip_io
+  -density $place_density -skip_io
 estimate_parasitics -placement
 repair_design
 detailed_placement

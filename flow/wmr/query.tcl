@@ -46,9 +46,40 @@ proc east_units {block} {
   return [dict keys $units]
 }
 
-proc region_of {inst east} {
-  if {[unit_of $inst] in $east} {
-    return east
+# Synthesis leaves many cells without a unit name.  Each such cell takes the
+# region of the nearest named cell, found breadth first over signal nets of
+# at most 64 pins, so that clock, reset and scan enable nets join nothing and
+# no path runs through a macro.
+proc map_regions {block east} {
+  set region {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set unit [unit_of $inst]
+    if {$unit eq ""} continue
+    dict set region [$inst getName] [expr {$unit in $east ? "east" : "west"}]
+    lappend queue $inst
+  }
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    set side [dict get $region [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 64} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $region [$neighbour getName]] || [[$neighbour getMaster] isBlock]} continue
+        dict set region [$neighbour getName] $side
+        lappend queue $neighbour
+      }
+    }
+  }
+  set ::regions $region
+}
+
+proc region_of {inst} {
+  if {[dict exists $::regions [$inst getName]]} {
+    return [dict get $::regions [$inst getName]]
   }
   return west
 }
@@ -120,12 +151,12 @@ proc clock_of {inst} {
 # scan_in bits that no tile reads belong to the top.  Each region and clock
 # gets chains of at most 500 flip-flops, the spare chains go to the larger
 # groups, and chains take the free bits in the order cfg, west core, east.
-proc scan_plan {block east} {
+proc scan_plan {block} {
   set limit $::chain_limit
   set counts {west,clk_cfg 0 west,clk_core 0 east,clk_core 0 east,clk_cfg 0}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    dict incr counts "[region_of $inst $east],[clock_of $inst]"
+    dict incr counts "[region_of $inst],[clock_of $inst]"
   }
   if {[dict get $counts east,clk_cfg]} {
     error "scan plan: clk_cfg registers in the east region"

@@ -3,8 +3,8 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set east  [east_units $block]
-set plan  [scan_plan $block $east]
+map_regions $block [east_units $block]
+set plan [scan_plan $block]
 
 proc location {inst} {
   lassign [$inst getLocation] x y
@@ -20,22 +20,40 @@ proc location {inst} {
 set group_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  dict set group_of [$inst getName] "[region_of $inst $east],[clock_of $inst]"
+  dict set group_of [$inst getName] "[region_of $inst],[clock_of $inst]"
+}
+
+# The register that a register's output alone feeds, through at most three
+# single-load buffers or inverters, or nothing.
+proc next_register {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    if {[llength [$net getBTerms]]} break
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {[[[lindex $loads 0] getMTerm] getName] eq "D" && [$cell findITerm SI] ne "NULL"} {
+      return [$cell getName]
+    }
+    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm Y] getNet]
+  }
+  return ""
 }
 
 set successor {}
 set glued {}
 dict for {name group} $group_of {
-  set net [[[$block findInst $name] findITerm QN] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$load getName] eq $name || [[$iterm getMTerm] getName] ne "D"} continue
-    if {[dict exists $group_of [$load getName]] && [dict get $group_of [$load getName]] eq $group} {
-      dict set successor $name [$load getName]
-      dict set glued [$load getName] 1
-    }
-  }
+  set next [next_register [$block findInst $name]]
+  if {$next eq "" || $next eq $name || ![dict exists $group_of $next]} continue
+  if {[dict get $group_of $next] ne $group} continue
+  dict set successor $name $next
+  dict set glued $next 1
 }
 
 set segments {}

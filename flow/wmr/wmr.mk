@@ -95,6 +95,6 @@ wmr-picture:   $(BUILD)/wmr/wmr.png
 wmr-power:     signoff/wmr.power.toml
 
 wmr-early: $(BUILD)/wmr/place.def
-	signoff run signoff/wmr.toml --early $(BUILD)/wmr/place.def
+	signoff run signoff/wmr.toml --early $(BUILD)/wmr/place.def -D tile_views=$(TILE_VIEWS)
 
 .PHONY: wmr-synth wmr-floorplan wmr-grid wmr-place wmr-picture wmr-power wmr-early

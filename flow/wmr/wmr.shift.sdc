@@ -49,12 +49,32 @@ set_output_delay {*}$core_side -max 300 [get_ports {vout_*}]
 set_output_delay {*}$core_side -min 0   [get_ports {vout_*}]
 
 # ----------------------------------------------------------------------------
-# Scan ports (clk_core)
+# Scan ports
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$core_side -max 2500 [get_ports {scan_in*}]
-set_input_delay  {*}$core_side -min 0    [get_ports {scan_in*}]
-set_output_delay {*}$core_side -max 2500 [get_ports {scan_out*}]
-set_output_delay {*}$core_side -min 0    [get_ports {scan_out*}]
+# The first top chain, after the tiles' chains, holds the clk_cfg registers,
+# so its ports count from clk_cfg.
+set cfg_chain [llength [get_pins u_tile*/scan_in*]]
+set cfg_names [list "scan_in\[$cfg_chain\]" "scan_out\[$cfg_chain\]"]
+set core_scan_in  {}
+set core_scan_out {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_name $port]
+  if {$name in $cfg_names} continue
+  if {[string match scan_in* $name]} {
+    lappend core_scan_in $port
+  } else {
+    lappend core_scan_out $port
+  }
+}
+
+set_input_delay  {*}$core_side -max 2500 $core_scan_in
+set_input_delay  {*}$core_side -min 0    $core_scan_in
+set_output_delay {*}$core_side -max 2500 $core_scan_out
+set_output_delay {*}$core_side -min 0    $core_scan_out
+set_input_delay  {*}$cfg_side  -max 2500 [get_ports "scan_in\[$cfg_chain\]"]
+set_input_delay  {*}$cfg_side  -min 0    [get_ports "scan_in\[$cfg_chain\]"]
+set_output_delay {*}$cfg_side  -max 2500 [get_ports "scan_out\[$cfg_chain\]"]
+set_output_delay {*}$cfg_side  -min 0    [get_ports "scan_out\[$cfg_chain\]"]
 
 # ----------------------------------------------------------------------------
 # Register port (clk_cfg)
