@@ -26,7 +26,22 @@ write_db $level_dir/place_global.odb
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
+# Scan ports that run straight to a tile pin below it get no port buffer,
+# since the regions that could hold one lie far off to the side.
+set straight {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "wmr_tile"} {
+      lappend straight [$net getName]
+      break
+    }
+  }
+}
+set_dont_touch [get_nets $straight]
 buffer_ports
+unset_dont_touch [get_nets $straight]
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -skip_io
 estimate_parasitics -placement
@@ -37,6 +52,10 @@ report_stage global_place
 # ----------------------------------------------------------------------------
 # Timing repair at the slow corner
 # ----------------------------------------------------------------------------
+# A second round repairs what legalization moved.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
