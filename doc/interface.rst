@@ -89,7 +89,8 @@ DROP_COUNT         0x0006       RW      0        bits 15:0 lines with a dropped
                                                  segment, saturating; any write
                                                  clears it
 REACH              0x0010+w     RW      4        bits 3:0 reach exponent R of
-                                                 window w, 1 to 10
+                                                 window w, 1 to 10; a write
+                                                 outside is clamped to 1 or 10
 HOMOGRAPHY         0x0020+16w+k RW      see 3.5  coefficient hk of window w,
                                                  k = 0 to 8 (shadow set)
 POINT_X            0x0100+2i    WO      0        bits 23:0 x of control point i

@@ -41,6 +41,8 @@ TABLE_ACTIVE = 1 << 19
 
 RESET_FRAME_LINES = 2160
 RESET_REACH = 4
+REACH_LOW = 1
+REACH_HIGH = 10
 MAX_LINE = 4095
 
 # ----------------------------------------------------------------------------
@@ -211,7 +213,7 @@ class Block:
         elif REACH <= addr < REACH + WINDOWS:
             if self._reject():
                 return
-            self.reach[addr - REACH] = data & 0xF
+            self.reach[addr - REACH] = min(max(data & 0xF, REACH_LOW), REACH_HIGH)
         elif self._homography_slot(addr) is not None:
             if self._reject():
                 return

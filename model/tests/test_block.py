@@ -260,3 +260,10 @@ def test_start_of_frame_after_a_short_last_line_is_unprepared():
     block.write(b.STATUS, 0x3F)
     assert not drawn(line(block, sof=True))
     assert block.read(b.STATUS) & 0x3F == b.LINE_UNPREPARED
+
+
+def test_reach_writes_are_clamped():
+    block = b.Block()
+    for written, held in ((0, 1), (1, 1), (10, 10), (11, 10), (15, 10), (0x17, 7)):
+        block.write(b.REACH + 2, written)
+        assert block.read(b.REACH + 2) == held
