@@ -26,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chains.json of the good netlist")
-    parser.add_argument("--mode", choices=("open", "skip"), required=True)
+    parser.add_argument("--mode", choices=("open", "skip", "gate"), required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -41,6 +41,23 @@ def main():
     flops = [name for name in chain["flops"] if "/" not in name]
     position = len(flops) // 2
     victim = flops[position]
+
+    if args.mode == "gate":
+        # The first clock gate's test enable goes to a net that nothing
+        # drives, so its registers take no defined clock in shift.
+        head = re.search(r"\n\s*(ICG\w+)\s+(\S+)\s*\(", text)
+        if not head:
+            sys.exit("break_chain: no clock gate in the netlist")
+        end = text.index(";", head.end())
+        pin = re.compile(r"\.SE\(\s*([^)]*?)\s*\)").search(text, head.end(), end)
+        if not pin:
+            sys.exit(f"break_chain: clock gate {head.group(2)} has no SE connection")
+        text = text[:pin.start(1)] + "scan_break_open" + text[pin.end(1):]
+        text = re.sub(r"(\n\s*wire\s)", r"\n wire scan_break_open;\1", text, count=1)
+        Path(args.out).write_text(text)
+        Path(args.out).with_suffix(".chain").write_text("any\n")
+        print(f"break_chain: clock gate {head.group(2)} SE left undriven")
+        return
 
     if args.mode == "open":
         # The flop's scan input goes to a net that nothing drives.

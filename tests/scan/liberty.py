@@ -328,14 +328,20 @@ def write_model(cell, clock_to_q):
         if kind == "ff":
             if "clear" in attrs or "preset" in attrs:
                 raise LibertyError(f"{cell.name}: flip-flop with clear or preset has no model")
-            clock = parse_function(attrs["clocked_on"])
+            clock = verilog(parse_function(attrs["clocked_on"]))
             next_state = verilog(parse_function(attrs["next_state"]))
-            edge = f"posedge {clock[1]}" if clock[0] == "var" else None
-            if clock[0] == "not" and clock[1][0] == "var":
-                edge = f"negedge {clock[1][1]}"
-            if not edge:
-                raise LibertyError(f"{cell.name}: clock '{attrs['clocked_on']}' has no model")
-            lines.append(f"  always @({edge}) {states[0]} <= #{clock_to_q} {next_state};")
+            # An edge from or to an unknown level may be a rising edge, so
+            # it leaves the state unknown, as a clock gate with an unknown
+            # enable must.
+            lines.append(f"  wire clock = {clock};")
+            lines.append("  reg clock_before;")
+            lines.append("  always @(clock) begin")
+            lines.append("    if (clock_before === 1'b0 && clock === 1'b1)")
+            lines.append(f"      {states[0]} <= #{clock_to_q} {next_state};")
+            lines.append("    else if (clock_before !== clock && clock_before !== 1'b1 && clock !== 1'b0)")
+            lines.append(f"      {states[0]} <= #{clock_to_q} 1'bx;")
+            lines.append("    clock_before = clock;")
+            lines.append("  end")
         else:
             if "clear" in attrs or "preset" in attrs:
                 raise LibertyError(f"{cell.name}: latch with clear or preset has no model")

@@ -61,10 +61,12 @@ scan-shift-top: $(SCAN_SOURCES)
 # Self-test
 # ----------------------------------------------------------------------------
 # Copies of each level's netlist break one chain of the level's own
-# flip-flops, with one scan input left undriven or one flip-flop skipped.
-# Each copy must fail the trace, and fail the simulation against the chains
-# of the good netlist in the broken chain and no other.
-SCAN_MUTANTS := open skip
+# flip-flops, with one scan input left undriven (open) or one flip-flop
+# skipped (skip).  Each must fail the trace, and fail the simulation against
+# the chains of the good netlist in the broken chain and no other.  A third
+# copy leaves a clock gate's test enable undriven (gate): its chains are
+# whole, so only the simulation can fail it.
+SCAN_MUTANTS := open skip gate
 
 scan_block_wmr_tile :=
 scan_block_wmr       = --block-netlist $(call scan_netlist,wmr_tile)
@@ -76,18 +78,26 @@ set -e; netlist='$(call scan_netlist,$(1))'; \
     out=$(SCAN_DIR)/selftest/$(1)/$$mode; mkdir -p $$out; \
     $(SCAN_PYTHON) tests/scan/break_chain.py --netlist $$netlist \
       --chains $(SCAN_DIR)/$(1)/chains.json --mode $$mode --out $$out/$(1).v; \
-    if $(call scan_prepare,$(1),$$out/$(1).v,$$out/trace,$(scan_block_$(1))) > $$out/trace.log 2>&1; then \
-      echo "scan selftest: FAIL, the trace passed the $(1) $$mode copy"; exit 1; fi; \
-    grep '^problem' $$out/trace.log | cut -c1-160 | head -3; \
+    chain=$$(cat $$out/$(1).chain); \
+    if [ $$mode != gate ]; then \
+      if $(call scan_prepare,$(1),$$out/$(1).v,$$out/trace,$(scan_block_$(1))) > $$out/trace.log 2>&1; then \
+        echo "scan selftest: FAIL, the trace passed the $(1) $$mode copy"; exit 1; fi; \
+      grep '^problem' $$out/trace.log | cut -c1-160 | head -3; \
+    fi; \
     $(call scan_prepare,$(1),$$out/$(1).v,$$out/sim,$(scan_block_$(1)) --expect $(SCAN_DIR)/$(1)/chains.json) \
       > $$out/sim_prepare.log 2>&1 || { cat $$out/sim_prepare.log; exit 1; }; \
-    if $(call scan_run,$$out/sim); then \
-      echo "scan selftest: FAIL, the simulation passed the $(1) $$mode copy"; exit 1; fi; \
-    chain=$$(cat $$out/$(1).chain); \
-    grep -q "SCAN SHIFT FAIL $(1): 1 of" $$out/sim/sim.log && \
-      grep -q "^chain $$chain: .*fail" $$out/sim/sim.log || \
-      { echo "scan selftest: FAIL, the $(1) $$mode copy did not fail chain $$chain alone"; exit 1; }; \
-    echo "scan selftest: the $(1) $$mode copy fails the trace and the simulation of chain $$chain alone"; \
+    if $(call scan_run,$$out/sim) > $$out/run.txt; then \
+      cat $$out/run.txt; echo "scan selftest: FAIL, the simulation passed the $(1) $$mode copy"; exit 1; fi; \
+    head -4 $$out/run.txt; \
+    if [ $$mode = gate ]; then \
+      grep -q "SCAN SHIFT FAIL $(1)" $$out/sim/sim.log || \
+        { echo "scan selftest: FAIL, the $(1) gate copy's simulation did not finish"; exit 1; }; \
+    else \
+      grep -q "SCAN SHIFT FAIL $(1)[^:]*: 1 of" $$out/sim/sim.log && \
+        grep -q "^chain $$chain: .*fail" $$out/sim/sim.log || \
+        { echo "scan selftest: FAIL, the $(1) $$mode copy did not fail chain $$chain alone"; exit 1; }; \
+    fi; \
+    echo "scan selftest: the $(1) $$mode copy fails as it must (chain $$chain)"; \
   done
 endef
 

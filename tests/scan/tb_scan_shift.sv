@@ -15,7 +15,7 @@ module tb_scan_shift;
   // --------------------------------------------------------------------------
   // Netlist
   // --------------------------------------------------------------------------
-  logic              clk     = 1'b0;
+  logic              clk;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
@@ -58,7 +58,10 @@ module tb_scan_shift;
     int first;
     int latency;
 
+    // The clock leaves its unknown start only once every model waits on
+    // it, so that no register takes the first change for a rising edge.
     scan_in = '0;
+    #1 clk = 1'b0;
     #1;
     for (int n = 0; n < CYCLES; n++) begin
       for (int c = 0; c < CHAINS; c++) begin
