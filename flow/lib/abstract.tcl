@@ -9,4 +9,4 @@ load_stage $::env(VIEW_SOURCE)
 
 file mkdir $level_dir/views
 write_abstract_lef -bloat_occupied_layers $level_dir/views/$level.lef
-write_verilog -remove_cells [get_lib_cells [concat $fill_cells $tap_cell]] $level_dir/views/$level.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $level_dir/views/$level.v

@@ -93,9 +93,11 @@ proc build_fanout_tree {port_name leaf_cell branch_cell fanout} {
     set next {}
     set index 0
     foreach cluster [split_by_place $points $groups] {
+      # Instance and net keep apart names, since Verilog readers refuse a
+      # cell and a wire of one name.
       set name "${prefix}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net    [odb::dbNet_create $block $name]
+      set net    [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach point $cluster {
@@ -126,7 +128,7 @@ proc build_fanout_tree {port_name leaf_cell branch_cell fanout} {
   }
   global_connect
   foreach name $names {
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets ${name}_net]
     set_dont_touch [get_cells $name]
   }
   puts "fanout tree: $port_name, $sink_count sinks, [llength $old_buffers] buffers taken out, $buffers buffers in $level levels"

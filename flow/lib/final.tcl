@@ -20,7 +20,7 @@ check_placement -verbose
 # Results
 # ----------------------------------------------------------------------------
 save_stage final
-set physical_cells [get_lib_cells [concat $fill_cells $tap_cell]]
+set physical_cells [concat $fill_cells $tap_cell]
 write_verilog -remove_cells $physical_cells $level_dir/final.v
 detailed_route -check_only -output_drc $level_dir/reports/final.drc.rpt
 set route_violations [marker_count $level_dir/reports/final.drc.rpt]
