@@ -3,11 +3,11 @@
 // ============================================================================
 
 module wmr_tb;
-  import wmr_pkg::*;
-  import wmr_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import wmr_pkg::*;
+  import wmr_tb_pkg::*;
 
   // --------------------------------------------------------------------------
   // Run settings
@@ -898,10 +898,14 @@ module wmr_tb;
           report_error($sformatf("%s at cycle %0d of a write: read %h, expected %h or %h", what, k, rdata, value, previous));
         end
       end
-      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("%s at cycle %0d, read after", what, k));
-      cfg_read(SWEEP_ADDR, previous, done);
-      if (rdata !== previous)
-        report_error($sformatf("%s at cycle %0d: second read %h differs from the first %h", what, k, previous, rdata));
+      // a register-port reset also needs the next read's own data and a
+      // settled value
+      if (cfg && !core) begin
+        expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("%s at cycle %0d, read after", what, k));
+        cfg_read(SWEEP_ADDR, previous, done);
+        if (rdata !== previous)
+          report_error($sformatf("%s at cycle %0d: second read %h differs from the first %h", what, k, previous, rdata));
+      end
     end
   endtask
 
@@ -961,6 +965,7 @@ module wmr_tb;
     sweep_transfer(1'b0, 1'b1);
     first_cycle_accesses(1'b0, 1'b1);
     register_mark[-5] = 1'b1;
+    $display("NOTE %0t: rectangle set-up begins", $realtime);
 
     // rectangle and constant curves, written while the video is idle
     must_write(REG_FRAME_LINES, DIRECTED_LINES, "rectangle");
@@ -969,19 +974,22 @@ module wmr_tb;
       must_write(REG_CURVE + 16'(entry), {entry < 128 ? INNER_ALPHA : OUTER_ALPHA, 20'd0}, "curves");
     must_write(REG_CONTROL, 32'd1, "rectangle");
     register_mark[-4] = 1'b1;
+
+    // Control point write held by the first table's pass. Had it been
+    // performed, the next POINTS commit would move the top edge's middle
+    // point. Its x is staged before the commit, because a commit pending
+    // rejects point writes.
+    must_write(REG_POINT + 16'd6, 32'd64128, "moved point");
     must_write(REG_COMMIT, 32'd3, "rectangle");
+    $display("NOTE %0t: control point write held by a pass", $realtime);
+    cancel_waiting_write(REG_POINT + 16'd7, 32'd640, "control point write during a pass");
     poll_status(32'h0008_0000 | BUSY, 32'h0008_0000, "first table");
     register_mark[-2] = 1'b1;
-    wait_frames(2);
-
-    // control point write held by the pass of a POINTS commit
-    must_write(REG_POINT + 16'd6, 32'd64128, "moved point");
-    must_write(REG_COMMIT, 32'd1, "points commit");
-    cancel_waiting_write(REG_POINT + 16'd7, 32'd640, "control point write during a pass");
-    poll_status(BUSY, 32'd0, "pass after the cancelled point write");
+    $display("NOTE %0t: first table taken", $realtime);
     must_write(REG_COMMIT, 32'd1, "points commit");
     poll_status(BUSY, 32'd0, "table after the cancelled point write");
-    wait_frames(2);
+    $display("NOTE %0t: table after the cancelled point write taken", $realtime);
+    wait_frames(1);
 
     // curve write held by a gap-free line
     begin
@@ -989,8 +997,9 @@ module wmr_tb;
       line = lines_started;
       while (lines_started == line) @(negedge clk_cfg);
     end
+    $display("NOTE %0t: curve write held by a gap-free line", $realtime);
     cancel_waiting_write(REG_CURVE + 16'd255, 32'hFFF0_0000, "curve write during a gap-free line");
-    wait_frames(2);
+    wait_frames(1);
     expect_read(REG_STATUS, 32'd0, SLOTS >= 64 ? 32'h0000_0038 : 32'h0000_0008, "rectangle frames");
   endtask
 
