@@ -24,7 +24,7 @@ package wmr_pkg;
   // Scan
   // --------------------------------------------------------------------------
   localparam int TILE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 27;
+  localparam int TOP_SCAN_CHAINS  = 29;
   localparam int SCAN_CHAINS      = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // --------------------------------------------------------------------------
