@@ -159,3 +159,45 @@ to line 2.5, and the following POINTS commit would have changed the parity
 of pixels in lines 0 to 2. The cancelled curve write would have set outer
 entry 255, which every pixel 16 or more pixels from the rectangle reads,
 to alpha 0xFFF.
+
+3.4 Runs
+--------------------------------------------------------------------------------
+
+The testbench has the eleven runs listed in the following table. Each run
+reads ``tests/cases/NAME.case`` for its plusarg ``test=NAME``. The figures
+come from the sign-off bench check of both levels at commit 1dbfe96, which
+builds the testbench in Verilator and runs every entry in turn. Every run
+printed ``FIGURE latency_cycles 51`` and passed. The last column is the
+time of the same run in the simulator from a random two-state start of
+every register of the block.
+
+==========  ===============  ==========  ===========  ===========  ===========
+Run         Pacing           Simulated   Verilator    Rate (Mpps)  Simulator,
+                             (us)        (s)                       random (s)
+==========  ===============  ==========  ===========  ===========  ===========
+workload    full             86          31.5         1442.4       4.1
+paced       four             92          23.8         99.5         4.1
+gaps        random, seed 7   100         28.3         87.3         3.5
+frames      four             67          20.3         546.7        3.2
+overflow    full             80          20.1         204.4        3.9
+curves      random, seed 3   49          15.6         813.8        2.9
+commits     random, seed 5   185         43.6         88.5         5.0
+far         full             72          21.0         277.4        3.3
+reset_core  random, seed 13  81          24.0         139.1        2.6
+reset_cfg   random, seed 17  106         32.9         428.7        4.6
+reset_both  four             76          21.0         142.4        3.2
+==========  ===============  ==========  ===========  ===========  ===========
+
+The pixel rate counts valid output pixels from the first to the last valid
+output of a run, so only the workload run, which sends 3,840-pixel lines
+without gaps after its set-up, measures the block's throughput. The runs
+also print ``FIGURE video_start_ns`` and ``FIGURE video_end_ns``, the times
+of the first and last valid output, which bound the workload's window for
+power.
+
+Together the runs take 215 s in Verilator, against the 40 s that the
+sign-off command asks for. About 1,100 gated clocks each give Verilator an
+event to test at every step, so it simulates about 9,000 cycles of clk_core
+a second whatever the activity. Most simulated time is set-up: every case
+starts from reset and writes up to 1,024 curve entries at about 40 ns a
+transfer, and each commit costs a flattener pass of about 10 us.
