@@ -7,5 +7,5 @@
 # $(call scan_sim,FILE_LIST,TESTBENCH,LOG)
 define scan_sim
 $(POPPY) sim -f $(1) $(2) --top tb_scan_shift --timescale 1ps/1ps --seed 1 \
-  --threads $(SCAN_THREADS) > $(3) 2>&1
+  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) > $(3) 2>&1
 endef
