@@ -419,9 +419,6 @@ module wmr_falloff_lane
     s46_fraction <= s45_fraction;
   end
 
-  // Curve writes arrive only in the read slot of an input cycle without valid.
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(write_enable && s43_active));
-
   // --------------------------------------------------------------------------
   // Interpolation, base * 64 + slope * fraction
   // --------------------------------------------------------------------------

@@ -266,6 +266,18 @@ module tb_falloff;
     checked++;
   endfunction
 
+  // Curve writes arrive only in the read slot of an input cycle without valid.
+  int collisions = 0;
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_collision
+    always @(posedge clk_core) begin
+      if (rst_n === 1'b1 && u_falloff.g_lane[w].u_lane.write_enable && u_falloff.g_lane[w].u_lane.s43_active) begin
+        collisions++;
+        $display("COLLISION window %0d: a curve write met a read", w);
+      end
+    end
+  end
+
   initial begin
     generate_all();
     if ($test$plusargs("bad_write")) begin
@@ -315,7 +327,7 @@ module tb_falloff;
       end
     end
     $display("checked %0d output cycles, %0d curve writes, %0d mismatches", checked, writes, errors);
-    if (errors != 0) $error("falloff test failed");
+    if (errors != 0 || collisions != 0) $error("falloff test failed");
     else $display("PASS");
     $finish;
   end
