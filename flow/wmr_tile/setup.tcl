@@ -69,11 +69,12 @@ set clock_max_skew    25
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Setup is repaired at the slow corner and hold at both.  Hold keeps 10 ps in
-# hand, because flat timing across both levels reads a block's hold 4 to
-# 6 ps worse than the block alone.
+# Setup is repaired at the slow corner and hold at both.  Setup keeps 40 ps
+# in hand, because every pipeline stage must keep 35 ps after routing.  Hold
+# keeps 10 ps, because flat timing across both levels reads a block's hold 4
+# to 6 ps worse than the block alone.
 set closing_corners {SS FF}
-set setup_margin    5
+set setup_margin    40
 set hold_margin     10
 
 # ----------------------------------------------------------------------------
