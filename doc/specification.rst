@@ -595,3 +595,55 @@ two-register synchronizers. Address, write data and read data are held
 stable by the handshake and captured under the synchronized request or
 acknowledge. Each crossing has a maximum delay of one period of the
 destination clock, with latency ignored, and no hold check.
+
+10. Sizing
+================================================================================
+
+The first synthesis of the full design set the sizing parameter. The counts
+in the following table are synthesized cells (before scan, clock tree and
+repair) from the project's synthesis script at SS.
+
+=====================  ================  =========  ========================
+Level                  EVALS_PER_TILE    Cells      Registers
+=====================  ================  =========  ========================
+wmr_tile               4                 11,997     not recorded
+wmr_tile               8                 22,852     6,305
+wmr_tile               10                28,674     7,775
+wmr (tiles excluded)   10                40,984     12,777
+=====================  ================  =========  ========================
+
+Both the tile and the whole block came out below the plan's estimates of
+37,000 cells a tile and 330,000 in all. ``EVALS_PER_TILE`` is therefore set
+to 10, the top of its accepted range and the value nearest both estimates,
+which gives 80 segments a pixel and about 270,000 synthesized cells in all
+(8 x 28,674 + 40,984). Scan, the clock trees and repair add about 15% to
+routing. The tile's 7,775 registers fill 16 scan chains of at most 500. The
+top's chains are counted region by region, since a chain stays in one region
+and one clock: 16 in the west region, 12 in the east region and one for
+clk_cfg, 29 in all, and K = 8 x 16 + 29 = 157.
+
+11. Floorplan
+================================================================================
+
+11.1 Tile
+--------------------------------------------------------------------------------
+
+The tile's outline is sized from its synthesized cell area with 26% growth to
+routing at 68% utilization, in a tall shape so that the eight tiles in a row
+give the block its 2:1 outline. Its west and east chain pins face each other
+at the same heights on M4 and M6, clk_core and scan_en are on the north edge
+and the scan pins on the south edge. The tile routes to M6 and its supply pins
+are its M6 straps.
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+Die                         41.418 x 211.68 um
+Core                        39.258 x 209.52 um
+Routed cells                33,067
+Routed cell area            5,485.1 um2
+Routed utilization          67.4%
+==========================  ====================
+
+The figures come from the routed tile of the flow's final stage at
+EVALS_PER_TILE = 10.
