@@ -1,0 +1,47 @@
+================================================================================
+Malindi-WMR Runs
+================================================================================
+
+1. Table
+================================================================================
+
+Each row is one run of the flow at full size, in the order the runs were
+made. Setup slack is at SS, hold the worst of SS and FF, both from the flow's
+own timing at the stage reached (ideal clocks before the clock tree). Area is
+standard-cell area without fill. A dash marks a figure that the stage does
+not give.
+
+==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
+#   Run                        Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)  Util
+==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
+1   tile, stand-in netlist     place       -70.7      --       --        --        --     --          --
+2   tile, 8 evaluators         place       +16.3      0        +28.8     --        --     --          69.1%
+3   tile, 10 evaluators        final       +13.6      0        +10.2     0         0      5,434.8     66.8%
+4   tile, 10 evaluators,       final       +49.4      0        +11.0     0         0      5,485.1     67.4%
+    40 ps setup margin
+5   top, stand-in tile view    place       -21.8      --       +16.9     0.098     --     7,805       54.0%
+==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
+
+Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
+5 is the global placer's. Whole sign-off runs are listed in section 2.
+
+2. Sign-off runs
+================================================================================
+
+==  ===============  =========  ===================================================
+#   Level and run    Verdict    Failing checks
+==  ===============  =========  ===================================================
+S1  wmr_tile, run 3  FAIL       gatesim (an RTL assertion before reset), mutants
+                                (24 of 30), record (no row yet)
+==  ===============  =========  ===================================================
+
+3. Records
+================================================================================
+
+The runs that decided something have a record each:
+
+* sizing.rst: the first synthesis and the sizing parameter.
+* tile_scan_enable.rst: scan enable paths in the flow (run 1).
+* tile_stage_slack.rst: the pipeline stage margin (runs 3 and 4).
+* tile_signoff_1.rst: the tile's first whole sign-off run (S1).
+* top_placement_1.rst: the top's first placement (run 5).
