@@ -50,6 +50,7 @@ wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 # the tile.  It may add the tile's views as inputs of its own stages.
 -include flow/wmr/wmr.mk
 -include scripts/checks.mk
+-include tests/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -209,7 +210,10 @@ wmr_tile-ci: wmr_tile-final wmr_tile-picture wmr_tile-eqcheck
 
 ci-flow: $(foreach level,$(LEVELS),$(level)-place $(level)-early)
 
-.PHONY: wmr_tile-ci
+ci:
+	bash scripts/ci.sh
+
+.PHONY: wmr_tile-ci ci
 
 # ----------------------------------------------------------------------------
 # Help

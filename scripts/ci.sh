@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : runs the landing checks and counts their results
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    | /'
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Model and function
+# ----------------------------------------------------------------------------
+step model_tests python3 -m pytest -q model/tests
+step tile_function signoff run signoff/wmr_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
+step top_function signoff run signoff/wmr.toml --only lock,design,bench --out build/signoff/ci_top_function
+
+# ----------------------------------------------------------------------------
+# Flow at full size
+# ----------------------------------------------------------------------------
+step tile_flow make tile-ci
+step top_flow make top-ci
+
+# ----------------------------------------------------------------------------
+# Early sign-off and floorplan targets
+# ----------------------------------------------------------------------------
+step tile_early make tile-early
+step top_early make top-early
+step floorplan_check make floorplan-check
+
+# ----------------------------------------------------------------------------
+# Own simulations of the netlists
+# ----------------------------------------------------------------------------
+step xprop make xprop
+step scan_shift_tile make scan-shift-tile
+step scan_shift_top make scan-shift-top
+
+echo
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
