@@ -64,7 +64,8 @@ EQCHECK_WALL_S := 1800
 comma := ,
 space := $(subst ,, )
 
-# $(call eqcheck_job,LEVEL,NETLIST,CLOCKS)
+# $(call eqcheck_job,LEVEL,NETLIST,CLOCKS[,EXTRA_LINE]), where EXTRA_LINE is one
+# more line of the job file, such as the control rule of a two-clock design
 define eqcheck_job
 rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 $(GATESYN) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
@@ -87,6 +88,7 @@ $(foreach lib,$(LIBS_SS),zcat -f $(lib) > $(BUILD)/$(1)/eqcheck/in/$(notdir $(li
   echo "hints: ['in/stages']"; \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+  $(if $(4),echo "$(4)";) \
   echo "report_json: eqcheck.json"; } > $(BUILD)/$(1)/eqcheck/job.yaml
 cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > ../logs/eqcheck.log 2>&1; \
   status=$$?; tail -n 5 ../logs/eqcheck.log; exit $$status
