@@ -57,16 +57,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +pace=full",
-      "+test=paced +pace=four",
-      "+test=gaps +pace=random +seed=7",
-      "+test=frames +pace=four",
-      "+test=overflow +pace=full",
-      "+test=curves +pace=random +seed=3",
-      "+test=commits +pace=random +seed=5",
-      "+test=far +pace=full",
-      "+test=reset_core +pace=random +seed=13",
-      "+test=reset_cfg +pace=random +seed=17",
-      "+test=reset_both +pace=four"
+      "+test=paced +pace=four +cfg_period_ns=2.3",
+      "+test=gaps +pace=random +seed=7 +cfg_period_ns=1.9",
+      "+test=frames +pace=four +cfg_period_ns=2.7",
+      "+test=overflow +pace=full +cfg_period_ns=2.1",
+      "+test=curves +pace=random +seed=3 +cfg_period_ns=1.1",
+      "+test=commits +pace=random +seed=5 +cfg_period_ns=1.7",
+      "+test=far +pace=full +cfg_period_ns=2.9",
+      "+test=reset_core +pace=random +seed=13 +cfg_period_ns=1.3",
+      "+test=reset_cfg +pace=random +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,6 +69,14 @@ pacing (plusarg ``pace``) is one of ``full`` (every cycle valid), ``four``
 on the pacing: every register write whose effect depends on timing is
 fenced by marks.
 
+The generator (``python3 -m model.cases``) builds each case twice. The first
+build writes every curve entry of the windows that it uses and records the
+entries that its pixels read. The second build, which is written out, writes
+only those entries, so an unwritten entry never reaches an output, also from
+a random start state. The case ``curves`` writes all 256 entries of every
+window. Curves are written after the first commit, while its flattener pass
+runs.
+
 3. Testbench
 ================================================================================
 
@@ -76,8 +84,11 @@ fenced by marks.
 --------------------------------------------------------------------------------
 
 The testbench (``wmr_tb``) drives clk_core at the period given by plusarg
-``period_ns`` (0.673 ns by default) and clk_cfg at 5 ns, with a start phase
-taken from the seed, so the two clocks drift against each other. Inputs of
+``period_ns`` (0.673 ns by default) and clk_cfg at the period given by plusarg
+``cfg_period_ns`` (5 ns by default), with a start phase taken from the seed,
+so the two clocks drift against each other. The clocks are asynchronous, so
+runs without much register traffic at 5 ns take a shorter clk_cfg period at
+an odd ratio to clk_core, which also varies the phase at the crossings. Inputs of
 both ports change on the falling edge of their clock and outputs are sampled
 there. While vin_valid is 0 the testbench drives random values on vin_sof,
 vin_eol and vin_data, and between transfers it drives random values on
@@ -111,16 +122,18 @@ A register-port reset withdraws a transfer under way: the request falls at
 once, and the transfer is not repeated. The register port is also checked
 throughout each run: cfg_ack rises only after a request, never falls while
 the request is held, stays low from the fourth cycle of a register-port reset
-on, and does not rise from the fourth cycle of clk_cfg after rst_core_n falls
-until the core reset ends. cfg_rdata is 0 while cfg_ack is low and holds
+on, and does not rise while the core is in reset, once 4 cycles of clk_cfg
+and also 4 cycles of clk_core plus 3 cycles of clk_cfg have passed since
+rst_core_n fell. cfg_rdata is 0 while cfg_ack is low and holds
 while it is high.
 
 3.3 Directed reset checks
 --------------------------------------------------------------------------------
 
-The runs ``reset_core``, ``reset_cfg`` and ``reset_both`` start with directed
-checks written in the testbench, made while lines with every alpha at 0 are
-sent. Both resets then clear the block, and the case file runs. The directed
+The runs ``reset_core`` and ``reset_cfg`` start with directed checks
+written in the testbench, made while lines with every alpha at 0 are sent.
+A closing reset then clears the block, of the core alone in ``reset_core``
+and of both domains in ``reset_cfg``, and the case file runs. The directed
 checks are listed in the following table. Resets are at their minimum length
 (32 cycles of clk_core, 4 cycles of clk_cfg).
 
@@ -134,18 +147,21 @@ reset_core      register reset values after the first reset; rst_core_n
                 acknowledged before the reset ended; a read and a write in
                 the first cycle of clk_cfg after the reset; no acknowledge
                 for a read started while the core is in reset; reset values
-                after a core reset that follows writes to every RW register
+                after a core reset that follows writes to every RW register;
+                then the same with both resets asserted together, the
+                register holding its reset value at every point
 reset_cfg       rst_cfg_n asserted in each cycle of clk_cfg of one write,
                 the write being performed or not but never half, and an
                 acknowledged write kept; a read and a write in the first
                 cycle after the reset; a control point write held by the
-                pass of a POINTS commit, and a curve write held by a
-                gap-free line, each cancelled by rst_cfg_n, with the next
-                read getting its own acknowledge and data and frames of a
-                rectangle window checked before and after (below)
-reset_both      both resets asserted in each cycle of clk_core of one write,
-                the register then holding its reset value; accesses in the
-                first cycle after the resets; reset values
+                pass of a POINTS commit and cancelled by rst_cfg_n; a POINTS
+                commit left pending by the waiting table, with both kept
+                across rst_cfg_n; a curve write held by a gap-free line and
+                cancelled by rst_cfg_n; after each cancel the next read gets
+                its own acknowledge and data; frames of a rectangle window
+                checked before and after (below); a closing reset of both
+                domains during lines, with a table active, a pass running
+                and a commit pending
 ==============  ================================================================
 
 For the cancelled writes, window 0 is a rectangle with its corners at half
@@ -153,51 +169,50 @@ pixels, so that the inside parity of every pixel centre is plain (pixels
 101 to 400 of each line inside). Its inner curve entries are all
 ``0xA0000000`` and its outer ones all ``0x15500000``, so every pixel of
 window 0 has alpha 0xA00 inside and 0x155 outside, whatever its distance.
-Frames of four gap-free lines of 700 pixels are checked against this. The
+Frames of two gap-free lines of 700 pixels are checked against this. The
 cancelled control point write would have moved the top edge's middle point
-to line 2.5, and the following POINTS commit would have changed the parity
-of pixels in lines 0 to 2. The cancelled curve write would have set outer
-entry 255, which every pixel 16 or more pixels from the rectangle reads,
-to alpha 0xFFF.
+to line 2.5, and the table of the pending POINTS commit would have changed
+the parity of pixels in lines 0 and 1. The cancelled curve write would have
+set outer entry 255, which every pixel 16 or more pixels from the rectangle
+reads, to alpha 0xFFF.
 
 3.4 Runs
 --------------------------------------------------------------------------------
 
-The testbench has the eleven runs listed in the following table. Each run
-reads ``tests/cases/NAME.case`` for its plusarg ``test=NAME``. The figures
-come from the sign-off bench check of both levels at commit 1dbfe96, which
-builds the testbench in Verilator and runs every entry in turn. Every run
-printed ``FIGURE latency_cycles 51`` and passed. The last column is the
-time of the same run in the simulator from a random two-state start of
-every register of the block.
+The testbench has the ten runs listed in the following table. Each run reads
+``tests/cases/NAME.case`` for its plusarg ``test=NAME``. The figures come
+from the sign-off bench check of the top level (``--only lock,design,bench``)
+on the testbench and case files of this revision, which builds the
+testbench in Verilator and starts every run at once on a shared machine.
+Every run printed ``FIGURE latency_cycles 51`` and passed.
 
-==========  ===============  ==========  ===========  ===========  ===========
-Run         Pacing           Simulated   Verilator    Rate (Mpps)  Simulator,
-                             (us)        (s)                       random (s)
-==========  ===============  ==========  ===========  ===========  ===========
-workload    full             86          31.5         1442.4       4.1
-paced       four             92          23.8         99.5         4.1
-gaps        random, seed 7   100         28.3         87.3         3.5
-frames      four             67          20.3         546.7        3.2
-overflow    full             80          20.1         204.4        3.9
-curves      random, seed 3   49          15.6         813.8        2.9
-commits     random, seed 5   185         43.6         88.5         5.0
-far         full             72          21.0         277.4        3.3
-reset_core  random, seed 13  81          24.0         139.1        2.6
-reset_cfg   random, seed 17  106         32.9         428.7        4.6
-reset_both  four             76          21.0         142.4        3.2
-==========  ===============  ==========  ===========  ===========  ===========
+==========  ===============  =========  ==========  ===========  ===========
+Run         Pacing           clk_cfg    Simulated   Verilator    Rate (Mpps)
+                             (ns)       (us)        (s)
+==========  ===============  =========  ==========  ===========  ===========
+workload    full             5.0        44          10.5         1485.9
+paced       four             2.3        18          5.1          150.0
+gaps        random, seed 7   1.9        19          5.2          131.2
+frames      four             2.7        29          8.5          322.2
+overflow    full             2.1        17          4.6          138.3
+curves      random, seed 3   1.1        22          7.6          233.8
+commits     random, seed 5   1.7        41          10.1         50.4
+far         full             2.9        19          4.9          126.9
+reset_core  random, seed 13  1.3        33          7.7          153.2
+reset_cfg   random, seed 17  5.0        33          10.6         757.1
+==========  ===============  =========  ==========  ===========  ===========
 
 The pixel rate counts valid output pixels from the first to the last valid
-output of a run, so only the workload run, which sends 3,840-pixel lines
-without gaps after its set-up, measures the block's throughput. The runs
-also print ``FIGURE video_start_ns`` and ``FIGURE video_end_ns``, the times
-of the first and last valid output, which bound the workload's window for
-power.
+output of a run, so only the workload run, which sends four 3,840-pixel
+lines without gaps after its set-up, measures the block's throughput. The
+runs also print ``FIGURE video_start_ns`` and ``FIGURE video_end_ns``, the
+times of the first and last valid output, which bound the workload's window
+for power.
 
-Together the runs take 215 s in Verilator, against the 40 s that the
-sign-off command asks for. About 1,100 gated clocks each give Verilator an
-event to test at every step, so it simulates about 9,000 cycles of clk_core
-a second whatever the activity. Most simulated time is set-up: every case
-starts from reset and writes up to 1,024 curve entries at about 40 ns a
-transfer, and each commit costs a flattener pass of about 10 us.
+Together the runs take 71 s in Verilator, against the 40 s that the sign-off
+command asks for. About 1,100 gated clocks each give Verilator an event to
+test at every step, so it simulates 6,000 to 8,000 cycles of clk_core a
+second whatever the activity, and a shorter clk_cfg period adds steps. Each
+commit costs a flattener pass of about 15,500 cycles (10.4 us), and the runs
+hold 14 passes in all. The workload keeps clk_cfg at 5 ns, so its 753 curve
+writes and 203 set-up writes take about 35 us of its 44 us.

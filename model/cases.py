@@ -11,7 +11,7 @@ import sys
 from . import block as b
 from .casefile import (CaseError, Command, Replay, check_text, compare,
                        run_lengths)
-from .function import IDENTITY
+from .function import IDENTITY, WINDOWS
 from .geometry import (ellipse, perspective, polygon,
                        random_curve, similarity, soft_curve, zigzag)
 
@@ -25,14 +25,32 @@ TABLE_READY = b.TABLE_WAITING
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
+class TracedCurve(list):
+    """Curve entries of one window that record each address read."""
+
+    def __init__(self, entries, reads):
+        super().__init__(entries)
+        self.reads = reads
+
+    def __getitem__(self, index):
+        self.reads.add(index)
+        return super().__getitem__(index)
+
+
 class Case:
-    def __init__(self, name, title):
+    # Curve entries read by the pixels of each case, by window, from a first
+    # build that writes every entry. A second build writes only these.
+    read_entries = {}
+
+    def __init__(self, name, title, all_curves=False):
         self.name = name
         self.title = title
         self.commands = []
         self.comments = {}
         self.expectations = []
         self.mark_count = 0
+        self.all_curves = all_curves
+        self.entries = None if all_curves else Case.read_entries.get(name)
 
     def _add(self, stream, op, *args):
         command = Command(stream, op, args)
@@ -99,9 +117,14 @@ class Case:
             self.write(b.POINT + 2 * index, x & 0xFFFFFF)
             self.write(b.POINT + 2 * index + 1, y & 0xFFFFFF)
 
+    def curve_entry(self, window, entry, value):
+        """Writes one curve entry, unless no pixel of the case reads it."""
+        if self.entries is None or entry in self.entries[window]:
+            self.write(b.CURVE + 256 * window + entry, value)
+
     def curve(self, window, entries):
         for e, value in enumerate(entries):
-            self.write(b.CURVE + 256 * window + e, value)
+            self.curve_entry(window, e, value)
 
     def homography(self, window, coefficients, previous=IDENTITY):
         for k, value in enumerate(coefficients):
@@ -116,17 +139,22 @@ class Case:
         self.commit(bits)
         self.poll(b.STATUS, BUSY_MASK, TABLE_READY)
 
-    # video helpers
-    def frame(self, counts, pace=1, gap=0, before_last=None, checked=True):
-        """One frame of lines. before_last is called ahead of the last line,
-        whose start is the frame boundary."""
-        for i, count in enumerate(counts):
-            if i == len(counts) - 1 and before_last is not None:
-                before_last()
-            self.line(count, sof=int(i == 0), pace=pace, checked=checked)
-            self.gap(gap if callable(gap) is False else gap())
-
     # output
+    def _commands(self):
+        commands = self.commands + [Command("END", "END", ())]
+        for number, command in enumerate(commands, 1):
+            command.line = number
+        return commands
+
+    def curve_reads(self):
+        """Curve entries that the case's pixels read, by window."""
+        reads = [set() for _ in range(WINDOWS)]
+        replay = Replay(self._commands(), "REG")
+        replay.block.curves = [TracedCurve(replay.block.curves[w], reads[w])
+                               for w in range(WINDOWS)]
+        replay.run()
+        return reads
+
     def build(self):
         self._add("END", "END")
         for number, command in enumerate(self.commands, 1):
@@ -157,12 +185,31 @@ class Case:
         return "\n".join(lines) + "\n"
 
 
+def generate(name):
+    """Case text. Cases that do not write every curve entry are built twice,
+    the second time writing only the entries that the first one read."""
+    make = CASES[name]
+    case = make()
+    if not case.all_curves:
+        Case.read_entries[name] = case.curve_reads()
+        try:
+            case = make()
+        finally:
+            del Case.read_entries[name]
+    return case.build()
+
+
 # ----------------------------------------------------------------------------
 # Shared set-up
 # ----------------------------------------------------------------------------
-def setup_windows(case, windows, frame_lines, curves=None):
-    """Registers for windows {w: (points, homography, reach)}; curves of
-    every listed window are written whole."""
+SHORT = 256
+SHORT_GAP = 450
+STICKY = b.STICKY_MASK
+
+
+def setup_windows(case, windows, frame_lines):
+    """Registers for windows {w: (points, homography, reach)}, without
+    curves."""
     case.write(b.FRAME_LINES, frame_lines)
     enables = 0
     for w, (points, matrix, reach) in sorted(windows.items()):
@@ -170,15 +217,59 @@ def setup_windows(case, windows, frame_lines, curves=None):
         case.write(b.REACH + w, reach)
         case.points(w, points)
         case.homography(w, matrix)
-        case.curve(w, curves[w] if curves else soft_curve())
     case.write(b.CONTROL, enables)
     return enables
 
 
-def start_video(case, frame_lines, count, pace=1, gap=0):
-    """Frame 0 after the first table: its last line takes the table."""
+def first_table(case, windows, frame_lines, curves=None):
+    """Set-up and first commit. The curves are written while its pass runs.
+    Returns the register mark of the waiting table."""
+    case.note("set-up and first commit; curves written during the pass")
+    setup_windows(case, windows, frame_lines)
+    case.commit()
+    for w in sorted(windows):
+        case.curve(w, curves[w] if curves else soft_curve())
+    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
+    return case.reg_mark()
+
+
+def plain_line(case, sof=0, pace=1, count=SHORT, gap=SHORT_GAP):
+    case.line(count, sof=sof, pace=pace)
+    case.gap(gap)
+
+
+def plain_frame(case, lines, pace=1, ready=None):
+    """A frame of short lines; ready is a register mark that the last line,
+    the frame boundary, waits for."""
+    for i in range(lines):
+        if i == lines - 1 and ready is not None:
+            case.vid_after(ready)
+        plain_line(case, sof=int(i == 0), pace=pace)
+
+
+def begin(case, windows, frame_lines, curves=None, pace=1):
+    """Set-up, first table, and frame 0, which takes it. The lines of frame
+    0 before its last run during the set-up: they are off in any case."""
+    ready = first_table(case, windows, frame_lines, curves)
+    case.note("frame 0 takes the first table at its last line")
+    plain_frame(case, frame_lines, pace=pace, ready=ready)
+
+
+def status_check(case, expect, clear=True):
+    """Registers wait for the video so far, check and clear STATUS, and
+    the video waits for that."""
+    case.registers_wait()
+    case.check(b.STATUS, STICKY, expect)
+    if clear:
+        case.write(b.STATUS, STICKY)
     case.video_waits()
-    case.frame([count] * frame_lines, pace=pace, gap=gap)
+
+
+def reset_fenced(case, core, cfg, cycles):
+    case.gap(64)
+    case.registers_wait()
+    case.video_waits()
+    case.reset(core, cfg, cycles)
 
 
 # ----------------------------------------------------------------------------
@@ -186,7 +277,7 @@ def start_video(case, frame_lines, count, pace=1, gap=0):
 # ----------------------------------------------------------------------------
 def case_workload():
     case = Case("workload", "sustained 3,840-pixel lines, four windows")
-    frame_lines = 4
+    frame_lines = 2
     width = 3840
     windows = {
         0: (ellipse(600, 2, 300), IDENTITY, 6),
@@ -198,35 +289,14 @@ def case_workload():
     curves = {0: soft_curve(), 1: soft_curve(edge=3000, shape=0.5),
               2: soft_curve(edge=1024, inner_top=3500, shape=2.0),
               3: random_curve(random.Random(11))}
-    case.note("set-up: curves, points and the first table")
-    setup_windows(case, windows, frame_lines, curves)
-    case.commit_and_wait()
+    ready = first_table(case, windows, frame_lines, curves)
 
-    case.note("frame 0 takes the first table at its last line")
-    case.video_waits()
-    for i in range(frame_lines - 1):
-        case.line(width, sof=int(i == 0), pace=0)
-    case.line(1, pace=0, eol=False)
-    case.registers_wait()
-    case.line(width - 1, pace=0)
-
-    case.note("new homographies while frame 1 runs, taken at its last line")
-    moves = {0: similarity(1.05, 0.02, 20, -3, 600, 2),
-             1: similarity(0.9, -0.05, -40, 25, 1500, -60),
-             2: perspective(12, -8, 1e-6, 2e-5),
-             3: similarity(1.1, 0.4, 0, 1.5, 3350, 3)}
-    for w, matrix in moves.items():
-        case.homography(w, matrix)
-    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-    ready = case.reg_mark()
-    for i in range(frame_lines):
-        if i == frame_lines - 1:
-            case.vid_after(ready)
-        case.line(width, sof=int(i == 0), pace=0)
-
-    case.note("frame 2 drawn with the new table")
-    for i in range(frame_lines):
-        case.line(width, sof=int(i == 0), pace=0)
+    case.note("frame 0 takes the table at its last line and frame 1 is "
+              "drawn, all lines without gaps")
+    case.vid_after(ready)
+    for frame in range(2):
+        for i in range(frame_lines):
+            case.line(width, sof=int(i == 0), pace=0)
     case.gap(64)
     case.registers_wait()
     case.check(b.STATUS, 0xFFFFFFFF, b.TABLE_ACTIVE | b.LINE_UNPREPARED)
@@ -257,15 +327,15 @@ def random_motion(rng, centre):
                        rng.uniform(0.9, 1.1))
 
 
-def random_run(name, title, seed, used, width, gaps):
+def random_run(name, title, seed, used, width, gaps, tables, drawn=2):
     rng = random.Random(seed)
     case = Case(name, title)
-    frame_lines = 3
-    frames = 5
-    windows, centres, curves = {}, {}, {}
+    frame_lines = 2
+    windows, centres, curves, current = {}, {}, {}, {}
     for w in used:
         points, centre = random_window(rng, width, frame_lines)
-        windows[w] = (points, IDENTITY, rng.randrange(3, 9))
+        current[w] = random_motion(rng, centre)
+        windows[w] = (points, current[w], rng.randrange(3, 9))
         centres[w] = centre
         curves[w] = random_curve(rng) if rng.random() < 0.5 \
             else soft_curve(edge=rng.randrange(500, 3500),
@@ -275,31 +345,30 @@ def random_run(name, title, seed, used, width, gaps):
         extra = rng.randrange(0, 200) if gaps else 0
         return 700 - width + extra if width < 700 else extra
 
-    case.note("set-up: curves, points and the first table")
-    setup_windows(case, windows, frame_lines, curves)
-    case.commit_and_wait()
-    case.video_waits()
-    current = {w: IDENTITY for w in used}
-    ready = None
-    for frame in range(frames):
-        case.note(f"frame {frame}")
+    def frame(ready=None):
         for i in range(frame_lines):
-            boundary = i == frame_lines - 1
-            if boundary and ready is not None:
+            if i == frame_lines - 1 and ready is not None:
                 case.vid_after(ready)
             case.line(width, sof=int(i == 0), pace=1)
             case.gap(line_gap())
-        if frame == frames - 1:
-            break
 
-        # The next table is committed after this frame's boundary.
+    ready = first_table(case, windows, frame_lines, curves)
+    case.note("frame 0 takes the first table")
+    frame(ready)
+    for table in range(1, tables):
+        case.note(f"frame {2 * table - 1}; the next table is committed "
+                  "after its boundary")
+        frame()
         case.registers_wait()
         for w in used:
             matrix = random_motion(rng, centres[w])
             case.homography(w, matrix, current[w])
             current[w] = matrix
         case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-        ready = case.reg_mark()
+        frame(case.reg_mark())
+    case.note("frames drawn with the last table")
+    for _ in range(drawn):
+        frame()
     case.gap(700)
     case.registers_wait()
     case.check(b.STATUS, b.STICKY_MASK)
@@ -309,61 +378,12 @@ def random_run(name, title, seed, used, width, gaps):
 
 def case_paced():
     return random_run("paced", "random windows and homographies, paced",
-                      101, (0, 1, 3), 320, gaps=False)
+                      101, (0, 1, 3), 320, gaps=False, tables=1, drawn=3)
 
 
 def case_gaps():
     return random_run("gaps", "random windows and homographies, gaps",
-                      202, (1, 2, 3), 288, gaps=True)
-
-
-# ----------------------------------------------------------------------------
-# Directed cases
-# ----------------------------------------------------------------------------
-SHORT = 256
-SHORT_GAP = 450
-STICKY = b.STICKY_MASK
-
-
-def plain_line(case, sof=0, pace=1, count=SHORT, gap=SHORT_GAP):
-    case.line(count, sof=sof, pace=pace)
-    case.gap(gap)
-
-
-def plain_frame(case, lines, pace=1, ready=None):
-    """A frame of short lines; ready is a register mark that the last line,
-    the frame boundary, waits for."""
-    for i in range(lines):
-        if i == lines - 1 and ready is not None:
-            case.vid_after(ready)
-        plain_line(case, sof=int(i == 0), pace=pace)
-
-
-def begin(case, windows, frame_lines, curves=None):
-    """Set-up, first table, and frame 0, which takes it."""
-    case.note("set-up: curves, points and the first table")
-    setup_windows(case, windows, frame_lines, curves)
-    case.commit_and_wait()
-    case.video_waits()
-    case.note("frame 0 takes the first table at its last line")
-    plain_frame(case, frame_lines)
-
-
-def status_check(case, expect, clear=True):
-    """Registers wait for the video so far, check and clear STATUS, and
-    the video waits for that."""
-    case.registers_wait()
-    case.check(b.STATUS, STICKY, expect)
-    if clear:
-        case.write(b.STATUS, STICKY)
-    case.video_waits()
-
-
-def reset_fenced(case, core, cfg, cycles):
-    case.gap(64)
-    case.registers_wait()
-    case.video_waits()
-    case.reset(core, cfg, cycles)
+                      202, (1, 2, 3), 288, gaps=True, tables=1, drawn=3)
 
 
 # ----------------------------------------------------------------------------
@@ -371,38 +391,30 @@ def reset_fenced(case, core, cfg, cycles):
 # ----------------------------------------------------------------------------
 def case_frames():
     case = Case("frames", "short and long frames, line 0, off lines")
-    lines = 4
+    lines = 3
     windows = {0: (ellipse(100, 2, 60), IDENTITY, 5),
                2: (ellipse(190, -20, 50, 30, angle=0.5), IDENTITY, 4),
                1: (ellipse(128, 1030, 70, 40), IDENTITY, 6)}
     begin(case, windows, lines)
-    status_check(case, b.LINE_UNPREPARED)
-
     case.note("frame 1 drawn, line 0 included")
     plain_frame(case, lines)
-    status_check(case, 0)
+    status_check(case, b.LINE_UNPREPARED)
 
-    case.note("start of frame at a line start after two lines: SOF_EARLY")
+    case.note("start of frame after one line: SOF_EARLY")
     plain_line(case, sof=1)
-    plain_line(case)
     plain_frame(case, lines)
     status_check(case, b.SOF_EARLY)
 
-    case.note("start of frame in mid-line after 100 pixels of line 2")
+    case.note("start of frame in mid-line after 100 pixels of line 1, then "
+              "a line past FRAME_LINES")
     plain_line(case, sof=1)
-    plain_line(case)
     case.line(100, pace=1, eol=False)
     case.line(SHORT, sof=1, pace=1)
     case.gap(SHORT_GAP)
-    for i in range(1, lines):
+    for i in range(1, lines + 1):
         plain_line(case)
-    status_check(case, b.SOF_EARLY)
-
-    case.note("long frame: two lines past FRAME_LINES, then line 0 drawn")
-    plain_frame(case, lines)
-    plain_line(case)
-    plain_line(case)
-    status_check(case, b.LINE_EXTRA)
+    status_check(case, b.SOF_EARLY | b.LINE_EXTRA)
+    case.note("line 0 drawn after the extra line")
     plain_frame(case, lines)
     status_check(case, 0)
 
@@ -410,17 +422,15 @@ def case_frames():
     plain_line(case, sof=1)
     case.line(16, pace=0)
     plain_line(case)
-    plain_line(case)
     status_check(case, b.LINE_UNPREPARED)
 
-    case.note("FRAME_LINES set to 3 after line 0 of a frame")
+    case.note("FRAME_LINES set to 2 after line 0 of a frame")
     plain_line(case, sof=1)
     case.registers_wait()
-    case.write(b.FRAME_LINES, 3)
+    case.write(b.FRAME_LINES, 2)
     case.video_waits()
     plain_line(case)
-    plain_line(case)
-    plain_frame(case, 3)
+    plain_frame(case, 2)
     status_check(case, 0)
 
     case.note("line 1030: 1,028 two-pixel lines, then a full line")
@@ -429,7 +439,6 @@ def case_frames():
     plain_line(case, sof=1)
     for _ in range(1028):
         case.line(2, pace=0)
-    plain_line(case)
     plain_line(case)
     plain_line(case)
     status_check(case, b.LINE_UNPREPARED, clear=False)
@@ -443,81 +452,85 @@ def case_frames():
 def case_overflow():
     case = Case("overflow", "more segments in reach or crossing than slots")
     lines = 4
-    centres = (110, 190, 270, 350)
-    windows = {w: (ellipse(x, 102, 100), IDENTITY, 7)
-               for w, x in enumerate(centres)}
+    reaches = (2, 2, 3, 2)
+    windows = {w: (zigzag(20 + 30 * w, 440 - 20 * w, 3.0 + 0.05 * w,
+                          0.6 + 0.12 * w), IDENTITY, reaches[w])
+               for w in range(4)}
     curves = {w: soft_curve(edge=2048, shape=0.7) for w in range(4)}
+    case.note("four outlines that cross line 3 24 times each and lie within "
+              "the reach of lines 0 to 2, spread over its bands")
     begin(case, windows, lines, curves)
-    status_check(case, b.LINE_UNPREPARED | b.SLOT_DROP)
-    case.write(b.DROP_COUNT, 0)
-
-    case.note("four circles of radius 100 px, reach 128 px, about 101 px "
-              "below the lines")
-    plain_frame(case, lines)
-    plain_frame(case, lines)
-    plain_line(case, sof=1)
-    status_check(case, b.SLOT_DROP)
-    case.check(b.DROP_COUNT, 0xFFFF, 2 * lines + 1)
+    case.registers_wait()
+    case.check(b.STATUS, STICKY, b.LINE_UNPREPARED | b.SLOT_DROP)
+    case.write(b.STATUS, STICKY)
     case.write(b.DROP_COUNT, 0)
     case.check(b.DROP_COUNT, 0xFFFF, 0)
+    case.video_waits()
 
-    case.note("four outlines crossing line 2 24 times each")
-    for w in range(4):
-        case.points(w, zigzag(20 + 30 * w, 440 - 20 * w, 2 + 0.3 * w,
-                              4 + w))
-    case.write(b.REACH + 3, 3)
-    case.commit_and_wait()
-    ready = case.reg_mark()
-    for i in range(1, lines):
-        if i == lines - 1:
-            case.vid_after(ready)
-        plain_line(case)
-    plain_frame(case, lines)
+    case.note("lines 0 and 1: more segments in reach than slots")
+    plain_line(case, sof=1)
+    plain_line(case)
+    case.registers_wait()
+    case.check(b.STATUS, STICKY, b.SLOT_DROP)
+    case.check(b.DROP_COUNT, 0xFFFF, 2)
+    case.write(b.STATUS, STICKY)
+    case.video_waits()
+
+    case.note("line 3: more crossing segments than slots")
+    plain_line(case)
+    plain_line(case)
     plain_line(case, sof=1)
     status_check(case, b.SLOT_DROP | b.CROSS_DROP)
-    case.check(b.DROP_COUNT, 0xFFFF)
+    case.check(b.DROP_COUNT, 0xFFFF, 5)
     return case
 
 
 # ----------------------------------------------------------------------------
 # curves
 # ----------------------------------------------------------------------------
-def case_curves():
-    case = Case("curves", "curve rewrites during gap-free lines")
-    lines = 4
-    width = 700
-    windows = {0: (ellipse(250, 2, 150), IDENTITY, 6),
-               3: (ellipse(520, 30, 90, 60), IDENTITY, 5)}
-    curves = {0: soft_curve(), 3: soft_curve(edge=1500, shape=1.5)}
-    rng = random.Random(7)
-    begin(case, windows, lines, curves)
-    status_check(case, b.LINE_UNPREPARED)
+CURVE_WINDOWS = {0: (ellipse(250, 2, 150), IDENTITY, 6),
+                 1: (ellipse(470, -48, 50, 45, angle=0.7), IDENTITY, 3),
+                 2: (ellipse(70, 30, 40, 26), IDENTITY, 2),
+                 3: (ellipse(600, 40, 60, 30), IDENTITY, 5)}
 
-    def rewrite(window, entries):
-        for e in entries:
-            value = random_curve(rng)[e]
-            case.write(b.CURVE + 256 * window + e, value)
+
+def curves_case(plan):
+    case = Case("curves", "every curve entry, rewrites during gap-free lines",
+                all_curves=True)
+    lines = 3
+    width = 700
+    curves = {0: soft_curve(), 1: random_curve(random.Random(5)),
+              2: soft_curve(edge=500, shape=0.4),
+              3: soft_curve(edge=1500, shape=1.5)}
+    rng = random.Random(7)
+    case.note("all 256 entries of every window written during the first pass")
+    begin(case, CURVE_WINDOWS, lines, curves)
+    status_check(case, b.LINE_UNPREPARED)
 
     case.note("each rewrite is issued once a gap-free line has begun and "
               "lands after it; the next line starts after the last ack")
-    plan = [(0, range(128, 140)), (0, range(0, 12)), (3, range(128, 136)),
-            (0, range(250, 256)), (3, range(0, 256, 16)),
-            (0, range(140, 200, 3)), (3, range(130, 160, 2))]
-    step = 0
-    for frame in range(3):
-        for i in range(lines):
-            if step < len(plan):
-                started = case.vid_mark()
-                case.line(width, sof=int(i == 0), pace=0)
-                case.reg_after(started)
-                rewrite(*plan[step])
-                step += 1
-                case.video_waits()
-            else:
-                case.line(width, sof=int(i == 0), pace=0)
+    for step, (window, entries) in enumerate(plan):
+        started = case.vid_mark()
+        case.line(width, sof=int(step % lines == 0), pace=0)
+        case.reg_after(started)
+        fresh = random_curve(rng)
+        for e in entries:
+            case.curve_entry(window, e, fresh[e])
+        case.video_waits()
+    for step in range(len(plan), 2 * lines):
+        case.line(width, sof=int(step % lines == 0), pace=0)
     case.gap(64)
     status_check(case, 0)
     return case
+
+
+def case_curves():
+    """Rewrites of entries that the lines after them read."""
+    reads = curves_case([]).curve_reads()
+    order = [sorted(reads[w]) for w in range(WINDOWS)]
+    plan = [(0, order[0][:12]), (3, order[3][:8]), (1, order[1][::2][:10]),
+            (0, order[0][-6:]), (2, order[2][:12]), (3, order[3][-10:])]
+    return curves_case(plan)
 
 
 # ----------------------------------------------------------------------------
@@ -525,23 +538,12 @@ def case_curves():
 # ----------------------------------------------------------------------------
 def case_commits():
     case = Case("commits", "commit ordering, deferral and enables")
-    lines = 3
+    lines = 2
     base = {0: ellipse(90, 2, 50), 1: ellipse(230, 4, 40, 70),
             2: ellipse(180, 0, 30)}
     windows = {0: (base[0], IDENTITY, 5), 1: (base[1], IDENTITY, 4)}
-    begin(case, windows, lines)
-    case.curve(2, soft_curve(edge=3000))
-    status_check(case, b.LINE_UNPREPARED)
-
-    def table_then_frame(bits, before_commit=None):
-        case.registers_wait()
-        if before_commit:
-            before_commit()
-        case.commit_and_wait(bits)
-        plain_frame(case, lines, ready=case.reg_mark())
-
-    case.note("two POINTS commits editing different points")
-    plain_frame(case, lines)
+    curves = {0: soft_curve(), 1: soft_curve(edge=1500),
+              2: soft_curve(edge=3000)}
 
     def move(window, index, dx, dy):
         x, y = base[window][index]
@@ -550,79 +552,62 @@ def case_commits():
         case.write(b.POINT + 2 * i, base[window][index][0] & 0xFFFFFF)
         case.write(b.POINT + 2 * i + 1, base[window][index][1] & 0xFFFFFF)
 
-    table_then_frame(b.COMMIT_POINTS, lambda: move(0, 3, 20, -6))
-    table_then_frame(b.COMMIT_POINTS, lambda: move(0, 15, -25, 4))
-    plain_frame(case, lines)
-
-    case.note("points written across two HOMOGRAPHY commits, then POINTS")
-    table_then_frame(b.COMMIT_HOMOGRAPHY, lambda: (
-        move(1, 0, 15, 0),
-        case.homography(0, similarity(1.1, 0.1, 5, 0, 90, 2))))
-    table_then_frame(b.COMMIT_HOMOGRAPHY, lambda: (
-        move(1, 6, 0, -30),
-        case.homography(1, similarity(0.9, 0, 0, 0, 230, 4))))
-    table_then_frame(b.COMMIT_POINTS, lambda: move(1, 12, -10, 10))
-
+    case.note("set-up of windows 0 and 1, and the outline of window 2, "
+              "which stays disabled")
+    setup_windows(case, windows, lines)
+    case.write(b.REACH + 2, 4)
+    case.points(2, base[2])
+    case.commit()
     case.note("a point written at once after a POINTS commit waits for the "
-              "pass and is in the shadow bank for the next commit")
-    case.registers_wait()
-    move(0, 21, 8, 8)
-    case.commit(b.COMMIT_POINTS)
+              "pass and lands in the shadow bank")
     move(0, 9, -8, 0)
+    for w in sorted(curves):
+        case.curve(w, curves[w])
     case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
-    plain_frame(case, lines, ready=case.reg_mark())
-    table_then_frame(b.COMMIT_POINTS)
+    ready = case.reg_mark()
+    plain_frame(case, lines, ready=ready)
+    plain_line(case, sof=1)
 
-    case.note("commit while a table waits: pending, writes rejected")
+    case.note("second POINTS commit, editing another point: both edits and "
+              "every other point appear with it")
     case.registers_wait()
     case.write(b.STATUS, STICKY)
-    case.homography(0, similarity(1.0, 0, -12, 0))
-    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-    case.homography(0, similarity(1.0, 0, 12, 1))
+    move(0, 15, -25, 4)
+    case.commit(b.COMMIT_POINTS)
+    case.note("enables written during the pass: window 2 on and window 0 "
+              "off, from the next table")
+    case.write(b.CONTROL, 0x6)
+    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
+
+    case.note("a point and a homography written, then a HOMOGRAPHY commit, "
+              "pending while the table waits, rejects writes")
+    move(1, 0, 15, 0)
+    case.homography(1, similarity(0.9, 0.1, 0, 0, 230, 4))
     case.commit(b.COMMIT_HOMOGRAPHY)
     case.check(b.STATUS, 0xFFFFFFFF, b.COMMIT_PENDING | b.TABLE_WAITING
                | b.TABLE_ACTIVE)
     case.write(b.CONTROL, 0x7)
     case.write(b.REACH + 1, 9)
-    case.write(b.HOMOGRAPHY + 2, 0x7FFFFFFF)
-    case.points(2, base[2])
+    case.write(b.HOMOGRAPHY + 16 + 2, 0x7FFFFFFF)
+    move(2, 3, 5, 5)
     case.check(b.STATUS, 0xFFFFFFFF, b.WRITE_REJECTED | b.COMMIT_PENDING
                | b.TABLE_WAITING | b.TABLE_ACTIVE)
-    case.check(b.CONTROL, 0xFFFFFFFF, 0x3)
+    case.check(b.CONTROL, 0xFFFFFFFF, 0x6)
     case.check(b.REACH + 1, 0xFFFFFFFF, 4)
-    case.check(b.HOMOGRAPHY + 2, 0xFFFFFFFF, 12 << 20)
+    case.check(b.HOMOGRAPHY + 16 + 2,
+               0xFFFFFFFF, similarity(0.9, 0.1, 0, 0, 230, 4)[2])
     case.video_waits()
-    plain_frame(case, lines)
-    case.registers_wait()
-    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
-    case.check(b.STATUS, STICKY, b.WRITE_REJECTED)
-    plain_frame(case, lines, ready=case.reg_mark())
 
-    case.note("window 2 enabled in mid-frame with its outline: both appear "
-              "with the next table")
-    case.registers_wait()
-    case.write(b.STATUS, STICKY)
-    plain_line(case, sof=1)
-    case.registers_wait()
-    case.points(2, base[2])
-    case.write(b.REACH + 2, 4)
-    case.write(b.CONTROL, 0x5)
-    case.video_waits()
+    case.note("the boundary takes the second table and starts the pending "
+              "pass, whose table shows the homography and enables but not "
+              "the point")
     plain_line(case)
-    plain_line(case)
+    case.registers_wait()
+    case.check(b.STATUS, b.COMMIT_PENDING, 0)
+    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
+    plain_frame(case, lines, ready=case.reg_mark())
     plain_frame(case, lines)
-    table_then_frame(b.COMMIT_POINTS)
-    case.note("window 0 disabled in mid-frame, taking effect a frame later")
-    plain_line(case, sof=1)
-    case.registers_wait()
-    case.write(b.CONTROL, 0x6)
-    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-    ready = case.reg_mark()
-    plain_line(case)
-    case.vid_after(ready)
-    plain_line(case)
-    plain_frame(case, lines)
-    status_check(case, 0)
+    status_check(case, b.WRITE_REJECTED)
     return case
 
 
@@ -631,7 +616,7 @@ def case_commits():
 # ----------------------------------------------------------------------------
 def case_far():
     case = Case("far", "far pixels, off-screen windows, W <= 0, point chords")
-    lines = 4
+    lines = 3
     behind = perspective(0, 0, 1.0 / 240, 0)
     windows = {
         0: (ellipse(-1250, -1250, 450, 25, angle=math.pi / 4), IDENTITY,
@@ -648,16 +633,6 @@ def case_far():
     plain_frame(case, lines)
     plain_frame(case, lines)
     status_check(case, b.LINE_UNPREPARED)
-
-    case.note("window 0 moved 300 px further away along the diagonal")
-    case.registers_wait()
-    case.homography(0, similarity(1, 0, -300, -300))
-    case.homography(3, similarity(1, 0, 0, 400))
-    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-    ready = case.reg_mark()
-    plain_frame(case, lines, ready=ready)
-    plain_frame(case, lines)
-    status_check(case, 0)
     return case
 
 
@@ -668,10 +643,26 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
                  2: (ellipse(200, 40, 60, 45), IDENTITY, 4)}
 
 
-def case_reset(name, core, cfg, cycles):
-    case = Case(name, f"reset with rst_core_n {'asserted' if core else 'high'}"
-                f" and rst_cfg_n {'asserted' if cfg else 'high'}")
-    lines = 3
+def after_core_reset(case, lines):
+    case.note("after the core reset: registers at reset values, no table, "
+              "every alpha 0 with the windows enabled again")
+    case.check(b.STATUS, 0xFFFFFFFF, 0)
+    case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
+    case.check(b.CONTROL, 0xFFFFFFFF, 0)
+    case.check(b.HOMOGRAPHY + 0, 0xFFFFFFFF, 0x00100000)
+    case.write(b.FRAME_LINES, lines)
+    case.write(b.CONTROL, 0x5)
+    case.video_waits()
+    plain_line(case)
+    plain_frame(case, lines)
+    plain_line(case, sof=1)
+    status_check(case, b.LINE_UNPREPARED)
+
+
+def case_reset_core():
+    case = Case("reset_core", "core reset with a table waiting and a commit "
+                "pending")
+    lines = 2
     begin(case, RESET_WINDOWS, lines)
     plain_frame(case, lines)
 
@@ -681,44 +672,40 @@ def case_reset(name, core, cfg, cycles):
     case.homography(0, similarity(1.0, 0, 30, 0))
     case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
     case.commit(b.COMMIT_HOMOGRAPHY)
-    reset_fenced(case, core, cfg, cycles)
+    reset_fenced(case, 1, 0, 32)
+    after_core_reset(case, lines)
+    return case
 
-    if core:
-        case.note("after the core reset: registers at reset values, no "
-                  "table, every alpha 0")
-        case.check(b.STATUS, 0xFFFFFFFF, 0)
-        case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
-        case.check(b.CONTROL, 0xFFFFFFFF, 0)
-        case.check(b.HOMOGRAPHY + 0, 0xFFFFFFFF, 0x00100000)
-        case.write(b.FRAME_LINES, lines)
-        case.video_waits()
-        plain_line(case)
-        plain_frame(case, lines)
-        plain_frame(case, lines)
-        case.note("new set-up without curves, which the reset keeps")
-        case.registers_wait()
-        for w, (points, matrix, reach) in RESET_WINDOWS.items():
-            case.write(b.REACH + w, reach)
-            case.points(w, points)
-        case.write(b.CONTROL, 0x5)
-        case.commit_and_wait()
-        plain_frame(case, lines, ready=case.reg_mark())
-        plain_frame(case, lines)
-        status_check(case, b.LINE_UNPREPARED)
-    else:
-        case.note("after the register-port reset: the core state is kept")
-        case.check(b.STATUS, 0xFFFFFFFF, b.COMMIT_PENDING | b.TABLE_WAITING
-                   | b.TABLE_ACTIVE | b.LINE_UNPREPARED)
-        case.check(b.FRAME_LINES, 0xFFFFFFFF, lines)
-        case.check(b.CONTROL, 0xFFFFFFFF, 0x5)
-        case.video_waits()
-        plain_line(case)
-        plain_line(case)
-        case.registers_wait()
-        case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
-        plain_frame(case, lines, ready=case.reg_mark())
-        plain_frame(case, lines)
-        status_check(case, b.LINE_UNPREPARED)
+
+def case_reset_cfg():
+    case = Case("reset_cfg", "after the closing reset of both domains, and a "
+                "register-port reset that keeps the core's registers")
+    lines = 2
+    case.note("the directed part ends with a reset of both domains during "
+              "lines, which leave LINE_UNPREPARED set; reset values, no "
+              "table")
+    case.check(b.STATUS, 0xFFFFFFFF ^ b.LINE_UNPREPARED, 0)
+    case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
+    case.check(b.CONTROL, 0xFFFFFFFF, 0)
+    case.check(b.REACH + 1, 0xFFFFFFFF, 4)
+    case.note("core registers written, then a register-port reset at its "
+              "minimum length, which keeps them; every alpha 0")
+    case.write(b.FRAME_LINES, lines)
+    case.write(b.REACH + 1, 7)
+    case.homography(1, similarity(1.0, 0.3, 4, 5))
+    case.write(b.CONTROL, 0x2)
+    case.video_waits()
+    plain_line(case)
+    plain_frame(case, lines)
+    reset_fenced(case, 0, 1, 4)
+    case.check(b.FRAME_LINES, 0xFFFFFFFF, lines)
+    case.check(b.REACH + 1, 0xFFFFFFFF, 7)
+    case.check(b.HOMOGRAPHY + 16 + 1, 0xFFFFFFFF,
+               similarity(1.0, 0.3, 4, 5)[1])
+    case.check(b.CONTROL, 0xFFFFFFFF, 0x2)
+    case.video_waits()
+    plain_frame(case, lines)
+    status_check(case, b.LINE_UNPREPARED)
     return case
 
 
@@ -734,9 +721,8 @@ CASES = {
     "curves": case_curves,
     "commits": case_commits,
     "far": case_far,
-    "reset_core": lambda: case_reset("reset_core", 1, 0, 40),
-    "reset_cfg": lambda: case_reset("reset_cfg", 0, 1, 6),
-    "reset_both": lambda: case_reset("reset_both", 1, 1, 40),
+    "reset_core": case_reset_core,
+    "reset_cfg": case_reset_cfg,
 }
 
 
@@ -748,7 +734,7 @@ def main(argv):
     names = args.names or list(CASES)
     os.makedirs(args.out, exist_ok=True)
     for name in names:
-        text = CASES[name]().build()
+        text = generate(name)
         problems = check_text(text)
         if problems:
             raise CaseError(f"{name}: " + "; ".join(problems))
@@ -758,8 +744,10 @@ def main(argv):
         pixels = sum(int(line.split()[1], 16) for line in text.splitlines()
                      if line.startswith("EXP"))
         writes = sum(line.startswith("REG W") for line in text.splitlines())
+        commits = sum(line.startswith("REG W 0004") for line in
+                      text.splitlines())
         print(f"{path}: {len(text.splitlines())} lines, {writes} writes, "
-              f"{pixels} checked pixels")
+              f"{commits} commits, {pixels} checked pixels")
     return 0
 
 

@@ -25,6 +25,7 @@ module wmr_tb;
   int    pace_mode  = 0;                  // 0 full, 1 four in five, 2 random
   int    seed       = 1;
   real   period_ns  = 0.673;
+  real   cfg_period_ns = 5.0;
   int    timeout_us = 2000;
 
   // --------------------------------------------------------------------------
@@ -95,7 +96,7 @@ module wmr_tb;
   // Bench state
   // --------------------------------------------------------------------------
   // directed frames: lines a frame, pixels a line, idle cycles after a line
-  localparam int DIRECTED_LINES = 4;
+  localparam int DIRECTED_LINES = 2;
   localparam int DIRECTED_WIDTH = 700;
   localparam int DIRECTED_GAP   = 60;
 
@@ -321,7 +322,7 @@ module wmr_tb;
   sample_t history [HISTORY];
   sent_t   sent[$];
 
-  int core_reset_cfg_edge = 0;
+  real core_reset_ns = 0.0;
 
   typedef struct packed {
     logic [31:0] cycles;
@@ -367,7 +368,7 @@ module wmr_tb;
       rst_core_n          = 1'b0;
       core_in_reset       = 1'b1;
       core_reset_edge     = core_edge;
-      core_reset_cfg_edge = cfg_edge;
+      core_reset_ns       = $realtime;
       if (request.cfg) rst_cfg_video_n = 1'b0;
       repeat (request.cycles) begin
         @(negedge clk_core);
@@ -486,10 +487,11 @@ module wmr_tb;
         "M": video_mark[command.a] = 1'b1;
         "A": while (!register_mark.exists(command.a)) drive_idle();
         "R": reset_barrier_video(command);
-        "B": begin
+        "B", "U": begin
           // lines until a register mark, alphas held to the command's value
+          // (B) or not checked (U)
           while (!register_mark.exists(command.a)) begin
-            send_line(command.b, 1'b0, 1'b1, 1'b1, 2, command.alpha);
+            send_line(command.b, 1'b0, 1'b1, 1'b1, command.kind == "B" ? 2 : 0, command.alpha);
             repeat (command.c) drive_idle();
           end
         end
@@ -967,26 +969,37 @@ module wmr_tb;
     register_mark[-5] = 1'b1;
     $display("NOTE %0t: rectangle set-up begins", $realtime);
 
-    // rectangle and constant curves, written while the video is idle
+    // Rectangle, written while the video is idle. Had the held control point
+    // write been performed, the second table would move the top edge's
+    // middle point. Its x is staged before the commit, because a commit
+    // pending rejects point writes.
     must_write(REG_FRAME_LINES, DIRECTED_LINES, "rectangle");
     write_rectangle_points();
-    for (int entry = 0; entry < 256; entry++)
-      must_write(REG_CURVE + 16'(entry), {entry < 128 ? INNER_ALPHA : OUTER_ALPHA, 20'd0}, "curves");
     must_write(REG_CONTROL, 32'd1, "rectangle");
-    register_mark[-4] = 1'b1;
-
-    // Control point write held by the first table's pass. Had it been
-    // performed, the next POINTS commit would move the top edge's middle
-    // point. Its x is staged before the commit, because a commit pending
-    // rejects point writes.
     must_write(REG_POINT + 16'd6, 32'd64128, "moved point");
     must_write(REG_COMMIT, 32'd3, "rectangle");
     $display("NOTE %0t: control point write held by a pass", $realtime);
     cancel_waiting_write(REG_POINT + 16'd7, 32'd640, "control point write during a pass");
-    poll_status(32'h0008_0000 | BUSY, 32'h0008_0000, "first table");
+
+    // constant curves, written while the pass runs
+    for (int entry = 0; entry < 256; entry++)
+      must_write(REG_CURVE + 16'(entry), {entry < 128 ? INNER_ALPHA : OUTER_ALPHA, 20'd0}, "curves");
+    poll_status(BUSY, 32'h0004_0000, "first table");
+
+    // A POINTS commit left pending by the waiting table, and both kept
+    // across a register-port reset
+    must_write(REG_COMMIT, 32'd1, "points commit");
+    expect_read(REG_STATUS, 32'h0005_0000, 32'h000F_0000, "commit pending");
+    cfg_reset(CFG_RESET_MIN);
+    expect_read(REG_STATUS, 32'h0005_0000, 32'h000F_0000, "after a register-port reset, first cycle");
+    expect_read(REG_FRAME_LINES, DIRECTED_LINES, 32'hFFFF_FFFF, "after a register-port reset");
+    expect_read(REG_CONTROL, 32'd1, 32'hFFFF_FFFF, "after a register-port reset");
+    register_mark[-4] = 1'b1;
+
+    // The first frame takes the waiting table and starts the pending pass.
+    poll_status(32'h0009_0000, 32'h0008_0000, "first table taken");
     register_mark[-2] = 1'b1;
     $display("NOTE %0t: first table taken", $realtime);
-    must_write(REG_COMMIT, 32'd1, "points commit");
     poll_status(BUSY, 32'd0, "table after the cancelled point write");
     $display("NOTE %0t: table after the cancelled point write taken", $realtime);
     wait_frames(1);
@@ -1001,6 +1014,12 @@ module wmr_tb;
     cancel_waiting_write(REG_CURVE + 16'd255, 32'hFFF0_0000, "curve write during a gap-free line");
     wait_frames(1);
     expect_read(REG_STATUS, 32'd0, SLOTS >= 64 ? 32'h0000_0038 : 32'h0000_0008, "rectangle frames");
+
+    // The closing reset of both domains meets a running pass and a pending
+    // commit, with lines under way.
+    must_write(REG_COMMIT, 32'd2, "pass before the closing reset");
+    must_write(REG_COMMIT, 32'd1, "commit before the closing reset");
+    expect_read(REG_STATUS, 32'h000B_0000, 32'h000F_0000, "pass and commit before the closing reset");
   endtask
 
   task automatic directed_core();
@@ -1010,9 +1029,7 @@ module wmr_tb;
     write_changed_values();
     request_reset(CORE_RESET_MIN, 1'b1, 1'b0);
     check_reset_values("after a core reset");
-  endtask
 
-  task automatic directed_both();
     sweep_transfer(1'b1, 1'b1);
     first_cycle_accesses(1'b1, 1'b1);
     write_changed_values();
@@ -1020,29 +1037,29 @@ module wmr_tb;
     check_reset_values("after both resets");
   endtask
 
-  // The directed part runs first, then both resets clear the block for the
-  // case file.
+  // The directed part runs first. A core reset, with the register-port
+  // reset except in reset_core, then clears the block for the case file.
   task automatic run_directed();
     $display("NOTE %0t: directed reset checks of %s begin", $realtime, test_name);
     case (test_name)
       "reset_core": directed_core();
       "reset_cfg":  directed_cfg();
-      "reset_both": directed_both();
       default: ;
     endcase
     register_mark[-1] = 1'b1;
     while (!video_mark.exists(-1)) @(negedge clk_cfg);
-    request_reset(2 * CORE_RESET_MIN, 1'b1, 1'b1);
+    request_reset(2 * CORE_RESET_MIN, 1'b1, test_name != "reset_core");
     register_mark[-6] = 1'b1;
     $display("NOTE %0t: directed reset checks end, %0d errors", $realtime, error_count);
   endtask
 
   function automatic bit directed_run();
-    return test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reset_both";
+    return test_name == "reset_core" || test_name == "reset_cfg";
   endfunction
 
   // Video of the directed part: lines with every alpha 0 while no table is
-  // active, and for reset_cfg frames of the rectangle.
+  // active, and for reset_cfg frames of the rectangle, then unchecked lines
+  // through the closing reset.
   function automatic void queue_directed_video();
     command_t prefix[$];
     if (test_name == "reset_cfg") begin
@@ -1050,11 +1067,13 @@ module wmr_tb;
       prefix.push_back(make_command("A", -4));
       prefix.push_back(make_command("F", -2, 0));
       prefix.push_back(make_command("F", -1, 3));
+      prefix.push_back(make_command("M", -1));
+      prefix.push_back(make_command("U", -6, DIRECTED_WIDTH, DIRECTED_GAP, 0));
     end else begin
       prefix.push_back(make_command("B", -1, DIRECTED_WIDTH, DIRECTED_GAP, 0));
+      prefix.push_back(make_command("M", -1));
+      prefix.push_back(make_command("A", -6));
     end
-    prefix.push_back(make_command("M", -1));
-    prefix.push_back(make_command("A", -6));
     video_commands = {prefix, video_commands};
   endfunction
 
@@ -1089,6 +1108,10 @@ module wmr_tb;
   logic [31:0] rdata_before = '0;
   int          cfg_low_edges = 0;
 
+  // An acknowledge may still rise until the core reset has passed its
+  // synchronizer and the cleared acknowledge has crossed back to clk_cfg.
+  real ack_clear_ns = 20.0;
+
   always @(negedge clk_cfg) begin
     if (rst_cfg_n !== 1'b1) cfg_low_edges++;
     else cfg_low_edges = 0;
@@ -1099,7 +1122,7 @@ module wmr_tb;
       if (cfg_ack === 1'b1 && ack_before === 1'b0) begin
         if (req_before !== 1'b1)
           report_error("cfg_ack rose without a request");
-        if (core_in_reset && cfg_edge > core_reset_cfg_edge + CFG_RESET_MIN)
+        if (core_in_reset && $realtime - core_reset_ns > ack_clear_ns)
           report_error("cfg_ack rose while the core is in reset");
       end
       if (cfg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1 && rst_cfg_n === 1'b1)
@@ -1146,6 +1169,8 @@ module wmr_tb;
   initial begin
     int period_ps;
     int high_ps;
+    int cfg_period_ps;
+    int cfg_high_ps;
     real cfg_phase_ns;
 
     for (int i = 0; i < HISTORY; i++) history[i] = '0;
@@ -1154,6 +1179,10 @@ module wmr_tb;
     if (!$value$plusargs("pace=%s", pace_name)) pace_name = "full";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.673;
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period_ns)) cfg_period_ns = 5.0;
+    ack_clear_ns = real'(CFG_RESET_MIN) * cfg_period_ns;
+    if (ack_clear_ns < 4.0 * period_ns + 3.0 * cfg_period_ns)
+      ack_clear_ns = 4.0 * period_ns + 3.0 * cfg_period_ns;
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000;
     case (pace_name)
       "full":   pace_mode = 0;
@@ -1171,9 +1200,11 @@ module wmr_tb;
 
     period_ps    = int'(period_ns * 1000.0);
     high_ps      = period_ps / 2;
-    cfg_phase_ns = 0.5 + real'(register_random() % 4000) / 1000.0;
-    $display("RUN test %s case %s pace %s seed %0d clk_core %0d ps clk_cfg 5000 ps phase %0.3f ns",
-             test_name, case_path, pace_name, seed, period_ps, cfg_phase_ns);
+    cfg_period_ps = int'(cfg_period_ns * 1000.0);
+    cfg_high_ps   = cfg_period_ps / 2;
+    cfg_phase_ns  = 0.5 + real'(register_random() % 32'(cfg_period_ps)) / 1000.0;
+    $display("RUN test %s case %s pace %s seed %0d clk_core %0d ps clk_cfg %0d ps phase %0.3f ns",
+             test_name, case_path, pace_name, seed, period_ps, cfg_period_ps, cfg_phase_ns);
 
     read_case(case_path);
     if (directed_run()) queue_directed_video();
@@ -1187,8 +1218,8 @@ module wmr_tb;
       begin
         #(cfg_phase_ns);
         forever begin
-          #2.5 clk_cfg = 1'b1;
-          #2.5 clk_cfg = 1'b0;
+          #(real'(cfg_period_ps - cfg_high_ps) / 1000.0) clk_cfg = 1'b1;
+          #(real'(cfg_high_ps) / 1000.0) clk_cfg = 1'b0;
         end
       end
     join_none

@@ -30,9 +30,11 @@ package wmr_tb_pkg;
   // --------------------------------------------------------------------------
   // Commands of both streams
   // --------------------------------------------------------------------------
-  // Kinds are the case file's letters, plus three that only the bench's own
-  // directed sequences use: B (background lines until a register mark),
-  // K (a line whose alphas all equal the command's value) and R (reset).
+  // Kinds are the case file's letters, plus those that only the bench's own
+  // directed sequences use: B and U (lines until a register mark, with
+  // alphas held to the command's value or unchecked), F (directed frames
+  // until a register mark), K (a line whose alphas all equal the command's
+  // value) and R (reset).
   typedef struct packed {
     logic [7:0]  kind;
     logic [31:0] a;
