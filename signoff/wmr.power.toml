@@ -9,13 +9,10 @@ VDD = [
   ["M9", 20.360, 125.000],
   ["M9", 31.160, 175.000],
   ["M9", 20.360, 175.000],
-  ["M9", 31.160, 225.000],
-  ["M9", 20.360, 225.000],
   ["M9", 74.360, 25.000],
   ["M9", 74.360, 75.000],
   ["M9", 74.360, 125.000],
   ["M9", 74.360, 175.000],
-  ["M9", 74.360, 225.000],
   ["M9", 128.360, 25.000],
   ["M9", 117.560, 25.000],
   ["M9", 128.360, 75.000],
@@ -24,8 +21,6 @@ VDD = [
   ["M9", 117.560, 125.000],
   ["M9", 128.360, 175.000],
   ["M9", 117.560, 175.000],
-  ["M9", 128.360, 225.000],
-  ["M9", 117.560, 225.000],
   ["M9", 182.360, 25.000],
   ["M9", 171.560, 25.000],
   ["M9", 182.360, 75.000],
@@ -34,13 +29,10 @@ VDD = [
   ["M9", 171.560, 125.000],
   ["M9", 182.360, 175.000],
   ["M9", 171.560, 175.000],
-  ["M9", 182.360, 225.000],
-  ["M9", 171.560, 225.000],
   ["M9", 225.560, 25.000],
   ["M9", 225.560, 75.000],
   ["M9", 225.560, 125.000],
   ["M9", 225.560, 175.000],
-  ["M9", 225.560, 225.000],
   ["M9", 279.560, 25.000],
   ["M9", 268.760, 25.000],
   ["M9", 279.560, 75.000],
@@ -49,18 +41,14 @@ VDD = [
   ["M9", 268.760, 125.000],
   ["M9", 279.560, 175.000],
   ["M9", 268.760, 175.000],
-  ["M9", 279.560, 225.000],
-  ["M9", 268.760, 225.000],
   ["M9", 322.760, 25.000],
   ["M9", 322.760, 75.000],
   ["M9", 322.760, 125.000],
   ["M9", 322.760, 175.000],
-  ["M9", 322.760, 225.000],
   ["M9", 376.760, 25.000],
   ["M9", 376.760, 75.000],
   ["M9", 376.760, 125.000],
   ["M9", 376.760, 175.000],
-  ["M9", 376.760, 225.000],
   ["M9", 430.760, 25.000],
   ["M9", 419.960, 25.000],
   ["M9", 430.760, 75.000],
@@ -68,9 +56,7 @@ VDD = [
   ["M9", 430.760, 125.000],
   ["M9", 419.960, 125.000],
   ["M9", 430.760, 175.000],
-  ["M9", 419.960, 175.000],
-  ["M9", 430.760, 225.000],
-  ["M9", 419.960, 225.000]
+  ["M9", 419.960, 175.000]
 ]
 VSS = [
   ["M9", 47.360, 50.000],

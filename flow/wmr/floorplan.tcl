@@ -134,18 +134,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-# West to east in chain order, all R0, on the core's south edge.
+# West to east in chain order, all R0, on the core's south edge.  The tile's
+# pins lie on its own M4 and M6 tracks, so its origin takes a common multiple
+# of both pitches (0.192 um) to keep them on the top's tracks.
 set tile_x0 [expr {$core_x0 + $west_width + $channel_width}]
+set tile_y0 [grid_up $core_y0 $tile_track_grid]
 set index 0
 foreach tile $tiles {
   $tile setOrient R0
-  $tile setLocation [dbu [expr {$tile_x0 + $index * $tile_pitch}]] [dbu $core_y0]
+  $tile setLocation [dbu [expr {$tile_x0 + $index * $tile_pitch}]] [dbu $tile_y0]
   $tile setPlacementStatus FIRM
   incr index
 }
 set first_tile [lindex $tiles 0]
 set last_tile  [lindex $tiles end]
-set tile_top   [expr {$core_y0 + $tile_height}]
+set tile_top   [expr {$tile_y0 + $tile_height}]
 set tile_x1    [microns [[$last_tile getBBox] xMax]]
 
 # Height range of a group of tile pins, in microns.
@@ -254,10 +257,12 @@ foreach {x0 x1} $channels {
   odb::dbBlockage_create $block [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $tile_top]
 }
 
-# The trunk row is the strip's middle row; its orientation is kept so that
-# the rails still alternate.
+# The scan enable trunk takes the strip's middle row and the clock trunk a
+# row eight below it, nearer the tiles' pins.  Each keeps its row's
+# orientation, so that the rails still alternate.
 set strip_rows [expr {int(round(($core_y1 - $tile_top) / $row_height))}]
 set strip_y [expr {$core_y1 - ($strip_rows / 2 + 1) * $row_height}]
+set clock_y [expr {$strip_y - 8 * $row_height}]
 set strip_orient R0
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] == [dbu $strip_y]} {
@@ -277,63 +282,172 @@ tapcell \
   -halo_width_y $halo_y
 
 # ----------------------------------------------------------------------------
-# Scan enable trunk
+# Trunk buffers
 # ----------------------------------------------------------------------------
-# A root buffer at the centre pin drives one buffer above each tile's
-# scan_en pin and one over each region, each with its own tap in the strip.
+# Each trunk buffer gets a short row of its own in the strip, exactly as
+# wide as the buffer and its tap, so no other cell can land there.
 set db [ord::get_db]
 set tap_master [$db findMaster $tap_cell]
 
-proc trunk_buffer {name cell x input output} {
+proc trunk_buffer {name cell x y input output} {
   set master [$::db findMaster $cell]
   set site_units [dbu $::site_width]
   set x [expr {$::core_x0 + [grid_down [expr {$x - $::core_x0}] $::site_width]}]
   set tap_sites [expr {[$::tap_master getWidth] / $site_units}]
   set sites [expr {$tap_sites + [$master getWidth] / $site_units}]
   set site [[lindex [$::block getRows] 0] getSite]
-  odb::dbRow_create $::block ${name}_row $site [dbu $x] [dbu $::strip_y] $::strip_orient HORIZONTAL $sites $site_units
+  odb::dbRow_create $::block ${name}_row $site [dbu $x] [dbu $y] $::strip_orient HORIZONTAL $sites $site_units
 
   set tap [odb::dbInst_create $::block $::tap_master ${name}_tap]
   $tap setOrient $::strip_orient
-  $tap setLocation [dbu $x] [dbu $::strip_y]
+  $tap setLocation [dbu $x] [dbu $y]
   $tap setPlacementStatus FIRM
 
   set inst [odb::dbInst_create $::block $master $name]
-  [$inst findITerm A] connect $input
+  if {$input ne "NULL"} {
+    [$inst findITerm A] connect $input
+  }
   [$inst findITerm Y] connect $output
   $inst setOrient $::strip_orient
-  $inst setLocation [expr {[dbu $x] + $tap_sites * $site_units}] [dbu $::strip_y]
+  $inst setLocation [expr {[dbu $x] + $tap_sites * $site_units}] [dbu $y]
   $inst setPlacementStatus FIRM
   return $inst
 }
 
+# Leaf net of a trunk for a load: a tile's own, else its region's.  SRAMs,
+# which have no region of their own, go by their place.
+proc region_leaf {leaf_nets inst} {
+  if {[dict exists $leaf_nets [$inst getName]]} {
+    return [dict get $leaf_nets [$inst getName]]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set x [lindex [$inst getLocation] 0]
+    return [dict get $leaf_nets [expr {$x > [dbu $::tile_x0] ? "east" : "west"}]]
+  }
+  dict get $leaf_nets [region_of $inst]
+}
+
+set region_centres [list west [expr {$core_x0 + $west_width / 2}] east [expr {$core_x1 - $east_width / 2}]]
+
+# ----------------------------------------------------------------------------
+# Scan enable trunk
+# ----------------------------------------------------------------------------
+# A root buffer at the centre pin drives one buffer above each tile's
+# scan_en pin and one over each region.  The regions' trees are built after
+# the first placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads [$scan_enable getITerms]
 set trunk [odb::dbNet_create $block scan_en_trunk]
-trunk_buffer scan_en_root BUFx12f_ASAP7_75t_R [expr {($core_x0 + $core_x1) / 2 + 4}] $scan_enable $trunk
+trunk_buffer scan_en_root BUFx12f_ASAP7_75t_R [expr {($core_x0 + $core_x1) / 2 + 4}] $strip_y $scan_enable $trunk
 
 set leaf_nets {}
 set index 0
 foreach tile $tiles {
   set net [odb::dbNet_create $block scan_en_tile$index]
   set pin_x [microns [[[$tile findITerm scan_en] getBBox] xMin]]
-  trunk_buffer scan_en_tile${index}_buffer BUFx4f_ASAP7_75t_R [expr {$pin_x - 1.0}] $trunk $net
+  trunk_buffer scan_en_tile${index}_buffer BUFx4f_ASAP7_75t_R [expr {$pin_x - 1.0}] $strip_y $trunk $net
   dict set leaf_nets [$tile getName] $net
   incr index
 }
-foreach {region x} [list west [expr {$core_x0 + $west_width / 2}] east [expr {$core_x1 - $east_width / 2}]] {
+foreach {region x} $region_centres {
   set net [odb::dbNet_create $block scan_en_$region]
-  trunk_buffer scan_en_${region}_buffer BUFx12f_ASAP7_75t_R $x $trunk $net
+  trunk_buffer scan_en_${region}_buffer BUFx12f_ASAP7_75t_R $x $strip_y $trunk $net
   dict set leaf_nets $region $net
 }
 
 foreach iterm $loads {
-  set inst [$iterm getInst]
-  if {[dict exists $leaf_nets [$inst getName]]} {
-    set net [dict get $leaf_nets [$inst getName]]
-  } else {
-    set net [dict get $leaf_nets [region_of $inst]]
+  set net [region_leaf $leaf_nets [$iterm getInst]]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# clk_core enters at the centre of the north edge.  The trunk is a balanced
+# binary tree along the strip: each of its ten leaves is a buffer straight
+# above a tile's clock pin or over a region, the leaves are grouped by place
+# in twos and threes under branch buffers, and the branches are paired up to
+# the root.  Every leaf is then the same number of buffers and about the
+# same length of wire from the pin, where one long trunk net would clock the
+# end tiles well after the middle ones.  The regions' register trees grow
+# from their leaves in the clock tree stage.  clk_cfg keeps its own tree.
+set clock_port [[$block findBTerm clk_core] getNet]
+set loads [$clock_port getITerms]
+
+set leaves {}
+set leaf_nets {}
+set index 0
+foreach tile $tiles {
+  set x [expr {[microns [[[$tile findITerm clk_core] getBBox] xMin]] - 1.0}]
+  lappend leaves [list $x clk_core_tile${index} $clock_tile_buffer [$tile getName]]
+  incr index
+}
+foreach {region x} $region_centres {
+  lappend leaves [list $x clk_core_$region $clock_region_buffer $region]
+}
+set leaves [lsort -real -index 0 $leaves]
+
+# A tile's leaf is followed by a chain of delay buffers to the west of it in
+# the same row, whose output drives the tile's pin.  The clock tree stage
+# moves the pin to the stage whose arrival, with the tile's own insertion
+# delay, meets the mean arrival at the top's registers, and removes the
+# stages beyond it.
+proc tile_delay_chain {name x y net} {
+  set master [$::db findMaster $::tile_delay_buffer]
+  set pitch [expr {[microns [expr {[$master getWidth] + [$::tap_master getWidth]}]] + $::site_width}]
+  for {set stage 1} {$stage <= $::tile_delay_stages} {incr stage} {
+    set output [odb::dbNet_create $::block ${name}_delay${stage}_net]
+    trunk_buffer ${name}_delay$stage $::tile_delay_buffer [expr {$x - $stage * $pitch}] $y $net $output
+    set net $output
   }
+  return $net
+}
+
+# Builds the tree over leaves, sorted by x, whose buffers stand level rows
+# above the trunk row; returns the input pin of its top buffer.
+set branch_count 0
+proc trunk_tree {leaves level} {
+  set y [expr {$::clock_y + 2 * $level * $::row_height}]
+  if {$level == 0} {
+    lassign [lindex $leaves 0] x name cell key
+    set net [odb::dbNet_create $::block $name]
+    set buffer [trunk_buffer ${name}_buffer $cell $x $y NULL $net]
+    if {[string match clk_core_tile* $name]} {
+      set net [tile_delay_chain $name $x $y $net]
+    }
+    dict set ::leaf_nets $key $net
+    return [list $x [$buffer findITerm A]]
+  }
+  if {[llength $leaves] <= 3 && $level == 1} {
+    set groups [lmap leaf $leaves { list $leaf }]
+  } else {
+    set half [expr {([llength $leaves] + 1) / 2}]
+    set groups [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]]
+  }
+  set children [lmap group $groups { trunk_tree $group [expr {$level - 1}] }]
+  set x [expr {[tcl::mathop::+ {*}[lmap child $children { lindex $child 0 }]] / [llength $children]}]
+  set name clk_core_branch$::branch_count
+  incr ::branch_count
+  set net [odb::dbNet_create $::block ${name}_net]
+  set buffer [trunk_buffer $name $::clock_branch_buffer $x $y NULL $net]
+  foreach child $children {
+    [lindex $child 1] connect $net
+  }
+  return [list $x [$buffer findITerm A]]
+}
+
+# Leaves at level 0, branches of two or three leaves at level 1, and pairs
+# above them up to the root
+set levels [expr {1 + int(ceil(log(ceil([llength $leaves] / 3.0)) / log(2)))}]
+lassign [trunk_tree $leaves $levels] root_x root_input
+$root_input connect $clock_port
+set root [$root_input getInst]
+puts [format "clock trunk: %d leaves, %d levels of branches, root at %.1f um" [llength $leaves] $levels $root_x]
+
+foreach iterm $loads {
+  if {[$iterm getInst] eq $root} continue
+  set net [region_leaf $leaf_nets [$iterm getInst]]
   $iterm disconnect
   $iterm connect $net
 }

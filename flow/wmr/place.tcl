@@ -21,24 +21,14 @@ set_max_fanout $max_fanout [current_design]
 # Macros, tiles and trunk buffers keep the places that the floorplan gave.
 global_placement -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable.tcl
 write_db $level_dir/place_global.odb
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-# Scan ports that run straight to a tile pin below it get no port buffer,
-# since the regions that could hold one lie far off to the side.
-set straight {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "wmr_tile"} {
-      lappend straight [$net getName]
-      break
-    }
-  }
-}
+# Scan ports that run straight to a tile pin below it get no port buffer.
+set straight [straight_nets $block]
 set_dont_touch [get_nets $straight]
 buffer_ports
 unset_dont_touch [get_nets $straight]

@@ -28,16 +28,29 @@ proc read_macro_lefs {} {
   read_lef $::env(TILE_VIEWS)/wmr_tile.lef
 }
 
+# Each corner reads the tile's view of that corner.  The SRAMs' typical view
+# serves every corner, and the constraints derate it by 10%.
 proc read_macro_libs {} {
-  foreach master $::sram_masters {
-    read_liberty $::platform/lib/NLDM/$master.lib
-  }
   foreach corner $::timing_corners {
+    set option [expr {[llength $::timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach master $::sram_masters {
+      read_liberty {*}$option $::platform/lib/NLDM/$master.lib
+    }
     set view $::env(TILE_VIEWS)/wmr_tile_$corner.lib
     if {[file exists $view]} {
-      read_liberty $view
+      read_liberty {*}$option $view
     }
   }
+}
+
+# Kit views first, since the first Liberty read sets the time unit and the
+# SRAMs' views are in ns.
+proc load_top {stage} {
+  read_kit_libs
+  read_macro_libs
+  read_db $::level_dir/$stage.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 # ----------------------------------------------------------------------------
@@ -52,6 +65,7 @@ set layout_growth      1.15
 set site_width         0.054
 set row_height         0.270
 set macro_grid         0.432
+set tile_track_grid    0.192
 set core_margin        2.160
 set channel_width      4.320
 set strip_height       8.100
@@ -80,3 +94,41 @@ set chain_limit 500
 # ----------------------------------------------------------------------------
 set place_density 0.68
 set max_fanout    24
+
+# Scan enable trees below the regions' trunk buffers
+set fanout_leaf_cell   BUFx4f_ASAP7_75t_R
+set fanout_branch_cell BUFx6f_ASAP7_75t_R
+set fanout_limit       20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk buffers stand in the north strip from the floorplan on, and the
+# regions' register trees are built in LVT below them.  The trees behind
+# clock gates are built first, so that the regions' trees can wait for them.  Clock wires are
+# estimated on M5, where they are routed, not at the platform's 51 ohm/um.
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_tile_buffer   BUFx8_ASAP7_75t_L
+set clock_region_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set tile_delay_buffer   BUFx2_ASAP7_75t_R
+set tile_delay_stages   8
+set clock_wire_layer    M5
+set clock_max_skew      30
+set sram_clock_pin      clk
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both, with a small margin
+# for the difference between the flow's parasitics and extraction.
+set closing_corners {SS FF}
+set setup_margin    5
+set hold_margin     5
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -33,7 +33,11 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because the clock port's
+# driver would otherwise be counted into every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set core_side [at_mean_arrival clk_core]
@@ -110,11 +114,13 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_to_cfg
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous inputs that reach only the first register of
 # their own domain's reset synchronizer.  They get a nominal 100 ps outside,
-# and the bound below limits their path to that register.
-set_input_delay {*}$core_side -max 100 [get_ports rst_core_n]
-set_input_delay {*}$core_side -min 0   [get_ports rst_core_n]
-set_input_delay {*}$cfg_side  -max 100 [get_ports rst_cfg_n]
-set_input_delay {*}$cfg_side  -min 0   [get_ports rst_cfg_n]
+# and the bound below limits their path to that register.  Their delays
+# count from the clock edge itself, not from the tree's mean arrival,
+# because the bound ignores clock latency at both ends.
+set_input_delay -clock clk_core -max 100 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0   [get_ports rst_core_n]
+set_input_delay -clock clk_cfg  -max 100 [get_ports rst_cfg_n]
+set_input_delay -clock clk_cfg  -min 0   [get_ports rst_cfg_n]
 
 # rst_core_n: bounded to one clk_core cycle into its synchronizer
 set_max_delay 673 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_core_reset.sync_first*/D]
