@@ -52,6 +52,12 @@ wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 -include scripts/checks.mk
 -include tests/scan/scan.mk
 
+# The top reads the tile's views and GDS, so a fresh build makes them first.
+ifeq ($(TILE_VIEWS),$(BUILD)/wmr_tile/views)
+$(BUILD)/wmr/floorplan.sig: $(BUILD)/wmr_tile/views/wmr_tile.lef
+$(BUILD)/wmr/final.gds: $(BUILD)/wmr_tile/final.gds
+endif
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------

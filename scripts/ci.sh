@@ -37,8 +37,16 @@ step top_function signoff run signoff/wmr.toml --only lock,design,bench --out bu
 # ----------------------------------------------------------------------------
 # Flow at full size
 # ----------------------------------------------------------------------------
-step tile_flow make tile-ci
-step top_flow make top-ci
+step tile_flow make tile-ci tile-gds tile-views
+step top_flow make top-ci top-gds
+
+# ----------------------------------------------------------------------------
+# Layout and slack of the routed levels
+# ----------------------------------------------------------------------------
+# An illegal macro, an unconnected supply, an unrouted net, a router violation
+# or negative slack fails here unless signoff/pending lists it.
+step tile_layout signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack --out build/signoff/ci_tile_layout
+step top_layout signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack --out build/signoff/ci_top_layout
 
 # ----------------------------------------------------------------------------
 # Early sign-off and floorplan targets
