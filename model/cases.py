@@ -146,14 +146,29 @@ class Case:
             command.line = number
         return commands
 
-    def curve_reads(self):
-        """Curve entries that the case's pixels read, by window."""
+    def curve_reads(self, by_line=False):
+        """Curve entries that the case's pixels read, by window, or by video
+        command and window."""
         reads = [set() for _ in range(WINDOWS)]
+        lines = []
         replay = Replay(self._commands(), "REG")
         replay.block.curves = [TracedCurve(replay.block.curves[w], reads[w])
                                for w in range(WINDOWS)]
+        pixels = replay.block.pixels
+
+        def traced_pixels(*args):
+            before = [set(r) for r in reads]
+            for r in reads:
+                r.clear()
+            words = pixels(*args)
+            lines.append([set(r) for r in reads])
+            for r, old in zip(reads, before):
+                r |= old
+            return words
+
+        replay.block.pixels = traced_pixels
         replay.run()
-        return reads
+        return lines if by_line else reads
 
     def build(self):
         self._add("END", "END")
@@ -441,8 +456,17 @@ def case_frames():
         case.line(2, pace=0)
     plain_line(case)
     plain_line(case)
-    status_check(case, b.LINE_UNPREPARED, clear=False)
-    case.check(b.STATUS, 0xFFFFFFFF, b.TABLE_ACTIVE | b.LINE_UNPREPARED)
+    status_check(case, b.LINE_UNPREPARED)
+
+    case.note("line numbers stop at 4,095: 3,065 more two-pixel lines")
+    case.write(b.FRAME_LINES, 4095)
+    case.video_waits()
+    for _ in range(3065):
+        case.line(2, pace=0)
+    plain_line(case)
+    status_check(case, b.LINE_UNPREPARED | b.LINE_EXTRA, clear=False)
+    case.check(b.STATUS, 0xFFFFFFFF,
+               b.TABLE_ACTIVE | b.LINE_UNPREPARED | b.LINE_EXTRA)
     return case
 
 
@@ -453,12 +477,14 @@ def case_overflow():
     case = Case("overflow", "more segments in reach or crossing than slots")
     lines = 4
     reaches = (2, 2, 3, 2)
+    amplitudes = (0.6, 1.1, 0.84, 0.96)
     windows = {w: (zigzag(20 + 30 * w, 440 - 20 * w, 3.0 + 0.05 * w,
-                          0.6 + 0.12 * w), IDENTITY, reaches[w])
+                          amplitudes[w]), IDENTITY, reaches[w])
                for w in range(4)}
     curves = {w: soft_curve(edge=2048, shape=0.7) for w in range(4)}
     case.note("four outlines that cross line 3 24 times each and lie within "
-              "the reach of lines 0 to 2, spread over its bands")
+              "the reach of lines 0 to 2, spread over its bands; line 0 "
+              "has records in band 8, below its threshold band 10")
     begin(case, windows, lines, curves)
     case.registers_wait()
     case.check(b.STATUS, STICKY, b.LINE_UNPREPARED | b.SLOT_DROP)
@@ -507,11 +533,12 @@ def curves_case(plan):
     begin(case, CURVE_WINDOWS, lines, curves)
     status_check(case, b.LINE_UNPREPARED)
 
-    case.note("each rewrite is issued once a gap-free line has begun and "
-              "lands after it; the next line starts after the last ack")
-    for step, (window, entries) in enumerate(plan):
+    case.note("each rewrite is issued once a line has begun, gap-free or "
+              "paced, and the next line starts after the last ack. Entries "
+              "rewritten during a paced line are not read by that line.")
+    for step, (window, entries, pace) in enumerate(plan):
         started = case.vid_mark()
-        case.line(width, sof=int(step % lines == 0), pace=0)
+        case.line(width, sof=int(step % lines == 0), pace=pace)
         case.reg_after(started)
         fresh = random_curve(rng)
         for e in entries:
@@ -525,11 +552,19 @@ def curves_case(plan):
 
 
 def case_curves():
-    """Rewrites of entries that the lines after them read."""
-    reads = curves_case([]).curve_reads()
+    """Rewrites of entries that the lines after them read. The paced
+    rewrite in step 3, a line 0, lands while the line runs and its
+    preparation loads, so it takes entries of window 0 that line 0 does not
+    read."""
+    probe = curves_case([(0, [], 0)] * 6)
+    reads = probe.curve_reads()
+    by_line = probe.curve_reads(by_line=True)
+    step3 = len(by_line) - 6 + 3
     order = [sorted(reads[w]) for w in range(WINDOWS)]
-    plan = [(0, order[0][:12]), (3, order[3][:8]), (1, order[1][::2][:10]),
-            (0, order[0][-6:]), (2, order[2][:12]), (3, order[3][-10:])]
+    quiet = sorted(reads[0] - by_line[step3][0])
+    plan = [(0, order[0][:12], 0), (3, order[3][:8], 0),
+            (1, order[1][::2][:10], 0), (0, quiet[:40], 1),
+            (0, order[0][-6:], 0), (3, order[3][-10:], 0)]
     return curves_case(plan)
 
 
