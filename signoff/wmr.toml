@@ -108,12 +108,6 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized by a wmr_reset_sync in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers' first registers take their scan input, and the reset inputs are held inactive"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

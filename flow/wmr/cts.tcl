@@ -14,9 +14,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set_max_fanout $max_fanout [current_design]
 set_opt_config -keep_port_buffers 1 -close_reachable 1
 
-# The straight scan wires take no repair buffer, which could only stand far
-# off to the side.
-set_dont_touch [get_nets [straight_nets $block]]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -169,12 +166,22 @@ foreach tile [get_cells -filter "ref_name == wmr_tile" *] {
   }
   $pin disconnect
   $pin connect [[[lindex $chain $best] findITerm Y] getNet]
+  # The removed stages take their taps and rows along, so that no other cell
+  # can land in the strip.
   foreach inst [lrange $chain [expr {$best + 1}] end] {
+    set name [$inst getName]
     set net [[$inst findITerm Y] getNet]
-    unset_dont_touch [get_cells [$inst getName]]
+    unset_dont_touch [get_cells $name]
     odb::dbInst_destroy $inst
     if {[$net getITermCount] == 0} {
       odb::dbNet_destroy $net
+    }
+    unset_dont_touch [get_cells ${name}_tap]
+    odb::dbInst_destroy [$block findInst ${name}_tap]
+    foreach row [$block getRows] {
+      if {[$row getName] eq "${name}_row"} {
+        odb::dbRow_destroy $row
+      }
     }
   }
   puts [format "clock tree: %s on delay stage %d of %d, %.1f ps from the top's mean" \

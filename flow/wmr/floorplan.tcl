@@ -114,7 +114,10 @@ set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $west_width + $channel_width + $tile_count * $tile_pitch + $east_width}]
 set core_x1 [expr {$core_x0 + [grid_up [expr {$core_x1 - $core_x0}] $macro_grid]}]
-set core_y1 [expr {$core_y0 + [grid_up [expr {$tile_height + $strip_height}] $row_height]}]
+# The tiles stand a few rows above the core's south edge, and the rows under
+# them take the buffers of the tiles' scan ports.
+set tile_y0 [grid_up [expr {$core_y0 + $port_rows * $row_height}] $tile_track_grid]
+set core_y1 [expr {$core_y0 + [grid_up [expr {$tile_y0 - $core_y0 + $tile_height + $strip_height}] $row_height]}]
 set die_x1  [expr {$core_x1 + $core_margin}]
 set die_y1  [expr {$core_y1 + $core_margin}]
 
@@ -134,11 +137,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-# West to east in chain order, all R0, on the core's south edge.  The tile's
-# pins lie on its own M4 and M6 tracks, so its origin takes a common multiple
-# of both pitches (0.192 um) to keep them on the top's tracks.
+# West to east in chain order, all R0, above the rows of port buffers.  The
+# tile's pins lie on its own M4 and M6 tracks, so its origin takes a common
+# multiple of both pitches (0.192 um) to keep them on the top's tracks.
 set tile_x0 [expr {$core_x0 + $west_width + $channel_width}]
-set tile_y0 [grid_up $core_y0 $tile_track_grid]
 set index 0
 foreach tile $tiles {
   $tile setOrient R0
@@ -462,10 +464,17 @@ proc ports {pattern} {
   }
 }
 
+# Pins placed by hand stand on an M5 track, wholly inside the die.
+proc edge_pin {name x edge} {
+  set x [expr {$::m5_track_offset + round(($x - $::m5_track_offset) / $::m5_track_pitch) * $::m5_track_pitch}]
+  set y [expr {$edge eq "north" ? $::die_y1 - 0.2 : 0.2}]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4}
+}
+
 # Clock and scan enable at the centre of the north edge
 set centre [expr {$die_x1 / 2}]
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$centre - 1.0}] $die_y1] -pin_size {0.024 0.4}
-place_pin -pin_name scan_en  -layer M5 -location [list [expr {$centre + 1.0}] $die_y1] -pin_size {0.024 0.4}
+edge_pin clk_core [expr {$centre - 1.0}] north
+edge_pin scan_en  [expr {$centre + 1.0}] north
 
 # Scan pins of the tiles, straight below the tile pin they join
 foreach tile $tiles {
@@ -475,7 +484,7 @@ foreach tile $tiles {
     if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       set x [microns [[$iterm getBBox] xMin]]
-      place_pin -pin_name [$bterm getName] -layer M5 -location [list [expr {$x + 0.012}] 0] -pin_size {0.024 0.4}
+      edge_pin [$bterm getName] [expr {$x + 0.012}] south
     }
   }
 }
@@ -492,8 +501,8 @@ foreach {region x0 x1} [list west $core_x0 [expr {$core_x0 + $west_width}] east 
   set step [expr {($x1 - $x0) / max(1, [llength $bits])}]
   set x [expr {$x0 + $step / 2}]
   foreach bit $bits {
-    place_pin -pin_name "scan_in\[$bit\]"  -layer M5 -location [list [expr {$x - 0.48}] 0] -pin_size {0.024 0.4}
-    place_pin -pin_name "scan_out\[$bit\]" -layer M5 -location [list [expr {$x + 0.48}] 0] -pin_size {0.024 0.4}
+    edge_pin "scan_in\[$bit\]"  [expr {$x - 0.48}] south
+    edge_pin "scan_out\[$bit\]" [expr {$x + 0.48}] south
     set x [expr {$x + $step}]
   }
 }

@@ -27,11 +27,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stop at the tiles.  M7 runs over everything and meets the tiles' M6 pins,
 # and the M8 and M9 mesh spreads the bump current over the whole die.  M9's
 # pitch keeps at least one strap of each net under every 16 um bump pad.
+# The M6 straps run in line with the tiles' own M6 straps, so that they
+# reach the tile edge only at heights that the tiles' chain pins keep clear.
+proc tile_strap_offset {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set lowest 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wmr_tile"} continue
+    set origin [lindex [$inst getLocation] 1]
+    foreach net {VDD VSS} {
+      foreach pin [[[$inst getMaster] findMTerm $net] getMPins] {
+        foreach box [$pin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} continue
+          set lowest [expr {min($lowest, double($origin + [$box yMin]) / $dbu)}]
+        }
+      }
+    }
+    break
+  }
+  set pitch 5.4
+  expr {fmod($lowest - $core_y0, $pitch)}
+}
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset [tile_strap_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.800 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000

@@ -27,11 +27,7 @@ write_db $level_dir/place_global.odb
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-# Scan ports that run straight to a tile pin below it get no port buffer.
-set straight [straight_nets $block]
-set_dont_touch [get_nets $straight]
 buffer_ports
-unset_dont_touch [get_nets $straight]
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -skip_io
 estimate_parasitics -placement

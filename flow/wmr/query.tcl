@@ -214,22 +214,3 @@ proc scan_plan {block} {
   return $plan
 }
 
-# ----------------------------------------------------------------------------
-# Straight scan wires
-# ----------------------------------------------------------------------------
-# Nets that join a port straight to a tile pin below it.  They keep no buffer,
-# since the rows that could hold one lie far off to the side.
-proc straight_nets {block} {
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "wmr_tile"} {
-        lappend nets [$net getName]
-        break
-      }
-    }
-  }
-  return $nets
-}

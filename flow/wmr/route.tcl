@@ -10,7 +10,6 @@ source $flow_dir/clock_report.tcl
 set timing_corners   $closing_corners
 set clock_tree_built 1
 load_top grt
-set_dont_touch [get_nets [straight_nets [ord::get_db_block]]]
 
 # The trunk keeps its cells, sizes and wires: the strip's rows are exactly as
 # wide as their buffers, and repair would otherwise buffer the trunk's long

@@ -56,16 +56,23 @@ proc load_top {stage} {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Each region is sized from its own cells, for 62% utilization after routing
-# and 15% growth from synthesis to routing.  Macros sit on a common multiple
+# The tiles stand port_rows rows above the core edge, so that the rows under
+# them, beyond the 1.08 um tap halo, take the tiles' scan port buffers.
+# Each region is sized from its own cells, for 62% utilization after routing.
+# The first routed pass grew the top's cells by 26% from synthesis (the tree,
+# about 5,000 hold buffers and repair) and read 64.4% in regions sized for
+# 15%, so the regions now allow 24%.  Macros sit on a common multiple
 # of the site width and the M4 and M5 pitches, so that their pins lie on
 # tracks.
 set target_utilization 0.62
-set layout_growth      1.15
+set layout_growth      1.24
 set site_width         0.054
 set row_height         0.270
 set macro_grid         0.432
 set tile_track_grid    0.192
+set port_rows          8
+set m5_track_offset    0.012
+set m5_track_pitch     0.048
 set core_margin        2.160
 set channel_width      4.320
 set strip_height       8.100
