@@ -182,25 +182,26 @@ reads, to alpha 0xFFF.
 The testbench has the ten runs listed in the following table. Each run reads
 ``tests/cases/NAME.case`` for its plusarg ``test=NAME``. The figures come
 from the sign-off bench check of the top level (``--only lock,design,bench``)
-on the testbench and case files of this revision, which builds the
-testbench in Verilator and starts every run at once on a shared machine.
-Every run printed ``FIGURE latency_cycles 51`` and passed.
+at revision 18a165f, which builds the testbench in Verilator and starts
+every run at once on a shared machine. The time is the processor time of
+each run, which the check adds up. Every run printed
+``FIGURE latency_cycles 51`` and passed.
 
-==========  ===============  =========  ==========  ===========  ===========
-Run         Pacing           clk_cfg    Simulated   Verilator    Rate (Mpps)
-                             (ns)       (us)        (s)
-==========  ===============  =========  ==========  ===========  ===========
-workload    full             5.0        44          10.5         1485.9
-paced       four             2.3        18          5.1          150.0
-gaps        random, seed 7   1.9        19          5.2          131.2
-frames      four             2.7        29          8.5          322.2
-overflow    full             2.1        17          4.6          138.3
-curves      random, seed 3   1.1        22          7.6          233.8
-commits     random, seed 5   1.7        41          10.1         50.4
-far         full             2.9        19          4.9          126.9
-reset_core  random, seed 13  1.3        33          7.7          153.2
-reset_cfg   random, seed 17  5.0        33          10.6         757.1
-==========  ===============  =========  ==========  ===========  ===========
+==========  ===============  =========  ==========  ======  ===========  ===========
+Run         Pacing           clk_cfg    Simulated   Passes  Verilator    Rate (Mpps)
+                             (ns)       (us)                (s)
+==========  ===============  =========  ==========  ======  ===========  ===========
+workload    full             5.0        44          1       7.0          1485.9
+paced       four             2.3        18          1       3.2          150.0
+gaps        random, seed 7   1.9        19          1       3.9          131.2
+frames      four             2.7        33          1       8.9          470.1
+overflow    full             2.1        17          1       3.2          138.2
+curves      random, seed 3   1.1        22          1       6.6          233.3
+commits     random, seed 5   1.7        41          3       8.8          50.4
+far         full             2.9        19          1       2.8          126.9
+reset_core  random, seed 13  1.3        33          2       8.3          153.2
+reset_cfg   random, seed 17  5.0        33          3       10.4         757.1
+==========  ===============  =========  ==========  ======  ===========  ===========
 
 The pixel rate counts valid output pixels from the first to the last valid
 output of a run, so only the workload run, which sends four 3,840-pixel
@@ -209,10 +210,46 @@ runs also print ``FIGURE video_start_ns`` and ``FIGURE video_end_ns``, the
 times of the first and last valid output, which bound the workload's window
 for power.
 
-Together the runs take 71 s in Verilator, against the 40 s that the sign-off
-command asks for. About 1,100 gated clocks each give Verilator an event to
-test at every step, so it simulates 6,000 to 8,000 cycles of clk_core a
-second whatever the activity, and a shorter clk_cfg period adds steps. Each
-commit costs a flattener pass of about 15,500 cycles (10.4 us), and the runs
-hold 14 passes in all. The workload keeps clk_cfg at 5 ns, so its 753 curve
-writes and 203 set-up writes take about 35 us of its 44 us.
+Together the runs take 63 s, against the 40 s that the sign-off command asks
+for. About 1,100 gated clocks each give Verilator an event to test at every
+step, so it simulates 6,000 to 9,000 cycles of clk_core a second whatever the
+activity, and a shorter clk_cfg period adds steps. Each commit costs a
+flattener pass of about 15,500 cycles (10.4 us), and the runs hold 15 passes,
+the last of ``reset_cfg`` cut short by its closing reset. The workload keeps
+clk_cfg at 5 ns, so its 753 curve writes and 203 set-up writes take about
+35 us of its 44 us. The same runs took 215 s before curve writes were
+limited to the entries that pixels read and moved into the first pass.
+
+3.5 Coverage and mutants
+--------------------------------------------------------------------------------
+
+The sign-off coverage and mutant checks of the top level
+(``--only lock,design,bench,coverage,mutants``) gave the figures in the
+following table, at revision 7754d0a. The cases that revision 18a165f
+changed (frames, overflow, curves) add the rollback of the scheduler's
+record pipeline by a curve write, a line number held at 4,095, and a band
+counted below the threshold.
+
+=============================  ==========================================
+Item                           Top level, revision 7754d0a
+=============================  ==========================================
+Lines                          99.86 % (1,385 of 1,387)
+Branches                       99.41 % (502 of 505)
+Mutants, all                   27 of 30 caught
+Mutants, control               15 of 20 caught
+=============================  ==========================================
+
+The check did not try the survivors for differences that no output uses,
+because the design is too large, so the reasons below come from the code.
+Of the eight survivors, four change only a stage's clock enable or valid
+bit in a way that no output shows (3, 93, 107 and 95, the last the time at
+which the scheduler copies the enables of a line that is off anyway), and
+one sets a bit of a state code that is already 1 (101). Mutant 92 stopped
+the count of band 8, which no line used below its threshold; the overflow
+case now has one. Mutant 27 inverts one carry of the square's reduction tree
+in one evaluator and needs operand bits that no run gives that slot. Mutant
+5 takes the crossings of slot 71 into window 1 when the slot holds window
+0. Slots are filled in record order and a window has at most 24 crossing
+chords, so slot 71 holds a crossing chord of window 0 or 1 only when more
+than 70 records are in reach on a line that they cross, which no case
+reaches.
