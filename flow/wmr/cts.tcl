@@ -114,6 +114,17 @@ foreach sram $srams {
   puts [format "clock tree: %s on %s, %.1f um from its driver" [$sram getName] [$best getName] [expr {double($distance) / $dbu}]]
 }
 
+# An SRAM's clock pin loads as much as fifty registers, which would slow the
+# edges of the registers that share its leaf, so each gets a buffer of its
+# own on that leaf.
+set index 0
+foreach sram $srams {
+  set name [string map {[ \\[ ] \\]} [$sram getName]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+    -buffer_name clk_core_sram$index -net_name clk_core_sram${index}_net
+  incr index
+}
+
 # The strip's rows are exactly as wide as their buffers, so the trunk keeps
 # its cells and sizes from here on.
 set strip_cells [get_cells {clk_core_tile* clk_core_west_buffer clk_core_east_buffer clk_core_branch* scan_en_root scan_en_*_buffer}]
@@ -169,17 +180,17 @@ foreach tile [get_cells -filter "ref_name == wmr_tile" *] {
   # The removed stages take their taps and rows along, so that no other cell
   # can land in the strip.
   foreach inst [lrange $chain [expr {$best + 1}] end] {
-    set name [$inst getName]
+    set stage_name [$inst getName]
     set net [[$inst findITerm Y] getNet]
-    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_cells $stage_name]
     odb::dbInst_destroy $inst
     if {[$net getITermCount] == 0} {
       odb::dbNet_destroy $net
     }
-    unset_dont_touch [get_cells ${name}_tap]
-    odb::dbInst_destroy [$block findInst ${name}_tap]
+    unset_dont_touch [get_cells ${stage_name}_tap]
+    odb::dbInst_destroy [$block findInst ${stage_name}_tap]
     foreach row [$block getRows] {
-      if {[$row getName] eq "${name}_row"} {
+      if {[$row getName] eq "${stage_name}_row"} {
         odb::dbRow_destroy $row
       }
     }
