@@ -61,12 +61,14 @@ proc load_top {stage} {
 # Each region is sized from its own cells, for 62% utilization after routing.
 # The first routed pass grew the top's cells by 26% from synthesis (the tree,
 # about 5,000 hold buffers and repair) and read 64.4% in regions sized for
-# 15%.  Sized for 24%, with the rows under the tiles added, it read 57.7%, so
-# the regions allow 18%.  Macros sit on a common multiple
+# 15%.  Sized for 24%, with the rows under the tiles added, it read 57.7%
+# and routed clean.  At 18% it read 60.1%, but the M6 straps in the west
+# channel then came within spacing of the first tile's chain pins, so the
+# regions stay at 24%.  Macros sit on a common multiple
 # of the site width and the M4 and M5 pitches, so that their pins lie on
 # tracks.
 set target_utilization 0.62
-set layout_growth      1.18
+set layout_growth      1.24
 set site_width         0.054
 set row_height         0.270
 set macro_grid         0.432
