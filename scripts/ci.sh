@@ -31,7 +31,7 @@ step() {
 # Model and function
 # ----------------------------------------------------------------------------
 step model_tests python3 -m pytest -q model/tests
-step tile_function signoff run signoff/wmr_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
+step tile_function signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
 step top_function signoff run signoff/wmr.toml --only lock,design,bench --out build/signoff/ci_top_function
 
 # ----------------------------------------------------------------------------
