@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import math
 import os
 import random
 import sys
@@ -654,8 +653,7 @@ def case_far():
     lines = 3
     behind = perspective(0, 0, 1.0 / 240, 0)
     windows = {
-        0: (ellipse(-1250, -1250, 450, 25, angle=math.pi / 4), IDENTITY,
-            10),
+        0: (ellipse(-550, -1000, 180, 100, angle=0.4), IDENTITY, 10),
         1: (ellipse(-2100, 2, 300, 60), IDENTITY, 2),
         2: (ellipse(-150, 1, 300, 80), behind, 4),
         3: (polygon([(150, 2), (150, 2), (170, -6), (190, 2), (190, 2),
@@ -664,6 +662,9 @@ def case_far():
     curves = {0: random_curve(random.Random(1)),
               1: soft_curve(edge=2000, outer_bottom=900),
               2: soft_curve(), 3: soft_curve(edge=3000)}
+    case.note("window 0 lies 800 to 1,100 px from the lines in both "
+              "directions, so its squared distances pass 2^32 and vary in "
+              "every high bit")
     begin(case, windows, lines, curves)
     plain_frame(case, lines)
     plain_frame(case, lines)
