@@ -219,6 +219,9 @@ the last of ``reset_cfg`` cut short by its closing reset. The workload keeps
 clk_cfg at 5 ns, so its 753 curve writes and 203 set-up writes take about
 35 us of its 44 us. The same runs took 215 s before curve writes were
 limited to the entries that pixels read and moved into the first pass.
+Revision bd45638 moved window 0 of ``far`` to 800 to 1,100 px from the
+lines in both directions. That run, started alone from the same Verilator
+build outside the sign-off command, passed in 3.9 s of processor time.
 
 3.5 Coverage and mutants
 --------------------------------------------------------------------------------
@@ -253,3 +256,12 @@ in one evaluator and needs operand bits that no run gives that slot. Mutant
 chords, so slot 71 holds a crossing chord of window 0 or 1 only when more
 than 70 records are in reach on a line that they cross, which no case
 reaches.
+
+At the tile level, the sign-off mutant check run at revision 18a165f
+(``--only mutants``) caught 24 of 30 mutants and 18 of 20 in control
+logic, against 26 and 14. Five of the six survivors invert or hold one
+carry or sum bit of the square reduction tree in tile 0's evaluators, which
+needs distances with many high bits set. Window 0 of ``far`` now gives
+such distances in slots 0 to 36; the check has not been run on it yet. The
+sixth holds an evaluator's stage 6 valid bit out of reset, which a reset of
+32 cycles clears through stage 5 anyway.
