@@ -20,6 +20,14 @@ not give.
 4   tile, 10 evaluators,       final       +49.4      0        +11.0     0         0      5,485.1     67.4%
     40 ps setup margin
 5   top, stand-in tile view    place       -21.8      --       +16.9     0.098     --     7,805       54.0%
+6   top, first routed (A)      place       -8.1       -141     +16.7     --        --     --          55.2%
+6   top, first routed (A)      cts         -34.6      -1,374   -30.3     --        --     --          --
+6   top, first routed (A)      grt         -35.7      -3,093   -18.7     0         --     --          --
+6   top, first routed (A)      final       -27.4      -1,778   -30.4     --        99     9,131       64.4%
+7   top, second routed (B)     place       -1.0       -2       +15.8     --        --     --          --
+7   top, second routed (B)     cts         -14.3      -142     +3.2      --        --     --          --
+7   top, second routed (B)     grt         -28.8      -598     +2.5      0         --     --          --
+7   top, second routed (B)     final       -23.2      -359     +1.0      --        0      8,876       55.9%
 ==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
 
 Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
@@ -33,6 +41,8 @@ Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
 ==  ===============  =========  ===================================================
 S1  wmr_tile, run 3  FAIL       gatesim (an RTL assertion before reset), mutants
                                 (24 of 30), record (no row yet)
+S2  wmr, run 6       FAIL       electrical, slack, clocks, lvs, routing, drc, ir,
+                                crossings, levels, record
 ==  ===============  =========  ===================================================
 
 3. Records
@@ -45,3 +55,5 @@ The runs that decided something have a record each:
 * tile_stage_slack.rst: the pipeline stage margin (runs 3 and 4).
 * tile_signoff_1.rst: the tile's first whole sign-off run (S1).
 * top_placement_1.rst: the top's first placement (run 5).
+* top_first_pass.rst: the top's first routed layouts and its first whole
+  sign-off run (runs 6 and 7, S2).
