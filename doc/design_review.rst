@@ -100,7 +100,7 @@ the top-level testbench (``+test=NAME``).
        rewritten two frames later held the OR of both.
      - medium
      - The project's own models of all three macros.
-     - commits, paced
+     - commits
    * - DR-13
      - Vertices were written s16.8, which is 25 bits.
      - low
