@@ -37,6 +37,7 @@ LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=flow/$(1) \
 TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 LIBS_SS='$(LIBS_SS)' LIBS_TT='$(LIBS_TT)' LIBS_FF='$(LIBS_FF)' \
 SDC_FILE='$($(1)_SDC)' \
+ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl CLOCK_BALANCE_HOOK=tools/hooks/clock_balance.tcl \
 $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) \
   > $(BUILD)/$(1)/logs/$(3).log 2>&1
 endef
@@ -94,11 +95,22 @@ cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > ../logs/e
   status=$$?; tail -n 5 ../logs/eqcheck.log; exit $$status
 endef
 
-$(BUILD)/wmr_tile/eqcheck.pass: $(BUILD)/wmr_tile/final.odb tools/drop_ports.py
+$(BUILD)/wmr_tile/equiv.pass: $(BUILD)/wmr_tile/final.odb tools/drop_ports.py
 	@echo "equivalence: wmr_tile routed netlist against the RTL"
 	@$(call eqcheck_job,wmr_tile,$(BUILD)/wmr_tile/final.v,clk_core)
 	@touch $@
 
-wmr_tile-eqcheck: $(BUILD)/wmr_tile/eqcheck.pass
+# The top's routed netlist is proved with the tile as a black box on both
+# sides, in the functional mode, with both clocks listed.  With two clocks
+# the control rule is off, so glitches and crossings are left to the
+# clock-domain crossing check.
+$(BUILD)/wmr/equiv.pass: LIBS_SS += $(WMR_SRAM_LIBS)
+$(BUILD)/wmr/equiv.pass: $(BUILD)/wmr/final.odb tools/drop_ports.py
+	@echo "equivalence: wmr routed netlist against the RTL"
+	@$(call eqcheck_job,wmr,$(BUILD)/wmr/final.v,clk_core$(comma) clk_cfg,control_rule: off)
+	@touch $@
 
-.PHONY: wmr_tile-eqcheck
+wmr_tile-equiv: $(BUILD)/wmr_tile/equiv.pass
+wmr-equiv:      $(BUILD)/wmr/equiv.pass
+
+.PHONY: wmr_tile-equiv wmr-equiv
