@@ -51,6 +51,7 @@ wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 -include flow/wmr/wmr.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk
+-include tests/latency/latency.mk
 
 # The top reads the tile's views and GDS, so a fresh build makes them first.
 ifeq ($(TILE_VIEWS),$(BUILD)/wmr_tile/views)
@@ -75,9 +76,11 @@ endef
 STAGE_SCRIPTS_floorplan := flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan_swap.tcl
 STAGE_SCRIPTS_place     := flow/lib/setup.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl \
                            flow/lib/fanout_tree.tcl flow/lib/report.tcl
-STAGE_SCRIPTS_cts       := flow/lib/setup.tcl flow/lib/cts.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_cts       := flow/lib/setup.tcl flow/lib/cts.tcl flow/lib/report.tcl \
+                           tools/hooks/clock_balance.tcl
 STAGE_SCRIPTS_grt       := flow/lib/setup.tcl flow/lib/grt.tcl flow/lib/report.tcl
-STAGE_SCRIPTS_route     := flow/lib/setup.tcl flow/lib/route.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_route     := flow/lib/setup.tcl flow/lib/route.tcl flow/lib/report.tcl \
+                           tools/hooks/routed_repair.tcl
 STAGE_SCRIPTS_final     := flow/lib/setup.tcl flow/lib/final.tcl flow/lib/report.tcl
 STAGE_SCRIPTS_views     := flow/lib/setup.tcl flow/lib/abstract.tcl flow/lib/timing_view.tcl
 
@@ -212,23 +215,33 @@ top-%: wmr-% ;
 # ----------------------------------------------------------------------------
 # The tile is taken through detailed routing, and its routed netlist is
 # proved equal to the RTL.
-wmr_tile-ci: wmr_tile-final wmr_tile-picture wmr_tile-eqcheck
+wmr_tile-ci: wmr_tile-final wmr_tile-picture wmr_tile-equiv
 
 ci-flow: $(foreach level,$(LEVELS),$(level)-place $(level)-early)
 
 ci:
 	bash scripts/ci.sh
 
-.PHONY: wmr_tile-ci ci
+# Both levels from the RTL to GDS, the whole sign-off of each and the own
+# checks.  The sign-off command's verdicts stand in build/signoff/.
+signoff:
+	bash scripts/signoff.sh
+
+.PHONY: wmr_tile-ci ci signoff
 
 # ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 help:
 	@echo "make LEVEL-STAGE, LEVEL one of $(LEVELS) (tile, top), STAGE one of synth floorplan place early"
-	@echo "make tile-STAGE, STAGE one of cts grt route final picture gds views eqcheck"
+	@echo "make tile-STAGE, STAGE one of cts grt route final picture gds views equiv"
 	@echo "make tile-ci       the tile through detailed routing, with the proof of its routed netlist"
 	@echo "make ci-flow       every level through placement and the early sign-off run"
+	@echo "make signoff       both levels to GDS, the whole sign-off of each and the own checks"
+	@echo "make tile-spef     parasitics of a routed level for the hand-off (also top-spef)"
+	@echo "make flat-timing   setup at SS and hold at FF across both levels, with stage slack"
+	@echo "make level-skew    clock skew across tile and top registers"
+	@echo "make latency-tile  video latency on a routed netlist by simulation (also latency-top)"
 	@echo "make tool-versions"
 
 .PHONY: FORCE ci-flow help

@@ -18,9 +18,7 @@ detailed_route -output_drc $level_dir/reports/route.drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $level_dir/reports/route.drc.rpt]
+source $::env(ROUTED_REPAIR_HOOK)
 set antenna_violations [check_antennas -report_file $level_dir/reports/route.antenna.txt]
 
 # ----------------------------------------------------------------------------

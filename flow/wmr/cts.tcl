@@ -146,7 +146,7 @@ estimate_parasitics -placement
 # stage of its delay chain at which the pin's arrival plus the tile's own
 # mean insertion delay comes nearest the mean arrival at the top's
 # registers, at the slow corner, and the later stages are removed.
-repair_clock_tree -max_skew $clock_max_skew -judge_by skew
+source $::env(CLOCK_BALANCE_HOOK)
 estimate_parasitics -placement
 
 set top_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk_core] SS]]
@@ -205,7 +205,9 @@ report_stage cts_tree [report_clock_balance $level_dir/reports/cts_tree]
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_design
+tighten_stages
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+relax_stages
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -25,8 +25,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 and straps on M5 and M6 serve the top's own regions and
 # stop at the tiles.  M7 runs over everything and meets the tiles' M6 pins,
-# and the M8 and M9 mesh spreads the bump current over the whole die.  M9's
-# pitch keeps at least one strap of each net under every 16 um bump pad.
+# and the M8 and M9 mesh spreads the bump current over the whole die.
+# The SRAMs draw most of the top's current, and a mesh of 1.6 um straps at
+# 10.8 um dropped 4.5% and 5.6% between their bumps, mostly in M8 and M9
+# around each feed point.  The straps are therefore near the layers' 2 um
+# width limit at half that pitch, with the 1 um spacing of wide metal, so
+# that every 16 um bump pad covers three straps of its net.
+# The M5 straps stand at 2.7 um: at 5.4 um the cells' rails and via stacks
+# onto M5 held about 8 mV of the drop next to a bump, and the SRAM in the
+# south-west corner read 2.698% on VSS at sign-off.
 # The M6 straps run in line with the tiles' own M6 straps, so that they
 # reach the tile edge only at heights that the tiles' chain pins keep clear.
 proc tile_strap_offset {} {
@@ -54,11 +61,11 @@ proc tile_strap_offset {} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset [tile_strap_offset]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.800 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 5.400 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.700 -spacing 1.000 -pitch 5.400 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.700 -spacing 1.000 -pitch 5.400 -offset 2.000
 
 # V6 and V8 arrays need an explicit cut pitch, or their default spacing
 # breaks the technology's via rules.
@@ -88,6 +95,106 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# M7 straps at the tiles' edges
+# ----------------------------------------------------------------------------
+# An M7 strap that crosses a tile's west or east edge drops its V6 array onto
+# the channel's M6 strap right beside the tile's port pins, within spacing of
+# the port wires.  Such straps are removed with the vias onto them; the
+# neighbouring straps, 5.4 um away, carry their current.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.3 * $dbu)}]
+set tile_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wmr_tile"} continue
+  lappend tile_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  set tile_bottom [[$inst getBBox] yMin]
+  set tile_top    [[$inst getBBox] yMax]
+}
+
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+set removed_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set spans {}
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      foreach edge $tile_edges {
+        if {[$box xMin] - $clearance < $edge && [$box xMax] + $clearance > $edge} {
+          lappend spans [list [$box xMin] [$box xMax]]
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ni {{M6 M7} {M7 M8}}} continue
+      foreach span $spans {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    incr removed_straps [llength $spans]
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $removed_straps M7 straps at tile edges removed"
+
+# The core grid leaves M6 stubs in the channels, from an M7 strap's V6 array
+# to 0.1 um short of a tile's edge, where they run beside the tiles' M6 port
+# wires within spacing.  They join nothing but that M7 strap, so they go too.
+set tile_boxes [lsort -integer -index 0 [lmap {west east} $tile_edges {list $west $east}]]
+set channels {}
+foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+  lappend channels [list [lindex $left 1] [lindex $right 0]]
+}
+set removed_stubs 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set stubs {}
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      foreach channel $channels {
+        if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1] &&
+            [$box yMin] >= $tile_bottom && [$box yMax] <= $tile_top} {
+          lappend stubs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ne {M6 M7}} continue
+      foreach stub $stubs {
+        lassign $stub x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    incr removed_stubs [llength $stubs]
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $removed_stubs M6 stubs in the channels removed"
+
 # The cells are not placed yet, and the grid's terminals are the bumps below.
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
@@ -95,10 +202,9 @@ check_power_grid -net VSS -floorplanning -dont_require_terminals
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
-# A bump feeds the M9 straps of its net under its 16 um pad, at the
-# pad's centre height, and never whole straps.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+# A bump feeds the M9 straps of its net where they lie under its 16 um
+# pad, and never whole straps.  Each strap is fed at points one strap width
+# apart along the part under the pad, since the pad's cuts cover all of it.
 set die   [$block getDieArea]
 set die_x [expr {double([$die xMax]) / $dbu}]
 set die_y [expr {double([$die yMax]) / $dbu}]
@@ -113,7 +219,8 @@ dict for {name origin} $bump_origins {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                           [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                           [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
     }
   }
   set points {}
@@ -121,11 +228,15 @@ dict for {name origin} $bump_origins {
     for {set bump_y $origin} {$bump_y + $pad_half <= $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       set found 0
       foreach strap $straps {
-        lassign $strap strap_x low high
-        if {abs($strap_x - $bump_x) <= $pad_half && $bump_y >= $low && $bump_y <= $high} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $bump_y]
-          incr found
+        lassign $strap strap_x low high width
+        if {abs($strap_x - $bump_x) > $pad_half || $bump_y < $low || $bump_y > $high} continue
+        set steps [expr {int(floor(($pad_half - $width / 2) / $width))}]
+        for {set step -$steps} {$step <= $steps} {incr step} {
+          set point_y [expr {$bump_y + $step * $width}]
+          if {$point_y - $width / 2 < $low || $point_y + $width / 2 > $high} continue
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
         }
+        incr found
       }
       if {!$found} {
         error "bump at $bump_x $bump_y of $name has no M9 strap under its pad"

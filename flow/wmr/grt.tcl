@@ -34,7 +34,9 @@ report_stage grt_first [report_clock_balance $level_dir/reports/grt_first]
 
 global_route -start_incremental
 repair_design
+tighten_stages
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+relax_stages
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/grt.congestion.rpt

@@ -25,9 +25,9 @@ detailed_route -output_drc $level_dir/reports/route.drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $level_dir/reports/route.drc.rpt]
+tighten_stages
+source $::env(ROUTED_REPAIR_HOOK)
+relax_stages
 set antenna_violations [check_antennas -report_file $level_dir/reports/route.antenna.txt]
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,7 @@ $(BUILD)/wmr/place.def: $(BUILD)/wmr/place.odb
 # $(call wmr_stage,STAGE,PREVIOUS)
 define wmr_stage
 $(BUILD)/wmr/$(1).sig: $(BUILD)/wmr/$(2).odb FORCE
-	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl flow/wmr/clock_report.tcl \
+	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl flow/wmr/clock_report.tcl $(wildcard tools/hooks/*.tcl) \
 	  $(TILE_VIEWS)/wmr_tile_SS.lib $(TILE_VIEWS)/wmr_tile_FF.lib)
 
 $(BUILD)/wmr/$(1).odb: $(BUILD)/wmr/$(1).sig
@@ -129,19 +129,6 @@ $(BUILD)/wmr/views/wmr.lef: $(BUILD)/wmr/views.sig
 	  TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=$(corner) $(call layout,wmr,flow/wmr/views.tcl,views_$(corner)) && ) true
 
 # ----------------------------------------------------------------------------
-# Equivalence
-# ----------------------------------------------------------------------------
-# The routed netlist is proved against the RTL with the tile as a black box
-# on both sides, in the functional mode, with both clocks listed.  With two
-# clocks the control rule is off, so glitches and crossings are left to the
-# clock-domain crossing check.
-$(BUILD)/wmr/eqcheck.pass: LIBS_SS += $(WMR_SRAM_LIBS)
-$(BUILD)/wmr/eqcheck.pass: $(BUILD)/wmr/final.odb tools/drop_ports.py
-	@echo "equivalence: wmr routed netlist against the RTL"
-	@$(call eqcheck_job,wmr,$(BUILD)/wmr/final.v,clk_core$(comma) clk_cfg,control_rule: off)
-	@touch $@
-
-# ----------------------------------------------------------------------------
 # Picture and bump feed points
 # ----------------------------------------------------------------------------
 $(BUILD)/wmr/wmr.png: $(BUILD)/wmr/place.def flow/wmr/picture.tcl
@@ -172,14 +159,13 @@ wmr-readme-picture: doc/layout.png
 wmr-power:     signoff/wmr.power.toml
 wmr-gds:       $(BUILD)/wmr/final.gds
 wmr-views:     $(BUILD)/wmr/views/wmr.lef
-wmr-eqcheck:   $(BUILD)/wmr/eqcheck.pass
 
 # The top through detailed routing and fill, with the proof of its routed
 # netlist.
-wmr-ci: wmr-final wmr-picture wmr-eqcheck
+wmr-ci: wmr-final wmr-picture wmr-equiv
 
 wmr-early: $(BUILD)/wmr/place.def
 	signoff run signoff/wmr.toml --early $(BUILD)/wmr/place.def -D tile_views=$(TILE_VIEWS)
 
 .PHONY: wmr-synth wmr-floorplan wmr-grid wmr-place wmr-picture wmr-power wmr-early \
-  wmr-gds wmr-views wmr-eqcheck wmr-ci wmr-readme-picture
+  wmr-gds wmr-views wmr-equiv wmr-ci wmr-readme-picture

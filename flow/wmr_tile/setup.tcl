@@ -31,7 +31,7 @@ set tap_distance 25
 set rail_width       0.018
 set m5_strap_width   0.120
 set m5_strap_spacing 0.072
-set m5_strap_pitch   5.400
+set m5_strap_pitch   2.700
 set m5_strap_offset  1.350
 set m6_strap_width   0.288
 set m6_strap_spacing 0.096
