@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : floorplan, scan, stage slack, Vt and four-state checks
+# checks.mk : layout, timing, skew, Vt and four-state checks
 # ============================================================================
 
 include tools/checks.mk
@@ -142,3 +142,184 @@ xprop-selftest:
 	  || { echo "WRONG xprop unreset            failed otherwise"; cat $(BUILD)/checks/xprop_unreset.out; exit 1; }
 
 .PHONY: xprop xprop-selftest
+
+# ----------------------------------------------------------------------------
+# Hand-off parasitics
+# ----------------------------------------------------------------------------
+# Each level's routed database is extracted into build/LEVEL/spef/, with a
+# netlist written in the same session.  The signature holds the database's
+# hash, so the extraction is redone only when its content changes.  The
+# database is hashed, not made, so that these targets never rerun a level's
+# flow.
+SPEF_THREADS := 4
+SPEF_SOURCE  ?= final
+
+spef_db  = $(BUILD)/$(1)/$(SPEF_SOURCE).odb
+spef_out = $(BUILD)/$(1)/spef/$(1).spef
+
+# $(call spef_rules,LEVEL)
+define spef_rules
+$(BUILD)/$(1)/spef.sig: FORCE
+	$$(call signature,$$(call spef_db,$(1)) flow/lib/spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(SPEF_SOURCE))
+
+$(call spef_out,$(1)): $(BUILD)/$(1)/spef.sig
+	@echo "layout: $(1) parasitics from $$(call spef_db,$(1))"
+	@rm -f $$@ $(BUILD)/$(1)/spef/$(1).v
+	@SPEF_DB=$$(call spef_db,$(1)) SPEF_DIR=$(BUILD)/$(1)/spef TILE_VIEWS=$(TILE_VIEWS) \
+	  $$(call layout,$(1),flow/lib/spef.tcl,spef) \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/spef.log; exit 1; }
+	@test -s $$@ && test -s $(BUILD)/$(1)/spef/$(1).v \
+	  || { echo "spef: $(1) wrote no SPEF or netlist (log $(BUILD)/$(1)/logs/spef.log)"; exit 1; }
+
+$(call spef_out,$(1)): THREADS = $(SPEF_THREADS)
+$(1)-spef: $(call spef_out,$(1))
+.PHONY: $(1)-spef
+endef
+
+$(foreach level,wmr_tile wmr,$(eval $(call spef_rules,$(level))))
+
+tile-spef: wmr_tile-spef
+top-spef: wmr-spef
+
+.PHONY: tile-spef top-spef
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+# Both levels' netlists are linked flat, with the top's SPEF and the tile's
+# read once for each copy, under the top's functional constraints.  Each
+# corner runs in a session of its own, because with several corners loaded
+# the timer mixes their clock latencies.
+FLAT_THREADS    := 4
+FLAT_CORNERS    ?= SS FF
+FLAT_SDC        ?= $(wmr_SDC)
+FLAT_DIR        ?= $(BUILD)/checks/flat_timing
+FLAT_PATH_COUNT ?= 10
+
+FLAT_INPUTS := FLAT_TOP=wmr FLAT_TILE=wmr_tile \
+  FLAT_TOP_NETLIST=$(BUILD)/wmr/spef/wmr.v FLAT_TOP_SPEF=$(call spef_out,wmr) \
+  FLAT_TOP_SOURCE=$(BUILD)/wmr/spef.sig \
+  FLAT_TILE_NETLIST=$(BUILD)/wmr_tile/spef/wmr_tile.v FLAT_TILE_SPEF=$(call spef_out,wmr_tile) \
+  FLAT_TILE_SOURCE=$(BUILD)/wmr_tile/spef.sig
+
+# $(call flat_check,CHECK,DIR,SDC,CORNERS[,SETTINGS]), CHECK one of
+# flat_timing and level_skew.  Every corner runs, and a corner fails when its
+# session fails or its report lacks the verdict.  SETTINGS come last, so
+# that they can replace the inputs.
+define flat_check
+( status=0; for corner in $(4); do \
+  report=$(2)/$(1)_$$corner.txt; log=$(2)/$(1)_$$corner.log; \
+  mkdir -p $(2); rm -f $$report; \
+  echo "$(subst _, ,$(1)): $$corner, constraints $(3), reports in $(2)"; \
+  $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_DIR=$(2) SDC_FILE=$(3) MACRO_LIBS='$(SRAM_LIBS)' \
+    STAGE_MARGIN_PS=$(STAGE_MARGIN) FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
+    SKEW_CLOCK=clk_core SKEW_LIMIT_PS=$(SKEW_LIMIT) $(5) \
+    $(call timing_session,scripts/$(1).tcl,$$log); \
+  result=$$?; \
+  if grep -q "^$(subst _, ,$(1)) $$corner: " $$report 2>/dev/null; then \
+    grep -E "^(annotation|registers): |^[a-z ]+ $$corner: " $$report; \
+  else \
+    echo "$(subst _, ,$(1)) $$corner: FAIL (no verdict; log $$log)"; tail -n 5 $$log; result=1; \
+  fi; \
+  [ $$result -eq 0 ] || status=1; \
+done; exit $$status )
+endef
+
+flat-timing: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+	@$(call flat_check,flat_timing,$(FLAT_DIR),$(FLAT_SDC),$(FLAT_CORNERS))
+
+.PHONY: flat-timing
+
+# ----------------------------------------------------------------------------
+# Clock skew across tile and top registers
+# ----------------------------------------------------------------------------
+# The arrival of clk_core at every register of the flat design, the tiles'
+# included, judged at the slow corner against the specification's limit.
+SKEW_LIMIT   ?= 120
+SKEW_CORNERS ?= SS FF
+SKEW_SDC     ?= $(wmr_SDC)
+SKEW_DIR     ?= $(BUILD)/checks/level_skew
+
+level-skew: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+	@$(call flat_check,level_skew,$(SKEW_DIR),$(SKEW_SDC),$(SKEW_CORNERS))
+
+.PHONY: level-skew
+
+# ----------------------------------------------------------------------------
+# Self-tests of the flat checks
+# ----------------------------------------------------------------------------
+# Each check runs on the design and on bad inputs from tests/cases/checks.
+# A test passes only when the check fails on its bad input for the reason
+# put in, and where a figure moves, only when it moves from the design's by
+# about the amount put in.  The design's own verdict is not judged here.
+FLAT_TEST_DIR := $(BUILD)/checks/flat_selftest
+SKEW_TEST_DIR := $(BUILD)/checks/skew_selftest
+
+# $(call figure,REPORT,LINE): the first time on a verdict line, such as
+# -191.9 on "setup SS: FAIL (WNS -191.9 ps, ..."
+figure = "$$(sed -n 's/^$(2): [a-zA-Z]* ([A-Z ]*\([-0-9.][0-9.]*\) ps.*/\1/p' $(1))"
+
+# $(call at_least,LOW,HIGH,MARGIN): both are numbers and HIGH - LOW >= MARGIN
+at_least = awk -v low=$(strip $(1)) -v high=$(strip $(2)) 'BEGIN { exit !(low != "" && high != "" && high - low >= $(3)) }'
+
+# $(call expect_failure,LABEL,COMMAND,OUTPUT,CONDITION,EXPECTATION)
+define expect_failure
+if $(2) > $(3) 2>&1; then echo "WRONG $(1) expected $(strip $(5)); got pass"; cat $(3); exit 1; fi; \
+if $(4); then echo "ok    $(1) expected $(strip $(5)); got it"; \
+else echo "WRONG $(1) expected $(strip $(5)); failed otherwise"; cat $(3); exit 1; fi
+endef
+
+flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+	@mkdir -p $(FLAT_TEST_DIR)
+	@$(call flat_check,flat_timing,$(FLAT_TEST_DIR)/design,$(FLAT_SDC),SS FF) > $(FLAT_TEST_DIR)/design.out 2>&1; \
+	  grep -q "^flat timing SS: " $(FLAT_TEST_DIR)/design/flat_timing_SS.txt \
+	  && grep -q "^flat timing FF: " $(FLAT_TEST_DIR)/design/flat_timing_FF.txt \
+	  && echo "ok    flat timing design         expected reports at SS and FF; got them" \
+	  || { echo "WRONG flat timing design         expected reports at SS and FF"; cat $(FLAT_TEST_DIR)/design.out; exit 1; }
+	@$(call expect_failure,flat timing period        ,\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/period,$(CHECK_CASES)/flat_timing_period.sdc,SS),\
+	  $(FLAT_TEST_DIR)/period.out,\
+	  grep -q "^setup SS: FAIL" $(FLAT_TEST_DIR)/period/flat_timing_SS.txt && \
+	  $(call at_least,$(call figure,$(FLAT_TEST_DIR)/period/flat_timing_SS.txt,setup SS),\
+	    $(call figure,$(FLAT_TEST_DIR)/design/flat_timing_SS.txt,setup SS),190),\
+	  setup SS to fail 190 ps or more below the design)
+	@$(call expect_failure,flat timing hold          ,\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/hold,$(CHECK_CASES)/flat_timing_hold.sdc,FF),\
+	  $(FLAT_TEST_DIR)/hold.out,\
+	  grep -q "^hold FF: FAIL" $(FLAT_TEST_DIR)/hold/flat_timing_FF.txt && \
+	  $(call at_least,$(call figure,$(FLAT_TEST_DIR)/hold/flat_timing_FF.txt,hold FF),\
+	    $(call figure,$(FLAT_TEST_DIR)/design/flat_timing_FF.txt,hold FF),135),\
+	  hold FF to fail 135 ps or more below the design)
+	@awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(call spef_out,wmr_tile) \
+	  > $(FLAT_TEST_DIR)/wmr_tile_part.spef
+	@$(call expect_failure,flat timing part of a SPEF,\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/part,$(FLAT_SDC),SS,FLAT_TILE_SPEF=$(FLAT_TEST_DIR)/wmr_tile_part.spef),\
+	  $(FLAT_TEST_DIR)/part.out,\
+	  grep -q "^flat timing SS: FAIL .*drivers of loaded nets without full parasitics" $(FLAT_TEST_DIR)/part/flat_timing_SS.txt,\
+	  tile nets without parasitics)
+	@$(call expect_failure,flat timing missing SPEF  ,\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/wmr.spef),\
+	  $(FLAT_TEST_DIR)/missing.out,\
+	  grep -q "no verdict" $(FLAT_TEST_DIR)/missing.out && grep -q "top_spef .* is missing" $(FLAT_TEST_DIR)/missing/flat_timing_SS.log,\
+	  a failure on the missing top SPEF)
+
+level-skew-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+	@mkdir -p $(SKEW_TEST_DIR)
+	@$(call flat_check,level_skew,$(SKEW_TEST_DIR)/design,$(SKEW_SDC),SS,SKEW_LIMIT_PS=1000) \
+	  > $(SKEW_TEST_DIR)/design.out 2>&1 \
+	  && echo "ok    level skew design          expected pass under a 1000 ps limit; got pass" \
+	  || { echo "WRONG level skew design          expected pass under a 1000 ps limit"; cat $(SKEW_TEST_DIR)/design.out; exit 1; }
+	@$(call expect_failure,level skew slow tile      ,\
+	  $(call flat_check,level_skew,$(SKEW_TEST_DIR)/tile,$(CHECK_CASES)/level_skew_tile.sdc,SS),\
+	  $(SKEW_TEST_DIR)/tile.out,\
+	  grep -q "^skew SS: FAIL .* to [0-9.]* at u_tile3/" $(SKEW_TEST_DIR)/tile/level_skew_SS.txt && \
+	  $(call at_least,$(call figure,$(SKEW_TEST_DIR)/design/level_skew_SS.txt,skew SS),\
+	    $(call figure,$(SKEW_TEST_DIR)/tile/level_skew_SS.txt,skew SS),50),\
+	  skew SS to fail 50 ps or more above the design with u_tile3 latest)
+	@$(call expect_failure,level skew missing netlist,\
+	  $(call flat_check,level_skew,$(SKEW_TEST_DIR)/missing,$(SKEW_SDC),SS,FLAT_TILE_NETLIST=$(SKEW_TEST_DIR)/missing/wmr_tile.v),\
+	  $(SKEW_TEST_DIR)/missing.out,\
+	  grep -q "no verdict" $(SKEW_TEST_DIR)/missing.out && grep -q "tile_netlist .* is missing" $(SKEW_TEST_DIR)/missing/level_skew_SS.log,\
+	  a failure on the missing tile netlist)
+
+.PHONY: flat-timing-selftest level-skew-selftest
