@@ -640,10 +640,77 @@ Figure                      Value
 ==========================  ====================
 Die                         41.418 x 211.68 um
 Core                        39.258 x 209.52 um
-Routed cells                33,067
-Routed cell area            5,485.1 um2
-Routed utilization          67.4%
+Routed cells                33,286
+Routed cell area            5,565 um2 (taps in)
+Routed utilization          67.7%
 ==========================  ====================
 
-The figures come from the routed tile of the flow's final stage at
-EVALS_PER_TILE = 10.
+The figures come from the routed tile of run 9 (runs/runs.rst), with M5
+straps at 2.7 um.
+
+11.2 Top
+--------------------------------------------------------------------------------
+
+The top holds the west region (register port, flattener, scheduler and their
+eight SRAMs in two columns on the west edge), the eight tiles in one row with
+4.37 um channels, and the east region (falloff and video output, four SRAMs on
+the east edge). The north strip above the tiles holds the clock trunk and the
+scan enable buffers, and eight rows under the tiles take the buffers of the
+tiles' scan ports. Utilization counts standard-cell area, taps included and
+fill left out, over the rows outside the tiles, the SRAMs with their halos
+(2.16 um east and west, 1.08 um north and south), the channels and the north
+strip.
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+Die                         485.568 x 226.53 um
+West region                 74.736 um wide
+East region                 35.856 um wide
+Routed cell area            8,949 um2 (taps in)
+Of it, west region          5,741 um2
+Of it, east region          3,169 um2
+Of it, under the tiles      41 um2
+Routed utilization          56.4%
+==========================  ====================
+
+The figures come from the routed top of run 10. The rows that the measure
+counts come to 15,864 um2: 9,735 um2 in the west region (59.0% filled),
+5,773 um2 in the east region (54.9%) and 358 um2 under the tiles, which hold
+only the port buffers. Each region was sized from its synthesized cells with
+24% growth over the tile height, while its rows run the whole core height of
+222.21 um.
+
+11.3 Fixed outline
+--------------------------------------------------------------------------------
+
+The outline is fixed at RTL freeze from the routed cell area of the first
+full pass (runs 9 and 10), at 68% in the tile and 62% in the top. Widths are
+whole steps of the 0.432 um macro grid.
+
+The tile needs 5,565 / 0.68 = 8,184 um2 of rows against the 8,225 um2 it
+has, which is 0.2 um of width, less than one step of the grid. Its outline
+therefore stays at 41.418 x 211.68 um.
+
+The top needs 8,949 / 0.62 = 14,434 um2 of rows. The rows under the tiles
+(358 um2) stay, so the two regions take 14,076 um2 for their 8,910 um2 of
+cells, 63.3% each. A region of width W has W x 222.21 um2 of core less its
+keep-outs, the SRAMs with their halos and the core edge, which run 6,872 um2
+in the west and 2,195 um2 in the east.
+
+==========================  ==========================  ====================
+Part                        Derivation                  Width
+==========================  ==========================  ====================
+West region                 (5,741 / 0.633 + 6,872)     71.712 um
+                            / 222.21
+East region                 (3,169 / 0.633 + 2,195)     32.400 um
+                            / 222.21
+Tiles and channels          4.32 + 8 x 45.792           370.656 um
+Core width                  sum of the above            474.768 um
+==========================  ==========================  ====================
+
+The fixed outline of the top is 479.088 x 226.53 um with 2.16 um margins,
+2.11 to 1, long west to east, with the core height, the tile row and the
+4.37 um channels unchanged. Its rows come to 14,426 um2, which the routed
+cells of run 10 would fill to 62.0%. The tile's outline is
+41.418 x 211.68 um.

@@ -227,28 +227,28 @@ build outside the sign-off command, passed in 3.9 s of processor time.
 --------------------------------------------------------------------------------
 
 The sign-off coverage and mutant checks gave the figures in the following
-table. The top level was checked at revision 7754d0a
-(``--only lock,design,bench,coverage,mutants``) and again in a whole
-sign-off run at revision 18a165f, the tile at revision bd45638 with the same
-checks.
+table. The last two columns come from the whole sign-off runs S4 (tile) and
+S5 to S8 (top, the same figures in each) of runs/runs.rst, on the case files
+of this revision.
 
 =====================  ===================  ===================  ===================
-Item                   Top, 7754d0a         Top, 18a165f         Tile, bd45638
+Item                   Top, 18a165f         Top, runs S5 to S8   Tile, whole run S4
 =====================  ===================  ===================  ===================
-Lines                  99.86 % (1385/1387)  99.86 % (1385/1387)  100 % (217/217)
-Branches               99.41 % (502/505)    99.41 % (502/505)    100 % (49/49)
+Lines                  99.86 % (1385/1387)  100 % (1387/1387)    100 % (217/217)
+Branches               99.41 % (502/505)    99.80 % (504/505)    100 % (49/49)
 Mutants, all           27 of 30             27 of 30             26 of 30
-Mutants, control       15 of 20             16 of 20             18 of 20
+Mutants, control       16 of 20             15 of 20             18 of 20
 =====================  ===================  ===================  ===================
 
-At the top level the branches not reached are the scheduler's rollback of
-its record pipeline when a curve write takes a coefficient beat's slot, the
-segment setup's front stage waiting for its back stage, and the line number
-held at 4,095. The segment setup's front stage takes about 59 cycles a chord
-and its back stage about 40, so the front never waits. Revision 18a165f
-added a curve rewrite during a paced line, landing while the line's
-preparation loads, and a frame of 4,097 lines, but the whole run's coverage
-check may have read the earlier case files and has not been repeated.
+In runs S5 to S8 the one branch not reached is the segment setup's front stage
+waiting for its back stage (``wmr_segment.sv``, the else of line 92).
+At revision 18a165f the branches not reached were the scheduler's rollback
+of its record pipeline when a curve write takes a coefficient beat's slot,
+the segment setup's front stage waiting for its back stage, and the line
+number held at 4,095. The curve rewrite during a paced line and the frame of
+4,097 lines reach the first and the last. The segment setup's front stage
+takes about 59 cycles a chord and its back stage about 40, so the front
+never waits.
 
 The check did not try the survivors for differences that no output uses,
 because the design is too large, so the reasons below come from the code.
@@ -272,3 +272,40 @@ evaluator's stage 6 valid bit out of reset, which a reset of 32 cycles
 clears through stage 5 anyway (26). Two are in the tile control, in the
 curve-beat term of the local coefficient load (99) and in the start of
 frame of the lag group (103).
+
+4. Netlist checks
+================================================================================
+
+The project's own checks on the routed netlists are listed in the following
+table, with their results on runs 9 (tile) and 12 (top). Each has a
+self-test that gives it a bad input and passes only when the check fails.
+
+==========================  ========================================  ==========================
+Check (make target)         Result                                    Bad input of the self-test
+==========================  ========================================  ==========================
+latency-top                 2,048 pixels of one frame, each exactly   a copy of the netlist with
+                            51 cycles, video unchanged, alphas 0,     one video_in valid
+                            no unknown output after reset             register bypassed
+latency-tile                one cycle for each of the lead, spine     the lag valid register
+                            and lag groups, 9 cycles from lead to     bypassed
+                            lag in the evaluator
+flat-timing                 setup at SS +15.1 ps, hold +21.0 ps at    a clock 200 ps shorter,
+                            SS and +10.0 ps at FF across both         150 ps of hold
+                            levels; every stage of the evaluator,     uncertainty, a cut SPEF
+                            chain and falloff pipelines at least
+                            47.5 ps (chain s10)
+level-skew                  75.7 ps across tile and top registers     one tile's clock tree
+                            at SS (limit 120 ps)                      60% slower
+scan-shift-tile, -top       every chain shifts its pattern            a broken chain
+xprop                       no control output unknown after reset     a stand-in top with one
+                                                                      unreset output register
+==========================  ========================================  ==========================
+
+On run 10, before the stage margin went into the top's repair, flat timing
+left falloff s37 at 29.0 ps and failed. The latency benches run without delays on cell models built from the
+typical Liberty, so they count cycles and do not time paths. They drive the
+top with no window table loaded and no register access. Flat timing reads
+both routed netlists with one SPEF of the tile for each of the eight copies,
+one corner a session, and the SRAMs' typical view with the SDC's derate.
+Skew is taken at the middle of each register's early and late arrival.
+

@@ -28,10 +28,37 @@ not give.
 7   top, second routed (B)     cts         -14.3      -142     +3.2      --        --     --          --
 7   top, second routed (B)     grt         -28.8      -598     +2.5      0         --     --          --
 7   top, second routed (B)     final       -23.2      -359     +1.0      --        0      8,876       55.9%
+8   top, wide M8 and M9 (C)    place       +19.7      0        +15.8     --        --     --          --
+8   top, wide M8 and M9 (C)    grt         +12.2      0        +10.1     0         --     --          --
+8   top, wide M8 and M9 (C)    final       +8.1       0        +10.1     --        10     --          --
+9   tile, M5 at 2.7 um         place       +14.6      0        +28.9     --        --     --          --
+9   tile, M5 at 2.7 um         grt         +47.0      0        +10.1     0         --     --          --
+9   tile, M5 at 2.7 um         final       +48.0      0        +11.0     --        0      5,508.1     67.7%
+10  top, channel stubs         place       +24.2      0        +15.7     --        --     --          --
+    removed (E)
+10  top, channel stubs         cts         +19.5      0        +10.0     --        --     --          --
+    removed (E)
+10  top, channel stubs         grt         +16.0      0        +10.2     0         --     --          --
+    removed (E)
+10  top, channel stubs         final       +10.7      0        +10.1     --        0      8,949       56.4%
+    removed (E)
+11  top, stage margin in       place       +24.2      0        +15.7     --        --     --          --
+    repair (F)
+11  top, stage margin in       cts         +19.7      0        +10.0     --        --     --          --
+    repair (F)
+11  top, stage margin in       grt         +15.8      0        +10.2     0         --     --          --
+    repair (F)
+11  top, stage margin in       final       +17.2      0        +10.1     --        0      --          --
+    repair (F)
+12  top, M5 at 2.7 um (G)      place       +24.9      0        +15.7     --        --     --          --
+12  top, M5 at 2.7 um (G)      cts         +17.4      0        +10.0     --        --     --          --
+12  top, M5 at 2.7 um (G)      grt         +13.2      0        +10.1     0         --     --          --
+12  top, M5 at 2.7 um (G)      final       +15.1      0        +10.0     --        0      8,934       56.3%
 ==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
 
 Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
-5 is the global placer's. Whole sign-off runs are listed in section 2.
+5 is the global placer's. From run 8 on, the top's area is standard-cell area
+with taps, as the utilization check measures it. Whole sign-off runs are listed in section 2.
 
 2. Sign-off runs
 ================================================================================
@@ -43,7 +70,22 @@ S1  wmr_tile, run 3  FAIL       gatesim (an RTL assertion before reset), mutants
                                 (24 of 30), record (no row yet)
 S2  wmr, run 6       FAIL       electrical, slack, clocks, lvs, routing, drc, ir,
                                 crossings, levels, record
+S3  wmr_tile, run 4  FAIL       ir (0.555% on VDD), and a stale pending row for
+                                record
+S4  wmr_tile, run 9  PASS       none
+S5  wmr, run 10      FAIL       ir (2.698% on VSS), clocks (port-register skew,
+                                3 of 181 over by 1 ps)
+S6  wmr, run 11      FAIL       clocks, only on a stale pending row: the port
+                                registers passed at 32.9 ps; ir open (2.698% on
+                                VSS, listed)
+S7  wmr, run 12      FAIL       ir (2.507% on VSS, at one bump point a strap);
+                                28 checks passed, drc and levels among them
+S8  wmr, run 12      PASS       none (bump pads fed along their straps)
 ==  ===============  =========  ===================================================
+
+Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
+made with ``--record``, which writes runs/signoff.csv, so their record check
+compared nothing (N/A).
 
 3. Records
 ================================================================================
@@ -57,3 +99,5 @@ The runs that decided something have a record each:
 * top_placement_1.rst: the top's first placement (run 5).
 * top_first_pass.rst: the top's first routed layouts and its first whole
   sign-off run (runs 6 and 7, S2).
+* second_pass.rst: the top's grid and timing, the tile's drop, and the
+  whole sign-off runs of both levels (runs 8 to 12, S3 to S8).

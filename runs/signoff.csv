@@ -1,0 +1,35 @@
+name,figure,value
+wmr,bench_latency_cycles,51
+wmr,bench_pixel_rate_mpps,1485.9
+wmr,bench_video_end_ns,43781
+wmr,bench_video_start_ns,33445
+wmr,cell_area_um2,8785.38
+wmr,core_area_um2,104989
+wmr,die_area_um2,109996
+wmr,excepted_endpoints,340
+wmr,exceptions,18
+wmr,hold_slack_ns,0.003715
+wmr,latency_spread_cycles,0
+wmr,max_delays_ns,0.673
+wmr,period_ns,0.673
+wmr,power_mw,139.56
+wmr,setup_slack_ns,0.021171
+wmr,synth_cells,40964
+wmr,timed_endpoints,59048
+wmr,wire_length_um,275330
+wmr_tile,bench_latency_cycles,51
+wmr_tile,bench_pixel_rate_mpps,1485.9
+wmr_tile,bench_video_end_ns,43781
+wmr_tile,bench_video_start_ns,33445
+wmr_tile,cell_area_um2,5508.12
+wmr_tile,core_area_um2,8225.34
+wmr_tile,die_area_um2,8767.36
+wmr_tile,excepted_endpoints,0
+wmr_tile,exceptions,2
+wmr_tile,hold_slack_ns,0.010934
+wmr_tile,period_ns,0.673
+wmr_tile,power_mw,6.43573
+wmr_tile,setup_slack_ns,0.056044
+wmr_tile,synth_cells,28674
+wmr_tile,timed_endpoints,32046
+wmr_tile,wire_length_um,173284

@@ -1,0 +1,159 @@
+================================================================================
+Sign-off Report Excerpts
+================================================================================
+
+1. Tile, whole run S4 (run 9)
+================================================================================
+
+The lines below are the check verdicts of the tile's whole run, as the
+sign-off command printed them, with its notes left out except for the drop.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  crossings    2 of 2 items passed, 120 s
+    PASS  equiv        5 of 5 items passed, 168 s
+    PASS  parasitics   3 of 3 items passed, 172 s
+    PASS  electrical   13 of 13 items passed, 172 s
+    PASS  slack        30 of 30 items passed, 178 s
+    PASS  corners      11 of 11 items passed, 179 s
+    PASS  rtl          5 of 5 items passed, 221 s
+    PASS  coverage     3 of 3 items passed, 240 s
+    PASS  lvs          7 of 7 items passed, 241 s
+    PASS  routing      6 of 6 items passed, 270 s
+    PASS  bench        13 of 13 items passed, 302 s
+    PASS  exceptions   3 of 3 items passed, 666 s
+    PASS  constrained  19 of 19 items passed, 666 s
+    PASS  clocks       10 of 10 items passed, 666 s
+    PASS  sdc          20 of 20 items passed, 667 s
+    PASS  drc          3 of 3 items passed, 705 s
+    PASS  gatesim      20 of 20 items passed, 713 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  power        3 of 3 items passed, 857 s
+    PASS  ir           2 of 2 items passed, 922 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wmr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The drop items of the same run read::
+
+    drop/VDD: 0.24486 % (at most 0.5), 1.71 mV at clkbuf_leaf_52_clk_core (38.934, 174.69)
+    drop/VSS: 0.20643 % (at most 0.5), 1.45 mV at _41327_ (22.977, 50.22)
+
+2. Top, whole run S7 (run 12)
+================================================================================
+
+The check verdicts of the top's last whole run, with one bump point a strap,
+are given below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  size         2 of 2 items passed, 79 s
+    PASS  structure    6 of 6 items passed, 88 s
+    PASS  design       14 of 14 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 220 s
+    PASS  crossings    5 of 5 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 284 s
+    PASS  bench        14 of 14 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 429 s
+    PASS  electrical   13 of 13 items passed, 429 s
+    PASS  macros       19 of 19 items passed, 437 s
+    PASS  slack        36 of 36 items passed, 440 s
+    PASS  corners      11 of 11 items passed, 446 s
+    PASS  coverage     3 of 3 items passed, 728 s
+    PASS  gatesim      20 of 20 items passed, 860 s
+    PASS  rtl          7 of 7 items passed, 990 s
+    PASS  routing      6 of 6 items passed, 992 s
+    PASS  power        4 of 4 items passed, 1098 s
+    PASS  lvs          7 of 7 items passed, 1164 s
+    PASS  exceptions   3 of 3 items passed, 1253 s
+    PASS  clocks       16 of 16 items passed, 1254 s
+    PASS  constrained  19 of 19 items passed, 1255 s
+    PASS  sdc          21 of 21 items passed, 1256 s
+    FAIL  ir           1 of 2 items passed, 1619 s
+    PASS  mutants      2 of 2 items passed, 2064 s
+    PASS  drc          3 of 3 items passed, 2662 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wmr (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack, clock and drop items at SS read::
+
+    setup/func/SS: 0.021171 ns (at least 0), u_flatten.u_segment.unit_y[3]$_DFF_P_/QN to u_flatten.u_segment.offset[32]$_DFFE_PP_/D
+    hold/func/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    hold/shift/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    port_skew/func/SS/clk_core: 0.028849 ns (at most 0.03365), u_sched.r3_t0[16]$_DFF_P_/CLK at 0.3722, mean 0.3434; 0 of 181 port registers over
+    drop/VDD: 1.6156 % (at most 2.5), 11.3 mV at u_flatten.u_points_0.u_macro (10.52, 203.904)
+    drop/VSS: 2.5071 % (at most 2.5), 17.6 mV at u_sched.g_bank[0].g_word[0].u_sram.u_macro (10.52, 22.944)
+
+3. Top, whole run S8 (run 12)
+================================================================================
+
+The check verdicts of the top's whole run with the bump pads fed along
+their straps are given below.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 74 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  grid         7 of 7 items passed, 141 s
+    PASS  crossings    5 of 5 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 203 s
+    PASS  bench        14 of 14 items passed, 245 s
+    PASS  parasitics   3 of 3 items passed, 293 s
+    PASS  electrical   13 of 13 items passed, 294 s
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  macros       19 of 19 items passed, 304 s
+    PASS  corners      11 of 11 items passed, 306 s
+    PASS  coverage     3 of 3 items passed, 376 s
+    PASS  gatesim      20 of 20 items passed, 724 s
+    PASS  power        4 of 4 items passed, 915 s
+    PASS  routing      6 of 6 items passed, 964 s
+    PASS  rtl          7 of 7 items passed, 1026 s
+    PASS  lvs          7 of 7 items passed, 1138 s
+    PASS  exceptions   3 of 3 items passed, 1154 s
+    PASS  constrained  19 of 19 items passed, 1154 s
+    PASS  clocks       16 of 16 items passed, 1154 s
+    PASS  sdc          21 of 21 items passed, 1156 s
+    PASS  ir           2 of 2 items passed, 1330 s
+    PASS  mutants      2 of 2 items passed, 1955 s
+    PASS  drc          3 of 3 items passed, 2570 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wmr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack, clock and drop items read::
+
+    setup/func/SS: 0.021171 ns (at least 0), u_flatten.u_segment.unit_y[3]$_DFF_P_/QN to u_flatten.u_segment.offset[32]$_DFFE_PP_/D
+    hold/func/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    setup/shift/SS: 0.34748 ns (at least 0), u_regs.held_wdata[5]$_DFFE_PP_/QN to u_regs.access_wdata[5]$_DFFE_PP_/D
+    hold/shift/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    port_skew/func/SS/clk_core: 0.028849 ns (at most 0.03365), u_sched.r3_t0[16]$_DFF_P_/CLK at 0.3722, mean 0.3434; 0 of 181 port registers over
+    drop/VDD: 1.2874 % (at most 2.5), 9.01 mV at u_flatten.u_points_0.u_macro (10.52, 203.904)
+    drop/VSS: 1.8167 % (at most 2.5), 12.7 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
