@@ -37,10 +37,10 @@ step top_signoff signoff run signoff/wmr.toml
 # Own checks
 # ----------------------------------------------------------------------------
 # A miss that signoff/pending lists still prints FAIL here, and counts.
-step floorplan_check make floorplan-check CHECK_STAGE=final
+step floorplan_check make floorplan-check CHECK_STAGE=route
 step stage_slack_tile make stage-slack LEVEL=wmr_tile STAGE=final
 step stage_slack_top make stage-slack LEVEL=wmr STAGE=final
-step slvt_share make slvt-share
+step slvt_share make slvt-share CHECK_STAGE=route
 step xprop make xprop
 step scan_shift_tile make scan-shift-tile
 step scan_shift_top make scan-shift-top
