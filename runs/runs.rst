@@ -81,11 +81,27 @@ S6  wmr, run 11      FAIL       clocks, only on a stale pending row: the port
 S7  wmr, run 12      FAIL       ir (2.507% on VSS, at one bump point a strap);
                                 28 checks passed, drc and levels among them
 S8  wmr, run 12      PASS       none (bump pads fed along their straps)
+S9  wmr_tile, run 9  PASS       none (make signoff at 1006215, rebuilt from an
+                                empty build folder)
+S10 wmr, run 12      PASS       none (the same make signoff, on S9's GDS)
 ==  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
 made with ``--record``, which writes runs/signoff.csv, so their record check
 compared nothing (N/A).
+
+Runs S9 and S10 are ``make signoff`` at revision 1006215 on a newly set-up
+machine, from an empty build folder. The flow rebuilt the tile and the top
+with the figures of runs 9 and 12 (tile setup +48.0 ps and 67.7% at the flow's
+final report, top +15.1 ps and 56.3%), and the record check compared 18 of
+18 tile items with S4's row and 20 of 20 top items with S8's, all passing.
+S9 took 513 s and S10 1,294 s; S10's verdict reads 30 checks passed
+(record included, which S8, being a recording run, left as N/A),
+with setup +21.2 ps at SS, hold +3.7 ps at FF and drop 1.817%, as in S8.
+The own checks of the same ``make signoff`` passed, except that the
+floorplan step stopped on a stage name (``final``) that the check does not
+know; revision c8f3b43 gives it ``route``, and the check then passed at
+both levels (utilization 67.7% and 56.3%, chains up to 486 and 466).
 
 3. Records
 ================================================================================

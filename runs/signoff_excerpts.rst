@@ -157,3 +157,26 @@ Its slack, clock and drop items read::
     port_skew/func/SS/clk_core: 0.028849 ns (at most 0.03365), u_sched.r3_t0[16]$_DFF_P_/CLK at 0.3722, mean 0.3434; 0 of 181 port registers over
     drop/VDD: 1.2874 % (at most 2.5), 9.01 mV at u_flatten.u_points_0.u_macro (10.52, 203.904)
     drop/VSS: 1.8167 % (at most 2.5), 12.7 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
+
+4. Tile and top, whole runs S9 and S10 (make signoff at 1006215)
+================================================================================
+
+The verdict and record lines of both runs, and the top's slack, clock and
+drop items, are given below.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+S10's items::
+
+    drop/VDD: 1.2874 % (at most 2.5), 9.01 mV at u_flatten.u_points_0.u_macro (10.52, 203.904)
+    drop/VSS: 1.8167 % (at most 2.5), 12.7 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
+    setup/func/SS: 0.021171 ns (at least 0), u_flatten.u_segment.unit_y[3]$_DFF_P_/QN to u_flatten.u_segment.offset[32]$_DFFE_PP_/D
+    hold/func/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    setup/shift/SS: 0.34748 ns (at least 0), u_regs.held_wdata[5]$_DFFE_PP_/QN to u_regs.access_wdata[5]$_DFFE_PP_/D
+    hold/shift/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
+    port_skew/func/SS/clk_core: 0.028849 ns (at most 0.03365), u_sched.r3_t0[16]$_DFF_P_/CLK at 0.3722, mean 0.3434; 0 of 181 port registers over
