@@ -75,3 +75,16 @@ max = 0
 [[goal]]
 figure = "bench_pixel_rate_mpps"
 min = 1188
+
+# Fixed outline at RTL freeze: 479.088 x 226.53 um, from the routed cell
+# area of the first full pass at 62% utilization (specification, Fixed outline)
+[[goal]]
+figure = "die_area_um2"
+min = 108300
+max = 108530
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.3

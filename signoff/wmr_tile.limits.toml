@@ -21,3 +21,10 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Fixed outline at RTL freeze: 41.418 x 211.68 um, from the routed cell area
+# of the first full pass at 68% utilization (specification, Fixed outline)
+[[goal]]
+figure = "die_area_um2"
+min = 8750
+max = 8768
