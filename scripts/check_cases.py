@@ -30,6 +30,7 @@ class Layout:
         self.pins = {}
         self.nets = {}
         self.blockages = []
+        self.wires = {}
         self.cursor = None
 
     def add_rows(self, x0, y0, x1, y1):
@@ -52,6 +53,9 @@ class Layout:
 
     def pin(self, name, direction, layer, x, y, rect=(-12, -42, 12, 42)):
         self.pins[name] = [direction, layer, x, y, rect]
+
+    def wire(self, net, layer, start, end):
+        self.wires[net] = (layer, start, end)
 
     def connect(self, net, inst, pin):
         self.nets.setdefault(net, []).append((inst, pin))
@@ -85,7 +89,11 @@ class Layout:
         lines.append(f"NETS {len(self.nets)} ;\n")
         for net, connections in self.nets.items():
             text = " ".join(f"( PIN {p} )" if i is None else f"( {escape(i)} {p} )" for i, p in connections)
-            lines.append(f"    - {escape(net)} {text} + USE SIGNAL ;\n")
+            routed = ""
+            if net in self.wires:
+                layer, (x0, y0), (x1, y1) = self.wires[net]
+                routed = f" + ROUTED {layer} ( {x0} {y0} ) ( {x1} {y1} )"
+            lines.append(f"    - {escape(net)} {text}{routed} + USE SIGNAL ;\n")
         lines.append("END NETS\nEND DESIGN\n")
         path.write_text("".join(lines))
 
@@ -148,6 +156,17 @@ def tile_cases():
     layout = tile()
     layout.rows = layout.rows[:2]
     yield "tile_utilization", "two rows left for the cells", layout
+
+    # Routed copies with two full rows and part of a third.  The cells take
+    # 7.37 um2, so 83, 100 and 66 sites in the third row give 68.0%, 66.5%
+    # and 69.6%, the last two just outside the tolerance after routing.
+    for name, sites, note in (("tile_routed", 83, "68.0% after routing"),
+                              ("tile_routed_low", 100, "66.5% after routing"),
+                              ("tile_routed_high", 66, "69.6% after routing")):
+        layout = tile()
+        layout.rows = layout.rows[:2] + [(*layout.rows[2][:2], sites, layout.rows[2][3])]
+        layout.wire("west_valid", "M4", (um(1), um(5)), (um(3), um(5)))
+        yield name, note, layout
 
     layout = tile()
     layout.pins["east_data[0]"][3] += um(2)

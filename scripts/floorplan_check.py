@@ -18,6 +18,7 @@ from layout_db import (ReadError, component_box, inside, overlap, read_def,   # 
 # ----------------------------------------------------------------------------
 UTILIZATION_PCT = {"wmr_tile": 68.0, "wmr": 62.0}
 PLACEMENT_ALLOWANCE_PCT = 6.0
+ROUTED_TOLERANCE_PCT = 1.0
 CHAIN_LIMIT = 500
 CHANNEL_LIMIT_UM = 10.0
 TILE_COUNT = 8
@@ -296,10 +297,14 @@ def check_utilization(report, design, library, level, stage, halos):
         return
     percent = 100.0 * cell_area / available
     target = UTILIZATION_PCT[level]
-    limit = target + (PLACEMENT_ALLOWANCE_PCT if stage == "place" else 0.0)
-    rule = (f"placement fails only above {limit:.0f}% (target {target:.0f}% + {PLACEMENT_ALLOWANCE_PCT:.0f} "
-            f"points, as routing adds cells)" if stage == "place" else f"limit {target:.0f}% after routing")
-    report.item("utilization", percent <= limit,
+    if stage == "place":
+        low, high = 0.0, target + PLACEMENT_ALLOWANCE_PCT
+        rule = (f"placement fails only above {high:.0f}% (target {target:.0f}% + {PLACEMENT_ALLOWANCE_PCT:.0f} "
+                f"points, as routing adds cells)")
+    else:
+        low, high = target - ROUTED_TOLERANCE_PCT, target + ROUTED_TOLERANCE_PCT
+        rule = f"after routing {low:.1f}% to {high:.1f}% (target {target:.0f}% +/- {ROUTED_TOLERANCE_PCT:.1f} points)"
+    report.item("utilization", low <= percent <= high,
                 f"{percent:.1f}% = {cell_area:.0f} um2 of {cells} standard cells (taps in, fill out) "
                 f"over {available:.0f} um2 of rows outside macros, halos, tiles, blockages and the "
                 f"north strip; {rule}")

@@ -74,38 +74,25 @@ set curve_srams   [by_name $curve_srams]
 # ----------------------------------------------------------------------------
 # Region sizes
 # ----------------------------------------------------------------------------
-# Each region is sized from its own cells with the growth to routing, and
-# from its SRAMs with their halos.
+# The region widths are the fixed outline's, and every cell joins the region
+# of its unit for the trunks' leaves below.
 set east [east_units $block]
 map_regions $block $east
-set cell_area {west 0.0 east 0.0}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  dict set cell_area [region_of $inst] \
-    [expr {[dict get $cell_area [region_of $inst]] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
 
-proc sram_area {srams} {
-  set area 0.0
-  foreach inst $srams {
-    set master [$inst getMaster]
-    set area [expr {$area + ([microns [$master getWidth]] + 2 * $::halo_x) * ([microns [$master getHeight]] + 2 * $::halo_y)}]
-  }
-  return $area
-}
-
-set region_height $tile_height
-set sram_width [microns [[[lindex $segment_srams 0] getMaster] getWidth]]
+# The region widths are the fixed outline's.  Each must still hold its SRAM
+# columns with their halos and a few sites of logic beside them.
+set sram_width  [microns [[[lindex $segment_srams 0] getMaster] getWidth]]
 set curve_width [microns [[[lindex $curve_srams 0] getMaster] getWidth]]
-
-set west_area [expr {[sram_area [concat $segment_srams $point_srams]] + [dict get $cell_area west] * $layout_growth / $target_utilization}]
-set west_width [expr {max($west_area / $region_height, 2 * $sram_width + $column_gap + 2 * $halo_x + 10.0)}]
-set west_width [grid_up $west_width $macro_grid]
-
-set east_area [expr {[sram_area $curve_srams] + [dict get $cell_area east] * $layout_growth / $target_utilization}]
-set east_width [expr {max($east_area / $region_height, $curve_width + 2 * $halo_x + 10.0)}]
-set east_width [grid_up $east_width $macro_grid]
+set west_floor  [expr {2 * $sram_width + $column_gap + 2 * $halo_x + 10.0}]
+set east_floor  [expr {$curve_width + 2 * $halo_x + 10.0}]
+foreach {region width floor} [list west $west_width $west_floor east $east_width $east_floor] {
+  if {$width < $floor} {
+    error [format "floorplan: %s region %.3f um, its SRAMs need %.3f um" $region $width $floor]
+  }
+  if {abs($width - [grid_up $width $macro_grid]) > 1e-6} {
+    error [format "floorplan: %s region %.3f um is off the %.3f um macro grid" $region $width $macro_grid]
+  }
+}
 
 set tile_pitch [grid_up [expr {$tile_width + $channel_width}] $macro_grid]
 set tile_count [llength $tiles]
@@ -121,8 +108,7 @@ set core_y1 [expr {$core_y0 + [grid_up [expr {$tile_y0 - $core_y0 + $tile_height
 set die_x1  [expr {$core_x1 + $core_margin}]
 set die_y1  [expr {$core_y1 + $core_margin}]
 
-puts [format "floorplan: west %.1f um (%.0f um2 of cells), east %.1f um (%.0f um2), die %.2f x %.2f um" \
-  $west_width [dict get $cell_area west] $east_width [dict get $cell_area east] $die_x1 $die_y1]
+puts [format "floorplan: west %.3f um, east %.3f um, die %.3f x %.3f um" $west_width $east_width $die_x1 $die_y1]
 
 # ----------------------------------------------------------------------------
 # Outline and rows

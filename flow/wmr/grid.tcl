@@ -195,6 +195,54 @@ foreach net {VDD VSS} {
 }
 puts "grid: $removed_stubs M6 stubs in the channels removed"
 
+# The regions' M6 straps also run on through the two outer channels to
+# 0.13 um short of the outer tiles, where the vias of the tiles' M6 port
+# wires land within spacing of their ends.  They are cut back to the regions'
+# edges, with the vias on the parts cut off.
+set core_x0 [[$block getCoreArea] xMin]
+set core_x1 [[$block getCoreArea] xMax]
+set west_edge [expr {$core_x0 + round($west_width * $dbu)}]
+set east_edge [expr {$core_x1 - round($east_width * $dbu)}]
+set trimmed_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set cuts {}
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box yMin] < $tile_bottom || [$box yMax] > $tile_top} continue
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      if {$x0 < $west_edge && $x1 > $west_edge} {
+        lappend cuts [list $west_edge [$box yMin] $x1 [$box yMax]]
+        set x1 $west_edge
+      } elseif {$x0 < $east_edge && $x1 > $east_edge} {
+        lappend cuts [list $x0 [$box yMin] $east_edge [$box yMax]]
+        set x0 $east_edge
+      } else {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] $x0 [$box yMin] $x1 [$box yMax] [$box getWireShapeType]
+      lappend doomed $box
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ni {{M5 M6} {M6 M7}}} continue
+      foreach cut $cuts {
+        lassign $cut x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    incr trimmed_straps [llength $cuts]
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $trimmed_straps M6 straps cut back to the regions' edges"
+
 # The cells are not placed yet, and the grid's terminals are the bumps below.
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals

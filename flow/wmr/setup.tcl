@@ -54,18 +54,13 @@ proc load_top {stage} {
 # Floorplan
 # ----------------------------------------------------------------------------
 # The tiles stand port_rows rows above the core edge, so that the rows under
-# them, beyond the 1.08 um tap halo, take the tiles' scan port buffers.
-# Each region is sized from its own cells, for 62% utilization after routing.
-# The first routed pass grew the top's cells by 26% from synthesis (the tree,
-# about 5,000 hold buffers and repair) and read 64.4% in regions sized for
-# 15%.  Sized for 24%, with the rows under the tiles added, it read 57.7%
-# and routed clean.  At 18% it read 60.1%, but the M6 straps in the west
-# channel then came within spacing of the first tile's chain pins, so the
-# regions stay at 24%.  Macros sit on a common multiple
-# of the site width and the M4 and M5 pitches, so that their pins lie on
-# tracks.
-set target_utilization 0.62
-set layout_growth      1.24
+# them, beyond the 1.08 um tap halo, take the tiles' scan port buffers.  The
+# region widths are those of the fixed outline, derived in the specification
+# from the first full pass at 62% utilization.  Macros sit on a common
+# multiple of the site width and the M4 and M5 pitches, so that their pins
+# lie on tracks.
+set west_width         71.712
+set east_width         32.400
 set site_width         0.054
 set row_height         0.270
 set macro_grid         0.432

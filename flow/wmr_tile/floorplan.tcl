@@ -18,15 +18,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-if {[llength $die_size]} {
-  lassign $die_size die_width die_height
-  set core_width  [expr {$die_width - 2 * $core_margin}]
-  set core_height [expr {$die_height - 2 * $core_margin}]
-} else {
-  set core_area   [expr {$cell_area * $layout_growth / $target_utilization}]
-  set core_width  [expr {sqrt($core_area / $core_aspect)}]
-  set core_height [expr {$core_width * $core_aspect}]
-}
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 # Even row count, so that the top and bottom rails are of one net each
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]

@@ -5,17 +5,10 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized cell area, for 68% utilization after
-# routing and 26% growth from synthesis to routing (17% of it by placement),
-# in a tall 42 by 224 shape.
-set target_utilization 0.68
-set layout_growth      1.26
-set core_aspect        [expr {224.0 / 42.0}]
+# The outline is the fixed outline of the specification, derived from the
+# first full pass at 68% utilization after routing.
 set core_margin        1.08
-
-# Fixed outline {width height} in um; empty while the outline follows the
-# synthesized area.
-set die_size {}
+set die_size           {41.418 211.68}
 
 set chain_pin_layers {M4 M6}
 set edge_pin_layer   M5
