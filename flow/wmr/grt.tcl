@@ -37,7 +37,9 @@ repair_design
 tighten_stages
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 relax_stages
+tighten_port_hold
 repair_timing -hold -hold_margin $hold_margin
+relax_port_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/grt.congestion.rpt
 

@@ -26,7 +26,9 @@ detailed_route -output_drc $level_dir/reports/route.drc.rpt -verbose 1
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 tighten_stages
+tighten_port_hold
 source $::env(ROUTED_REPAIR_HOOK)
+relax_port_hold
 relax_stages
 set antenna_violations [check_antennas -report_file $level_dir/reports/route.antenna.txt]
 

@@ -158,6 +158,30 @@ proc relax_stages {} {
   unset_clock_uncertainty -setup [stage_clock_pins]
 }
 
+# Hold repair sees the scan and register port inputs with their minimum
+# input delay lowered by port_hold_margin, since with the common margin alone
+# sign-off read 3.7 ps at FF on scan_in[129] (run 12).  The SDC's own delays
+# come back after each repair.
+set port_hold_margin 15
+
+proc port_hold_groups {} {
+  set cfg_scan_in [get_ports "scan_in\[$::cfg_chain\]"]
+  list $::core_side $::core_scan_in \
+       $::cfg_side [concat $cfg_scan_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]]
+}
+
+proc tighten_port_hold {} {
+  foreach {side ports} [port_hold_groups] {
+    set_input_delay {*}$side -min [expr {-$::port_hold_margin}] $ports
+  }
+}
+
+proc relax_port_hold {} {
+  foreach {side ports} [port_hold_groups] {
+    set_input_delay {*}$side -min 0 $ports
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
