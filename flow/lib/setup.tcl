@@ -59,10 +59,10 @@ proc read_kit_libs {} {
 # Constraints
 # ----------------------------------------------------------------------------
 # Test enables are left free in the flow, so that the shift paths get hold
-# repair, while the sign-off modes hold them by case analysis.  Their own
-# paths are not timed here: sign-off holds them constant in both modes, and
-# they switch only between shift and capture at the 10 ns test clock.
-# Repair still buffers them for slew and fanout.
+# repair.  Their own paths are false here, because the functional SDC would
+# hold them to the 673 ps cycle, while they switch only between shift and
+# capture at the 10 ns test clock.  The shift mode of sign-off times them
+# there at SS and FF.  Repair still buffers them for slew and fanout.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   foreach port $::test_enables {

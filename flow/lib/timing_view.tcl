@@ -6,14 +6,21 @@ source flow/lib/setup.tcl
 
 # One corner a session, because with several loaded every view would take
 # the slow corner's clock-to-output.  The constraints are read without port
-# drivers and with the functional mode's case analysis.
+# drivers, in the functional mode.
 set corner           $::env(VIEW_CORNER)
 set timing_corners   [list $corner]
+set view_enables     $test_enables
 set test_enables     {}
 set timing_view      1
 set clock_tree_built 1
 
 load_stage $::env(VIEW_SOURCE)
+
+# The test enables are left free, so that the view holds their setup and hold
+# arcs for the top's shift mode.
+foreach port $view_enables {
+  unset_case_analysis [get_ports $port]
+}
 extract_routed
 
 file mkdir $level_dir/views

@@ -27,8 +27,9 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
-# Scan shift mode holds the scan enable for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to every scan flop and
+# clock gate test enable are timed at the test clock.  Shift and capture
+# paths are then both timed in this mode.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -75,6 +76,8 @@ set_input_delay  {*}$core_side -max 2500 $core_scan_in
 set_input_delay  {*}$core_side -min 0    $core_scan_in
 set_output_delay {*}$core_side -max 2500 $core_scan_out
 set_output_delay {*}$core_side -min 0    $core_scan_out
+set_input_delay  {*}$core_side -max 2500 [get_ports scan_en]
+set_input_delay  {*}$core_side -min 0    [get_ports scan_en]
 set_input_delay  {*}$cfg_side  -max 2500 [get_ports "scan_in\[$cfg_chain\]"]
 set_input_delay  {*}$cfg_side  -min 0    [get_ports "scan_in\[$cfg_chain\]"]
 set_output_delay {*}$cfg_side  -max 2500 [get_ports "scan_out\[$cfg_chain\]"]

@@ -21,8 +21,9 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
-# Scan shift mode holds the scan enable for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to every scan flop and
+# clock gate test enable are timed at the test clock.  Shift and capture
+# paths are then both timed in this mode.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
