@@ -309,3 +309,57 @@ both routed netlists with one SPEF of the tile for each of the eight copies,
 one corner a session, and the SRAMs' typical view with the SDC's derate.
 Skew is taken at the middle of each register's early and late arrival.
 
+
+5. Reference model
+================================================================================
+
+The reference model (model/) is a Python package that needs Python 3.11 and
+its standard library, and pytest for its tests. It has no build step. Its
+modules are listed in the following table.
+
+=============  ================================================================
+Module         Content
+=============  ================================================================
+function.py    bit-exact arithmetic of the function: subdivision, homography,
+               segment setup, line scheduling, evaluation, minimum and parity,
+               falloff, and the number formats
+block.py       the block at event level: register map, commits and passes,
+               tables and frame boundaries, line preparation, resets
+geometry.py    window outlines, homographies and curves for the cases
+casefile.py    case file reader, and replay of a case file through the model
+cases.py       the generator of the ten case files of the testbench
+tests/         format tests and block tests (pytest)
+=============  ================================================================
+
+The model is run from the repository's top folder with the commands in the
+following table.
+
+==========================================  ====================================
+Command                                     Action
+==========================================  ====================================
+``python3 -m pytest -q model/tests``        runs the format and block tests
+``python3 -m model.cases [NAME ...]``       writes tests/cases/NAME.case for the
+                                            named cases (all ten without a
+                                            name), into ``--out DIR`` if given
+``python3 -m model.casefile FILE ...``      replays case files and prints PASS
+                                            or FAIL for each, exit 1 on a
+                                            failure
+==========================================  ====================================
+
+The generator's inputs are the cases' own definitions in cases.py: windows,
+homographies, curves, pacing, resets and seeds. For each case it builds the
+register and video command streams, runs them through the block model and
+writes the expected alpha of every checked pixel as ``EXP`` lines (section
+2). Before a file is written it is replayed with either stream first, and
+the generator stops if the expected alphas or register reads differ, so no
+case depends on the timing between the two streams.
+
+The testbench does not call the model. It reads the committed case file of
+its run (plusarg ``test``) and holds every valid output pixel to the next
+``EXP`` value, so a run needs neither Python nor the model. A change of the
+model or of a case is followed by writing the case files again and
+committing them with the change.
+
+At revision fb6a263 the model's 54 tests passed, all ten committed case
+files replayed with PASS, and the generator wrote ten files identical to the
+committed ones.

@@ -73,7 +73,8 @@ slvt-share:
 # Check self-test
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad inputs, naming the expected items, and pass
-# on its good ones.
+# on its good ones.  A stage of the top's other pipelines below the margin is
+# reported and passes.
 check-cases:
 	$(CHECK_PYTHON) scripts/check_cases.py $(CHECK_CASES)
 
@@ -101,6 +102,13 @@ stage-slack-selftest:
 	  grep -q "s2 .*below $(STAGE_MARGIN)" $(SELFTEST_DIR)/stage_slack_bad.txt \
 	  && echo "ok    stage slack bad          expected s2 below $(STAGE_MARGIN) ps; got it" \
 	  || { echo "WRONG stage slack bad          failed without naming s2"; cat $(SELFTEST_DIR)/stage_slack_bad.out; exit 1; }
+	@$(call stage_slack,stage_test,$(CHECK_CASES)/stage_slack_other.v,route,$(SELFTEST_DIR)/stage_slack_other.txt) \
+	  > $(SELFTEST_DIR)/stage_slack_other.out 2>&1 \
+	  && awk '$$1 == "video_in" && $$3 == "s3" && $$5 < $(STAGE_MARGIN) { found = 1 } END { exit !found }' \
+	    $(SELFTEST_DIR)/stage_slack_other.txt \
+	  && echo "ok    stage slack other        expected pass, video_in s3 reported below $(STAGE_MARGIN) ps; got it" \
+	  || { echo "WRONG stage slack other        expected pass, video_in s3 reported below $(STAGE_MARGIN) ps"; \
+	       cat $(SELFTEST_DIR)/stage_slack_other.out; exit 1; }
 
 .PHONY: floorplan-check stage-slack slvt-share check-cases checks-selftest stage-slack-selftest
 
@@ -323,3 +331,80 @@ level-skew-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 	  a failure on the missing tile netlist)
 
 .PHONY: flat-timing-selftest level-skew-selftest
+
+# ----------------------------------------------------------------------------
+# Results datasheet and integration tables
+# ----------------------------------------------------------------------------
+# The reports of one complete build give doc/results.rst and the generated
+# tables of doc/integration.rst.  The layout runs, the whole sign-off runs and
+# the revision that made the build are named on the command line, such as
+#   make results RESULTS_REVISION=1006215 RESULTS_TILE_RUN=9 RESULTS_TOP_RUN=12
+#     RESULTS_TILE_SIGNOFF=S9 RESULTS_TOP_SIGNOFF=S10
+# and the generator refuses to run without them.
+RESULTS_REVISION     ?=
+RESULTS_TILE_RUN     ?=
+RESULTS_TOP_RUN      ?=
+RESULTS_TILE_SIGNOFF ?=
+RESULTS_TOP_SIGNOFF  ?=
+RESULTS_DOC          ?= doc/results.rst
+RESULTS_INTEGRATION  ?= doc/integration.rst
+RESULTS_TEST_DIR     := $(BUILD)/checks/results_selftest
+
+RESULTS_RUNS = --revision '$(RESULTS_REVISION)' --tile-run '$(RESULTS_TILE_RUN)' --top-run '$(RESULTS_TOP_RUN)' \
+  --tile-signoff '$(RESULTS_TILE_SIGNOFF)' --top-signoff '$(RESULTS_TOP_SIGNOFF)'
+
+# $(call results,RESULTS,INTEGRATION[,OVERRIDES])
+results = $(CHECK_PYTHON) scripts/results.py --build $(BUILD) $(RESULTS_RUNS) --results $(1) --integration $(2) $(3)
+
+results:
+	@$(call results,$(RESULTS_DOC),$(RESULTS_INTEGRATION))
+
+# The generator must pass on the build, and fail without writing on a copy
+# of one report with a stage line or a figure taken out.
+results-selftest:
+	@rm -rf $(RESULTS_TEST_DIR) && mkdir -p $(RESULTS_TEST_DIR)
+	@cp $(RESULTS_INTEGRATION) $(RESULTS_TEST_DIR)/integration.rst
+	@$(call results,$(RESULTS_TEST_DIR)/results.rst,$(RESULTS_TEST_DIR)/integration.rst) \
+	  > $(RESULTS_TEST_DIR)/design.out 2>&1 \
+	  && echo "ok    results design             expected pass; got pass" \
+	  || { echo "WRONG results design             expected pass"; cat $(RESULTS_TEST_DIR)/design.out; exit 1; }
+	@grep -v '^evaluator  *u_eval  *s5 ' $(BUILD)/checks/flat_timing/flat_timing_SS.txt \
+	  > $(RESULTS_TEST_DIR)/flat_timing_SS.txt
+	@$(call expect_failure,results flat stage line   ,\
+	  $(call results,$(RESULTS_TEST_DIR)/flat.rst,$(RESULTS_TEST_DIR)/integration.rst,\
+	    --report flat_SS=$(RESULTS_TEST_DIR)/flat_timing_SS.txt),\
+	  $(RESULTS_TEST_DIR)/flat.out,\
+	  grep -q "34 stage lines of the limited pipelines" $(RESULTS_TEST_DIR)/flat.out && \
+	    grep -q "its verdict counts 35" $(RESULTS_TEST_DIR)/flat.out && \
+	    test ! -e $(RESULTS_TEST_DIR)/flat.rst,\
+	  a failure on evaluator s5 taken out of the flat report)
+	@grep -v '^scheduler  *u_sched  *r4 ' $(BUILD)/wmr/reports/stage_slack.txt > $(RESULTS_TEST_DIR)/stage_slack.txt
+	@$(call expect_failure,results level stage line  ,\
+	  $(call results,$(RESULTS_TEST_DIR)/level.rst,$(RESULTS_TEST_DIR)/integration.rst,\
+	    --report stage_top=$(RESULTS_TEST_DIR)/stage_slack.txt),\
+	  $(RESULTS_TEST_DIR)/level.out,\
+	  grep -q "56 stage lines of the other pipelines" $(RESULTS_TEST_DIR)/level.out && \
+	    grep -q "it states 57" $(RESULTS_TEST_DIR)/level.out && \
+	    test ! -e $(RESULTS_TEST_DIR)/level.rst,\
+	  a failure on scheduler r4 taken out of the top's level report)
+	@$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["figures"]["bench_max_latency_cycles"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(BUILD)/signoff/wmr/report.json $(RESULTS_TEST_DIR)/report.json
+	@$(call expect_failure,results sign-off figure   ,\
+	  $(call results,$(RESULTS_TEST_DIR)/figure.rst,$(RESULTS_TEST_DIR)/integration.rst,\
+	    --report signoff_top=$(RESULTS_TEST_DIR)/report.json),\
+	  $(RESULTS_TEST_DIR)/figure.out,\
+	  grep -q "figure bench_max_latency_cycles is missing" $(RESULTS_TEST_DIR)/figure.out && \
+	    test ! -e $(RESULTS_TEST_DIR)/figure.rst,\
+	  a failure on the bench's latency figure taken out)
+	@grep -v '^ *140 ' $(BUILD)/scan/wmr/chains.txt > $(RESULTS_TEST_DIR)/chains.txt
+	@$(call expect_failure,results scan chain line   ,\
+	  $(call results,$(RESULTS_TEST_DIR)/chains.rst,$(RESULTS_TEST_DIR)/integration.rst,\
+	    --report chains_top=$(RESULTS_TEST_DIR)/chains.txt),\
+	  $(RESULTS_TEST_DIR)/chains.out,\
+	  grep -q "156 chain lines" $(RESULTS_TEST_DIR)/chains.out && \
+	    grep -q "the report states 157" $(RESULTS_TEST_DIR)/chains.out && \
+	    test ! -e $(RESULTS_TEST_DIR)/chains.rst,\
+	  a failure on chain 140 taken out of the scan trace)
+
+.PHONY: results results-selftest

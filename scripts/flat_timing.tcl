@@ -6,6 +6,7 @@ set margin      $::env(STAGE_MARGIN_PS)
 set path_count  $::env(FLAT_PATH_COUNT)
 
 source scripts/flat_design.tcl
+source scripts/stage_names.tcl
 
 set report      $out_dir/flat_timing_$corner.txt
 set path_report $out_dir/flat_timing_${corner}_paths.txt
@@ -103,21 +104,43 @@ foreach {side delay} $sides {
 # slack check.  The chain registers are the tiles' u_ctrl stages, the
 # evaluator's are u_eval and u_merge, and the falloff's are the top's
 # u_falloff.  Each stage is taken over all tile copies, and its worst copy
-# is named.
+# is named.  The top's other pipelines go to a table of their own, which
+# is reported and not judged.
 set stages {}
 set stage_count {}
 set stage_crossing {}
 set constant {}
 set unconstrained {}
+set others {}
+set other_count {}
+set other_idle {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
   if {![regexp {^(.*)/D$} $name -> register]} continue
   set level [level_of $register]
   set local [expr {$level eq $top ? $register : [string range $register [string length $level/] end]}]
-  if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $local -> path number]} continue
-  set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
+  set unit ""
+  set named [regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $local -> path number]
+  if {$named} {
+    set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
+  }
+  if {$level eq $top && ![string match u_falloff* $unit]} {
+    set key [other_stage $local]
+    if {$key eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      set kind [expr {[llength [get_property [get_pins $register/CLK] clocks]] ? "constant data" : "unconstrained"}]
+      dict lappend other_idle [list $kind {*}$key] $register
+      continue
+    }
+    dict incr other_count $key
+    if {![dict exists $others $key] || $slack < [lindex [dict get $others $key] 0]} {
+      dict set others $key [list $slack $register]
+    }
+    continue
+  }
+  if {!$named} continue
   if {$level eq $top} {
-    if {![string match u_falloff* $unit]} continue
     set pipeline falloff
   } else {
     switch -glob -- $unit {
@@ -219,6 +242,18 @@ if {$corner eq "SS"} {
   dict for {key registers} $unconstrained {
     puts $out "unconstrained: [lrange $key 1 end], [llength $registers] endpoints, such as [lindex $registers 0]"
   }
+  puts $out ""
+
+  puts $out "Setup slack by register stage of the other pipelines, reported without a limit"
+  puts $out [format "%-10s %-36s %5s %9s %10s  %s" pipeline unit stage endpoints slack_ps worst_register]
+  foreach key [lsort -command other_order [dict keys $others]] {
+    lassign [dict get $others $key] slack register
+    puts $out [format "%-10s %-36s %-5s %9d %10.1f  %s" {*}$key [dict get $other_count $key] $slack $register]
+  }
+  dict for {key registers} $other_idle {
+    puts $out "[lindex $key 0]: [lrange $key 1 end], [llength $registers] endpoints without a path, such as [lindex $registers 0]"
+  }
+  puts $out "other pipelines $corner: [dict size $others] stages reported"
   puts $out ""
 }
 

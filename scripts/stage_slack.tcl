@@ -2,6 +2,8 @@
 # stage_slack.tcl : worst setup slack of each pipeline register stage
 # ============================================================================
 
+source scripts/stage_names.tcl
+
 set level   $::env(LEVEL)
 set stage   $::env(STAGE)
 set margin  $::env(STAGE_MARGIN_PS)
@@ -58,13 +60,32 @@ if {$netlist} {
 # A stage register is named sN_ in its unit.  The unit is the path of
 # module instances (u_) above it, without generate blocks and indices
 # (g_eval[3].u_eval is u_eval), or the level itself for its own registers.
+# The other registers of the top's unlimited pipelines go to a table of
+# their own, which is reported and not judged.
 set worst {}
 set unconstrained {}
 set constant {}
+set others {}
+set other_count {}
+set other_idle {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
   if {![regexp {^(.*)/D$} $name -> register]} continue
-  if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $register -> path number]} continue
+  if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $register -> path number]} {
+    set key [other_stage $register]
+    if {$key eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      set kind [expr {[llength [get_property [get_pins $register/CLK] clocks]] ? "constant data" : "unconstrained"}]
+      dict lappend other_idle [list $kind {*}$key] $register
+      continue
+    }
+    dict incr other_count $key
+    if {![dict exists $others $key] || $slack < [lindex [dict get $others $key] 0]} {
+      dict set others $key [list $slack $register]
+    }
+    continue
+  }
   set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
   if {$unit eq ""} {
     set unit $level
@@ -121,6 +142,19 @@ dict for {key registers} $constant {
 }
 dict for {key registers} $unconstrained {
   puts $out "unconstrained: [lindex $key 0] s[lindex $key 1], [llength $registers] endpoints, such as [lindex $registers 0]"
+}
+if {[dict size $others] || [dict size $other_idle]} {
+  puts $out ""
+  puts $out "Other pipelines, reported without a limit"
+  puts $out [format "%-10s %-36s %5s %9s %10s  %s" pipeline unit stage endpoints slack_ps worst_register]
+  foreach key [lsort -command other_order [dict keys $others]] {
+    lassign [dict get $others $key] slack register
+    puts $out [format "%-10s %-36s %-5s %9d %10.1f  %s" {*}$key [dict get $other_count $key] $slack $register]
+  }
+  dict for {key registers} $other_idle {
+    puts $out "[lindex $key 0]: [lrange $key 1 end], [llength $registers] endpoints without a path, such as [lindex $registers 0]"
+  }
+  puts $out "other pipelines: [dict size $others] stages reported"
 }
 
 set failures {}
