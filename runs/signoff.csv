@@ -25,11 +25,11 @@ wmr_tile,cell_area_um2,5508.12
 wmr_tile,core_area_um2,8225.34
 wmr_tile,die_area_um2,8767.36
 wmr_tile,excepted_endpoints,0
-wmr_tile,exceptions,2
+wmr_tile,exceptions,1
 wmr_tile,hold_slack_ns,0.010934
 wmr_tile,period_ns,0.673
 wmr_tile,power_mw,6.43573
 wmr_tile,setup_slack_ns,0.056044
 wmr_tile,synth_cells,28674
-wmr_tile,timed_endpoints,32046
+wmr_tile,timed_endpoints,39933
 wmr_tile,wire_length_um,173284
