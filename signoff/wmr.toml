@@ -1,5 +1,5 @@
 # Malindi-WMR top level: files, modes, macros and power of the implementation
-include = ["signoff/wmr.limits.toml", "signoff/wmr.power.toml"]
+include = ["signoff/wmr.limits.toml", "signoff/wmr.power.toml", "signoff/wmr.faults.toml"]
 design = "design.json"
 
 # The tile's views come from its own flow; -D tile_views=FOLDER points the

@@ -1,5 +1,5 @@
 # Malindi-WMR evaluator tile: files and modes of the implementation
-include = "signoff/wmr_tile.limits.toml"
+include = ["signoff/wmr_tile.limits.toml", "signoff/wmr_tile.faults.toml"]
 design = "designs/wmr_tile.json"
 
 [files]
