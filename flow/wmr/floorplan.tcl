@@ -277,12 +277,54 @@ tapcell \
 set db [ord::get_db]
 set tap_master [$db findMaster $tap_cell]
 
+# The grid gives each trunk row local M5 stripes, which reach about a micron
+# above and below it.  A row that ends within reach of an M5 strap pair, or
+# lies beside a trunk row of another height within that reach, gets a sliver of
+# such a stripe, which breaks the V5 enclosure rule.  Each row therefore
+# takes the nearest place, west or east by whole sites, that keeps clear of
+# both.
+set trunk_rows {}
+
+proc row_is_clear {x y width} {
+  set low  [expr {$::m5_strap_offset - $::m5_strap_width / 2 - $::m5_strap_clearance}]
+  set high [expr {$::m5_strap_offset + $::m5_strap_spacing + 1.5 * $::m5_strap_width + $::m5_strap_clearance}]
+  set start [expr {fmod($x - $::core_x0, $::m5_strap_pitch)}]
+  set end   [expr {$start + $width}]
+  foreach shift {-1 0 1} {
+    if {$start < $high + $shift * $::m5_strap_pitch && $end > $low + $shift * $::m5_strap_pitch} {
+      return 0
+    }
+  }
+  foreach row $::trunk_rows {
+    lassign $row other_x0 other_x1 other_y
+    if {abs($other_y - $y) > $::trunk_row_reach} continue
+    set gap [expr {abs($other_y - $y) < 0.01 ? $::site_width : $::m5_strap_clearance + $::m5_strap_width}]
+    if {$x < $other_x1 + $gap - 1e-6 && $x + $width > $other_x0 - $gap + 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_place {x y width} {
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$x - $step * $::site_width}] [expr {$x + $step * $::site_width}]] {
+      if {[row_is_clear $candidate $y $width]} {
+        lappend ::trunk_rows [list $candidate [expr {$candidate + $width}] $y]
+        return $candidate
+      }
+    }
+  }
+  error "floorplan: no clear place for a trunk row near $x um"
+}
+
 proc trunk_buffer {name cell x y input output} {
   set master [$::db findMaster $cell]
   set site_units [dbu $::site_width]
   set x [expr {$::core_x0 + [grid_down [expr {$x - $::core_x0}] $::site_width]}]
   set tap_sites [expr {[$::tap_master getWidth] / $site_units}]
   set sites [expr {$tap_sites + [$master getWidth] / $site_units}]
+  set x [clear_place $x $y [expr {$sites * $::site_width}]]
   set site [[lindex [$::block getRows] 0] getSite]
   odb::dbRow_create $::block ${name}_row $site [dbu $x] [dbu $y] $::strip_orient HORIZONTAL $sites $site_units
 
@@ -386,7 +428,8 @@ proc tile_delay_chain {name x y net} {
   set pitch [expr {[microns [expr {[$master getWidth] + [$::tap_master getWidth]}]] + $::site_width}]
   for {set stage 1} {$stage <= $::tile_delay_stages} {incr stage} {
     set output [odb::dbNet_create $::block ${name}_delay${stage}_net]
-    trunk_buffer ${name}_delay$stage $::tile_delay_buffer [expr {$x - $stage * $pitch}] $y $net $output
+    set buffer [trunk_buffer ${name}_delay$stage $::tile_delay_buffer [expr {$x - $pitch}] $y $net $output]
+    set x [expr {[microns [lindex [$buffer getLocation] 0]] - [microns [$::tap_master getWidth]]}]
     set net $output
   }
   return $net
@@ -402,7 +445,8 @@ proc trunk_tree {leaves level} {
     set net [odb::dbNet_create $::block $name]
     set buffer [trunk_buffer ${name}_buffer $cell $x $y NULL $net]
     if {[string match clk_core_tile* $name]} {
-      set net [tile_delay_chain $name $x $y $net]
+      set row_x [expr {[microns [lindex [$buffer getLocation] 0]] - [microns [$::tap_master getWidth]]}]
+      set net [tile_delay_chain $name $row_x $y $net]
     }
     dict set ::leaf_nets $key $net
     return [list $x [$buffer findITerm A]]

@@ -61,7 +61,8 @@ proc tile_strap_offset {} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset [tile_strap_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 5.400 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.700 -spacing 1.000 -pitch 5.400 -offset 2.000
@@ -242,6 +243,40 @@ foreach net {VDD VSS} {
   }
 }
 puts "grid: $trimmed_straps M6 straps cut back to the regions' edges"
+
+# Where two trunk rows of the strip overlap in x, the grid's local M5
+# stripes of one are cut to a sliver beside those of the other, which breaks
+# the V5 enclosure rule.  Slivers go, with their vias; each row keeps its own
+# full stripes, and the check of the grid below fails on a row left without.
+set sliver_width [expr {round($m5_strap_width * $dbu)}]
+set removed_slivers 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set slivers {}
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {min([$box getDX], [$box getDY]) >= $sliver_width} continue
+      lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend doomed $box
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ni {{M4 M5} {M5 M6}}} continue
+      foreach sliver $slivers {
+        lassign $sliver x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    incr removed_slivers [llength $slivers]
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $removed_slivers M5 slivers removed"
 
 # The cells are not placed yet, and the grid's terminals are the bumps below.
 check_power_grid -net VDD -floorplanning -dont_require_terminals

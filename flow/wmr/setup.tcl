@@ -81,6 +81,16 @@ set column_gap         10.800
 set tap_cell     TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# M5 straps, a VSS and VDD pair every pitch.  The north strip's trunk rows
+# keep m5_strap_clearance from each pair, and from each other within
+# trunk_row_reach in height.
+set m5_strap_width     0.120
+set m5_strap_spacing   0.072
+set m5_strap_pitch     2.700
+set m5_strap_offset    0.300
+set m5_strap_clearance 0.100
+set trunk_row_reach    1.200
+
 # Bumps of each rail on a 50 um grid, VSS offset from VDD by 25 um in x and y
 set bump_pitch    50.0
 set bump_pad      16.0
