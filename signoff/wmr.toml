@@ -108,6 +108,12 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized by a wmr_reset_sync in its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the same asynchronous reset inputs in the shift mode, which no longer holds the scan enable, so each reaches its wmr_reset_sync as in the functional mode"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -6,8 +6,10 @@ source flow/lib/setup.tcl
 
 # One corner a session, because with several loaded every view would take
 # the slow corner's clock-to-output.  The constraints are read without port
-# drivers.  VIEW_CORNER empty writes the abstract and the netlist.
+# drivers, in the functional mode.  VIEW_CORNER empty writes the abstract and
+# the netlist.
 set corner           $::env(VIEW_CORNER)
+set view_enables     $test_enables
 set test_enables     {}
 set timing_view      1
 set clock_tree_built 1
@@ -16,6 +18,12 @@ if {$corner ne ""} {
 }
 load_top final
 file mkdir $level_dir/views
+
+# The test enables are left free, so that the view holds their setup and hold
+# arcs for the shift mode.
+foreach port $view_enables {
+  unset_case_analysis [get_ports $port]
+}
 
 if {$corner eq ""} {
   write_abstract_lef -bloat_occupied_layers $level_dir/views/$level.lef
