@@ -210,6 +210,8 @@ $(eval $(call closing_rules,wmr_tile))
 tile-%: wmr_tile-% ;
 top-%: wmr-% ;
 
+-include flow/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -239,6 +241,7 @@ help:
 	@echo "make ci-flow       every level through placement and the early sign-off run"
 	@echo "make signoff       both levels to GDS, the whole sign-off of each and the own checks"
 	@echo "make tile-spef     parasitics of a routed level for the hand-off (also top-spef)"
+	@echo "make handoff       hand-off views of both levels in BUILD/handoff (handoff-check, handoff-check-selftest)"
 	@echo "make flat-timing   setup at SS and hold at FF across both levels, with stage slack"
 	@echo "make level-skew    clock skew across tile and top registers"
 	@echo "make latency-tile  video latency on a routed netlist by simulation (also latency-top)"

@@ -1,0 +1,239 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels and their timing check
+# ============================================================================
+
+HANDOFF_DIR      ?= $(BUILD)/handoff
+HANDOFF_LEVELS   := wmr_tile wmr
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := $(VIEW_CORNERS)
+HANDOFF_THREADS  := 4
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_STA      ?= sta
+
+HANDOFF_REVISION = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+HANDOFF_COMMIT   = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+
+# ----------------------------------------------------------------------------
+# Cell views of the timer
+# ----------------------------------------------------------------------------
+# The kit's sequential Liberty, with the clock gates' clock arcs freed of
+# their condition, serves the constraints and the check.  Both read it from
+# the build folder.
+HANDOFF_KIT_DIR := $(BUILD)/handoff_kit
+
+handoff_cell_libs = $(foreach lib,$(LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_KIT_DIR)/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_KIT_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/icg_clock_arcs.awk
+	@mkdir -p $(@D)
+	awk -f scripts/icg_clock_arcs.awk $< > $@.new && mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Inputs of each level
+# ----------------------------------------------------------------------------
+# The top reads the SRAMs by their typical view and the tiles by the tile's
+# hand-off Liberty of the same corner, as an integrator does.
+wmr_tile_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
+wmr_HANDOFF_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(WMR_SRAM_LEFS) $(TILE_VIEWS)/wmr_tile.lef
+
+# $(call LEVEL_handoff_macro_libs,CORNER)
+wmr_tile_handoff_macro_libs =
+wmr_handoff_macro_libs      = $(WMR_SRAM_LIBS) $(HANDOFF_DIR)/wmr_tile/wmr_tile_$(1).lib
+
+wmr_tile_HANDOFF_MACROS =
+wmr_HANDOFF_MACROS      = the tile layout and the SRAMs as empty cells
+
+# Views from the level's own flow: stream, abstract and Liberty
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+# Views of the hand-off extraction and the timer
+handoff_timing = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode)_$(corner).sdc)))
+
+# ----------------------------------------------------------------------------
+# Views of a level
+# ----------------------------------------------------------------------------
+# The stream, abstract and Liberty come from the existing rules of each
+# level.  Parasitics and netlist come from one extraction of the routed DEF
+# with the platform's via resistance, done as the sign-off run does it, so
+# that the check below reads what sign-off read.
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	@test -s $(BUILD)/$(1)/views/$(1)_$$*.lib || { echo "handoff: no $(1)_$$*.lib in $(BUILD)/$(1)/views"; exit 1; }
+	cp $(BUILD)/$(1)/views/$(1)_$$*.lib $$@
+
+$(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/final.def flow/lib/handoff_spef.tcl $$($(1)_HANDOFF_LEFS)
+	@echo "extraction: $(1) hand-off parasitics from $(BUILD)/$(1)/final.def"
+	@rm -f $$@ $(BUILD)/$(1)/handoff/$(1).v
+	@mkdir -p $(BUILD)/$(1)/logs
+	@HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(BUILD)/$(1)/handoff HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	  HANDOFF_LEFS='$$($(1)_HANDOFF_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  $(HANDOFF_OPENROAD) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/lib/handoff_spef.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_spef.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_spef.log; exit 1; }
+	@test -s $$@ && test -s $(BUILD)/$(1)/handoff/$(1).v \
+	  || { echo "handoff: $(1) wrote no SPEF or netlist (log $(BUILD)/$(1)/logs/handoff_spef.log)"; exit 1; }
+
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff/$(1).spef
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/handoff/$(1).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_views,$(1)) $(call handoff_timing,$(1)) scripts/handoff_manifest.py FORCE
+	@python3 scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF_DIR)/$(1) \
+	  --revision '$$(HANDOFF_REVISION)' --commit '$$(HANDOFF_COMMIT)' --database $(BUILD)/$(1)/final.odb \
+	  --macros '$$($(1)_HANDOFF_MACROS)' --output $$@ \
+	  $$(notdir $(call handoff_views,$(1)) $(call handoff_timing,$(1)))
+
+$(1)-handoff: $(HANDOFF_DIR)/$(1)/MANIFEST
+.PHONY: $(1)-handoff
+endef
+
+# Each mode's SDC is resolved at each corner by the timer, from the
+# hand-off netlist and SPEF, and must name no file.
+# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(1).$(2)_$(3).sdc: flow/$(1)/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+  $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call $(1)_handoff_macro_libs,$(3)) \
+  $(call handoff_cell_libs,$(3))
+	@echo "timer: $(1) $(2) constraints at $(3)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	  HANDOFF_MACRO_LIBS='$(call $(1)_handoff_macro_libs,$(3))' LIBS_$(3)='$(call handoff_cell_libs,$(3))' \
+	  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log; exit 1; }
+	@if grep -n -E '^\s*(source|include|read_[a-z_]+)\s|/(opt|work|var|tmp|home)/' $$@; then \
+	  echo "handoff: $$@ names a file"; rm -f $$@; exit 1; fi
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level)))\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# The top's constraints are resolved against the tile's hand-off views.
+$(HANDOFF_DIR)/wmr/MANIFEST: $(HANDOFF_DIR)/wmr_tile/MANIFEST
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
+	@cat $^
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Hand-off timing check
+# ----------------------------------------------------------------------------
+# Each level is timed from its hand-off views alone, in a new timer session
+# for each mode and corner, and its worst setup and hold slack must lie
+# within 1 ps of the sign-off run's figures.
+HANDOFF_CHECK_DIR     ?= $(BUILD)/checks/handoff
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_TOLERANCE_PS  := 1
+HANDOFF_SIGNOFF_DIR   ?= $(BUILD)/signoff
+
+# $(call handoff_session,LEVEL,VIEWS,DIR,MODE,CORNER[,SETTINGS])
+define handoff_session
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_FIGURES=$(3)/$(1)_$(4)_$(5).txt \
+  HANDOFF_NETLIST=$(2)/$(1).v HANDOFF_SPEF=$(2)/$(1)_$(5).spef HANDOFF_SDC=$(2)/$(1).$(4)_$(5).sdc \
+  HANDOFF_MACRO_LIBS='$(call $(1)_handoff_macro_libs,$(5))' \
+  LIBS_$(5)='$(call handoff_cell_libs,$(5))' $(6) \
+  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_check.tcl \
+  > $(3)/$(1)_$(4)_$(5).log 2>&1 \
+  || { echo "handoff check: $(1) $(4) $(5) session failed (log $(3)/$(1)_$(4)_$(5).log)"; \
+       grep -m 1 -E '^Error' $(3)/$(1)_$(4)_$(5).log; status=1; };
+endef
+
+# $(call handoff_check,LEVEL,VIEWS,DIR,REPORT[,SETTINGS]): every session
+# runs, and the level fails when a session fails or a figure is missing or
+# off.  SETTINGS come last, so that they can replace the inputs.
+define handoff_check
+( status=0; mkdir -p $(3); rm -f $(3)/$(1)_*.txt; \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+    echo "handoff check: $(1) $(mode) $(corner)"; $(call handoff_session,$(1),$(2),$(3),$(mode),$(corner),$(5)))) \
+  python3 scripts/handoff_compare.py --level $(1) --signoff $(4) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+    --output $(3)/$(1).txt \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(3)/$(1)_$(mode)_$(corner).txt)) \
+    || status=1; \
+  exit $$status )
+endef
+
+handoff-check: handoff $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_cell_libs,$(corner)))
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level),$(HANDOFF_CHECK_DIR),\
+	  $(HANDOFF_SIGNOFF_DIR)/$(level)/report.json) || status=1; echo;) \
+	exit $$status
+
+.PHONY: handoff-check
+
+# ----------------------------------------------------------------------------
+# Check self-test
+# ----------------------------------------------------------------------------
+# The check runs on the tile's functional mode at SS, on its hand-off views
+# and on cases made from them.  Each bad case must fail for the reason put
+# in: a clock 10 ps short, a SPEF cut after 2,000 nets, a missing SPEF, a
+# sign-off report without the figure and one cut short.
+HANDOFF_TEST_DIR    := $(BUILD)/checks/handoff_selftest
+HANDOFF_TEST_VIEWS  := $(HANDOFF_DIR)/wmr_tile
+HANDOFF_TEST_REPORT := $(HANDOFF_SIGNOFF_DIR)/wmr_tile/report.json
+
+# $(call handoff_case,NAME): a case folder with links to the tile's views
+handoff_case = rm -rf $(HANDOFF_TEST_DIR)/$(1) && mkdir -p $(HANDOFF_TEST_DIR)/$(1)/views && \
+  ln -s $(abspath $(HANDOFF_TEST_VIEWS))/* $(HANDOFF_TEST_DIR)/$(1)/views/
+
+# $(call handoff_test,NAME[,REPORT])
+handoff_test = $(call handoff_check,wmr_tile,$(HANDOFF_TEST_DIR)/$(1)/views,$(HANDOFF_TEST_DIR)/$(1),$(or $(2),$(HANDOFF_TEST_REPORT)))
+
+handoff-check-selftest: HANDOFF_MODES := func
+handoff-check-selftest: HANDOFF_CHECK_CORNERS := SS
+handoff-check-selftest: $(HANDOFF_DIR)/wmr_tile/MANIFEST $(call handoff_cell_libs,SS)
+	@mkdir -p $(HANDOFF_TEST_DIR)
+	@$(call handoff_case,design)
+	@$(call handoff_test,design) > $(HANDOFF_TEST_DIR)/design.out 2>&1 \
+	  && echo "ok    handoff design           expected pass; got pass" \
+	  || { echo "WRONG handoff design           expected pass"; cat $(HANDOFF_TEST_DIR)/design.out; exit 1; }
+	@$(call handoff_case,period) && rm $(HANDOFF_TEST_DIR)/period/views/wmr_tile.func_SS.sdc && \
+	  sed 's/^create_clock -name clk_core -period 673\.0* /create_clock -name clk_core -period 663.000000 /' \
+	  $(HANDOFF_TEST_VIEWS)/wmr_tile.func_SS.sdc > $(HANDOFF_TEST_DIR)/period/views/wmr_tile.func_SS.sdc && \
+	  grep -q "^create_clock -name clk_core -period 663.000000 " $(HANDOFF_TEST_DIR)/period/views/wmr_tile.func_SS.sdc
+	@$(call expect_failure,handoff shortened clock   ,$(call handoff_test,period),$(HANDOFF_TEST_DIR)/period.out,\
+	  grep -E -q "fault: setup_slack_func_SS_ns -(9\.9|10\.0)[0-9]* ps from sign-off" $(HANDOFF_TEST_DIR)/period/wmr_tile.txt,\
+	  setup SS 10 ps below sign-off)
+	@$(call handoff_case,cut) && rm $(HANDOFF_TEST_DIR)/cut/views/wmr_tile_SS.spef && \
+	  awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(HANDOFF_TEST_VIEWS)/wmr_tile_SS.spef \
+	  > $(HANDOFF_TEST_DIR)/cut/views/wmr_tile_SS.spef
+	@$(call expect_failure,handoff cut SPEF          ,$(call handoff_test,cut),$(HANDOFF_TEST_DIR)/cut.out,\
+	  grep -q "fault: func SS: [0-9]* drivers of loaded nets without parasitics" $(HANDOFF_TEST_DIR)/cut/wmr_tile.txt,\
+	  loaded nets without parasitics)
+	@$(call handoff_case,missing) && rm $(HANDOFF_TEST_DIR)/missing/views/wmr_tile_SS.spef
+	@$(call expect_failure,handoff missing SPEF      ,$(call handoff_test,missing),$(HANDOFF_TEST_DIR)/missing.out,\
+	  grep -q "wmr_tile_SS.spef is missing or empty" $(HANDOFF_TEST_DIR)/missing/wmr_tile_func_SS.log && \
+	  grep -q "fault: .*wmr_tile_func_SS.txt is missing" $(HANDOFF_TEST_DIR)/missing/wmr_tile.txt,\
+	  a failed session and no figures)
+	@$(call handoff_case,figure) && python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["figures"]["setup_slack_func_SS_ns"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(HANDOFF_TEST_REPORT) $(HANDOFF_TEST_DIR)/figure/report.json
+	@$(call expect_failure,handoff missing figure    ,$(call handoff_test,figure,$(HANDOFF_TEST_DIR)/figure/report.json),\
+	  $(HANDOFF_TEST_DIR)/figure.out,\
+	  grep -q "fault: sign-off report has no setup_slack_func_SS_ns" $(HANDOFF_TEST_DIR)/figure/wmr_tile.txt,\
+	  no sign-off figure for setup SS)
+	@$(call handoff_case,unparsed) && head -c 2000 $(HANDOFF_TEST_REPORT) > $(HANDOFF_TEST_DIR)/unparsed/report.json
+	@$(call expect_failure,handoff unparsed report   ,$(call handoff_test,unparsed,$(HANDOFF_TEST_DIR)/unparsed/report.json),\
+	  $(HANDOFF_TEST_DIR)/unparsed.out,\
+	  grep -q "fault: sign-off report .* unread" $(HANDOFF_TEST_DIR)/unparsed/wmr_tile.txt,\
+	  an unread sign-off report)
+
+.PHONY: handoff-check-selftest
