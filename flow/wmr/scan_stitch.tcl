@@ -96,6 +96,35 @@ proc port_x {name} {
   [$box getBBox] xMin
 }
 
+# The chain's first and last registers are port registers, whose clock
+# arrival must stay near the mean.  Behind a clock gate it comes up to a
+# whole gated subtree later, so each end takes the nearest segment whose end
+# register is clocked without a gate.
+proc free_running {name} {
+  set net [[[$::block findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc free_running_ends {items} {
+  for {set k 0} {$k < [llength $items]} {incr k} {
+    if {[free_running [lindex [lindex $items $k 2] 0]]} {
+      set items [linsert [lreplace $items $k $k] 0 [lindex $items $k]]
+      break
+    }
+  }
+  for {set k [expr {[llength $items] - 1}]} {$k > 0} {incr k -1} {
+    if {[free_running [lindex [lindex $items $k 2] end]]} {
+      set items [linsert [lreplace $items $k $k] end [lindex $items $k]]
+      break
+    }
+  }
+  return $items
+}
+
 set limit $chain_limit
 dict for {group entry} $plan {
   set bits [dict get $entry bits]
@@ -126,7 +155,7 @@ dict for {group entry} $plan {
     set up   [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
     set chain {}
-    foreach item [concat $up $down] {
+    foreach item [free_running_ends [concat $up $down]] {
       set chain [concat $chain [lindex $item 2]]
     }
     if {[llength $chain] > $limit} {

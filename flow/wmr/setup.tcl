@@ -168,15 +168,15 @@ proc relax_stages {} {
   unset_clock_uncertainty -setup [stage_clock_pins]
 }
 
-# Hold repair sees the scan and register port inputs with their minimum
-# input delay lowered by port_hold_margin, since with the common margin alone
-# sign-off read 3.7 ps at FF on scan_in[129] (run 12).  The SDC's own delays
-# come back after each repair.
+# Hold repair sees the video, scan and register port inputs with their
+# minimum input delay lowered by port_hold_margin, since with the common
+# margin alone sign-off read 3.7 ps at FF on scan_in[129] (run 12) and 4.7 ps
+# on vin_data[21] (run 15).  The SDC's own delays come back after each repair.
 set port_hold_margin 15
 
 proc port_hold_groups {} {
   set cfg_scan_in [get_ports "scan_in\[$::cfg_chain\]"]
-  list $::core_side $::core_scan_in \
+  list $::core_side [concat $::core_scan_in [get_ports {vin_*}]] \
        $::cfg_side [concat $cfg_scan_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]]
 }
 
