@@ -557,8 +557,13 @@ uncertainty of 20 ps for setup and 8 ps for hold.
 Mode       clk_core    clk_cfg      Case analysis
 =========  ==========  ===========  ==========================================
 func       673 ps      5 ns         scan_en = 0
-shift      10 ns       10 ns        scan_en = 1
+shift      10 ns       10 ns        none, scan_en is timed
 =========  ==========  ===========  ==========================================
+
+In the shift mode the scan enable is an input like the scan data, with
+2.5 ns of input delay at the top and 3.0 ns at the tile's port, so that its
+paths to every scan flop and clock gate test enable are timed, and shift and
+capture paths are timed together.
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. Every register
 stage of the evaluator, chain and falloff pipelines keeps 35 ps of setup
@@ -572,6 +577,11 @@ The top's port budgets are the specification's: 270 ps of input delay on
 2.5 ns each way on ``cfg_*`` against clk_cfg. Every port is driven by a
 BUFx2 and loaded with 4 fF. Budgets count from the mean clock arrival at the
 registers.
+
+The scan and register port inputs have no minimum input delay, so their hold
+margin is only what repair leaves. Hold repair therefore sees them with 15 ps
+more margin than the other paths, since with the common margin alone
+sign-off read 3.7 ps at FF on the scan inputs.
 
 9.3 Tile ports
 --------------------------------------------------------------------------------
@@ -628,12 +638,13 @@ clk_cfg, 29 in all, and K = 8 x 16 + 29 = 157.
 11.1 Tile
 --------------------------------------------------------------------------------
 
-The tile's outline is sized from its synthesized cell area with 26% growth to
-routing at 68% utilization, in a tall shape so that the eight tiles in a row
-give the block its 2:1 outline. Its west and east chain pins face each other
-at the same heights on M4 and M6, clk_core and scan_en are on the north edge
-and the scan pins on the south edge. The tile routes to M6 and its supply pins
-are its M6 straps.
+The tile has the fixed outline of section 11.3, a tall shape so that the
+eight tiles in a row give the block its 2:1 outline. Its west and east chain
+pins face each other at the same heights on M4 and M6, clk_core and scan_en
+are on the north edge and the scan pins on the south edge. The tile routes to
+M6 and its supply pins are its M6 straps.
+
+The figures of the routed tile are given in the following table.
 
 ==========================  ====================
 Figure                      Value
@@ -645,8 +656,8 @@ Routed cell area            5,565 um2 (taps in)
 Routed utilization          67.7%
 ==========================  ====================
 
-The figures come from the routed tile of run 9 (runs/runs.rst), with M5
-straps at 2.7 um.
+The figures come from the routed tile of run 14 (runs/runs.rst), which
+equals that of run 9.
 
 11.2 Top
 --------------------------------------------------------------------------------
@@ -661,25 +672,23 @@ fill left out, over the rows outside the tiles, the SRAMs with their halos
 (2.16 um east and west, 1.08 um north and south), the channels and the north
 strip.
 
+The figures of the routed top on the fixed outline are given in the
+following table.
+
 ==========================  ====================
 Figure                      Value
 ==========================  ====================
-Die                         485.568 x 226.53 um
-West region                 74.736 um wide
-East region                 35.856 um wide
-Routed cell area            8,949 um2 (taps in)
-Of it, west region          5,741 um2
-Of it, east region          3,169 um2
-Of it, under the tiles      41 um2
-Routed utilization          56.4%
+Die                         479.088 x 226.53 um
+West region                 71.712 um wide
+East region                 32.400 um wide
+Rows in the measure         14,479 um2
+Routed cell area            9,104 um2 (taps in)
+Routed utilization          62.9%
 ==========================  ====================
 
-The figures come from the routed top of run 10. The rows that the measure
-counts come to 15,864 um2: 9,735 um2 in the west region (59.0% filled),
-5,773 um2 in the east region (54.9%) and 358 um2 under the tiles, which hold
-only the port buffers. Each region was sized from its synthesized cells with
-24% growth over the tile height, while its rows run the whole core height of
-222.21 um.
+The figures come from the routed top of run 14. The routed cell area grew by
+155 um2 over run 12, most of it in hold buffers on the scan and register port
+inputs, which repair now sees with 15 ps more margin (section 9.2).
 
 11.3 Fixed outline
 --------------------------------------------------------------------------------
@@ -714,3 +723,10 @@ The fixed outline of the top is 479.088 x 226.53 um with 2.16 um margins,
 4.37 um channels unchanged. Its rows come to 14,426 um2, which the routed
 cells of run 10 would fill to 62.0%. The tile's outline is
 41.418 x 211.68 um.
+
+The floorplan check holds the routed utilization of each level to its target
+within 1.0 point, that is 67.0% to 69.0% in the tile and 61.0% to 63.0% in
+the top, and fails outside that range. At placement it fails only above the
+target plus 6 points, because the clock tree and repair still add cells.
+The top of run 14 reads 62.9%, above the 62.0% derived here, because its
+hold repair on the port inputs added buffers (section 11.2).

@@ -54,6 +54,32 @@ not give.
 12  top, M5 at 2.7 um (G)      cts         +17.4      0        +10.0     --        --     --          --
 12  top, M5 at 2.7 um (G)      grt         +13.2      0        +10.1     0         --     --          --
 12  top, M5 at 2.7 um (G)      final       +15.1      0        +10.0     --        0      8,934       56.3%
+13  tile, fixed outline        final       +48.0      0        +11.0     --        0      5,508.1     67.7%
+13  top, fixed outline (H)     final       +6.1       0        +10.0     --        3      --          --
+14  top, outer channels' M6    place       +24.5      0        +17.4     --        --     --          --
+    cut back (I)
+14  top, outer channels' M6    cts         +20.4      0        +10.0     --        --     --          --
+    cut back (I)
+14  top, outer channels' M6    grt         +19.8      0        +1.0      0         --     --          --
+    cut back (I)
+14  top, outer channels' M6    final       +7.4       0        +10.1     --        0      9,104       62.9%
+    cut back (I)
+15  top, trunk rows clear of   place       +22.8      0        +16.3     --        --     --          --
+    M5 straps (J)
+15  top, trunk rows clear of   cts         +20.3      0        +10.0     --        --     --          --
+    M5 straps (J)
+15  top, trunk rows clear of   grt         +13.9      0        +10.1     0         --     --          --
+    M5 straps (J)
+15  top, trunk rows clear of   final       +16.5      0        +10.1     --        0      8,991       62.1%
+    M5 straps (J)
+16  top, free-running chain    place       +22.3      0        +16.3     --        --     --          --
+    ends (K)
+16  top, free-running chain    cts         +18.1      0        +10.0     --        --     --          --
+    ends (K)
+16  top, free-running chain    grt         +13.4      0        +10.6     0         --     --          --
+    ends (K)
+16  top, free-running chain    final       +16.4      0        +10.2     --        0      8,979       62.0%
+    ends (K)
 ==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
 
 Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
@@ -84,6 +110,12 @@ S8  wmr, run 12      PASS       none (bump pads fed along their straps)
 S9  wmr_tile, run 9  PASS       none (make signoff at 1006215, rebuilt from an
                                 empty build folder)
 S10 wmr, run 12      PASS       none (the same make signoff, on S9's GDS)
+S11 wmr_tile, run    PASS       none (fixed outline, scan_en timed in shift)
+    13
+S12 wmr, run 14      FAIL       crossings (resets in the shift mode), drc
+                                (V5.M5.EN.1 at two M5 slivers in the strip)
+S13 wmr, run 15      FAIL       clocks (port-register skew 36.2 ps at the
+                                head of chain 133, limit 33.65)
 ==  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -117,3 +149,6 @@ The runs that decided something have a record each:
   sign-off run (runs 6 and 7, S2).
 * second_pass.rst: the top's grid and timing, the tile's drop, and the
   whole sign-off runs of both levels (runs 8 to 12, S3 to S8).
+* fixed_outline.rst: both levels on the fixed outline, the scan enable
+  timed in the shift mode and the port hold margin (runs 13 to 16, S11
+  onwards).
