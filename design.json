@@ -76,7 +76,8 @@
       "+test=commits +pace=random +seed=5 +cfg_period_ns=1.7",
       "+test=far +pace=full +cfg_period_ns=2.9",
       "+test=reset_core +pace=random +seed=13 +cfg_period_ns=1.3",
-      "+test=reset_cfg +pace=random +seed=17"
+      "+test=reset_cfg +pace=random +seed=17",
+      "+test=slots +pace=full +cfg_period_ns=1.3"
     ]
   },
   "spec": "doc/specification.rst",

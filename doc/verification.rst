@@ -179,13 +179,14 @@ reads, to alpha 0xFFF.
 3.4 Runs
 --------------------------------------------------------------------------------
 
-The testbench has the ten runs listed in the following table. Each run reads
+The testbench has the eleven runs listed in the following table. Each run reads
 ``tests/cases/NAME.case`` for its plusarg ``test=NAME``. The figures come
 from the sign-off bench check of the top level (``--only lock,design,bench``)
 at revision 18a165f, which builds the testbench in Verilator and starts
 every run at once on a shared machine. The time is the processor time of
 each run, which the check adds up. Every run printed
-``FIGURE latency_cycles 51`` and passed.
+``FIGURE latency_cycles 51`` and passed. The slots run was added later; its row comes from the
+same check at a later revision, whose log gives no time for a single run.
 
 ==========  ===============  =========  ==========  ======  ===========  ===========
 Run         Pacing           clk_cfg    Simulated   Passes  Verilator    Rate (Mpps)
@@ -201,6 +202,7 @@ commits     random, seed 5   1.7        41          3       8.8          50.4
 far         full             2.9        19          1       2.8          126.9
 reset_core  random, seed 13  1.3        33          2       8.3          153.2
 reset_cfg   random, seed 17  5.0        33          3       10.4         757.1
+slots       full             1.3        14          1       --           208.0
 ==========  ===============  =========  ==========  ======  ===========  ===========
 
 The pixel rate counts valid output pixels from the first to the last valid
@@ -226,18 +228,16 @@ build outside the sign-off command, passed in 3.9 s of processor time.
 3.5 Coverage and mutants
 --------------------------------------------------------------------------------
 
-The sign-off coverage and mutant checks gave the figures in the following
-table. The last two columns come from the whole sign-off runs S4 (tile) and
-S5 to S8 (top, the same figures in each) of runs/runs.rst, on the case files
-of this revision.
+The sign-off coverage check gave the figures in the following table. The last
+two columns come from the whole sign-off runs S4 (tile) and S5 to S8 (top, the
+same figures in each) of runs/runs.rst, which ran before the case ``slots``
+was added.
 
 =====================  ===================  ===================  ===================
 Item                   Top, 18a165f         Top, runs S5 to S8   Tile, whole run S4
 =====================  ===================  ===================  ===================
 Lines                  99.86 % (1385/1387)  100 % (1387/1387)    100 % (217/217)
 Branches               99.41 % (502/505)    99.80 % (504/505)    100 % (49/49)
-Mutants, all           27 of 30             27 of 30             26 of 30
-Mutants, control       16 of 20             15 of 20             18 of 20
 =====================  ===================  ===================  ===================
 
 In runs S5 to S8 the one branch not reached is the segment setup's front stage
@@ -250,28 +250,158 @@ number held at 4,095. The curve rewrite during a paced line and the frame of
 takes about 59 cycles a chord and its back stage about 40, so the front
 never waits.
 
-The check did not try the survivors for differences that no output uses,
-because the design is too large, so the reasons below come from the code.
-At the top level, three survivors change only a stage's clock enable or
-valid bit in a way that no output shows (3, 93, 107), one changes when the
-scheduler copies the enables of a line that is off anyway (95), and one
-sets a bit of a state code that is already 1 (101). Mutant 92 stopped the
-count of band 8, which no line used below its threshold. The overflow case
-now has one, and the run at 18a165f caught it. Mutant 27 inverts one carry
-of the square's reduction tree in slot 24. Mutant 5 takes the crossings of
-slot 71 into window 1 when the slot holds window 0. Slots are filled in
-record order and a window has at most 24 crossing chords, so slot 71 holds
-a crossing chord of window 0 or 1 only when more than 70 records are in
-reach on a line that they cross, which no case reaches.
+The mutant check gave the figures in the following table. Both runs of each
+level are sign-off runs of the mutant check alone (``--only mutants``) at
+revision 2fe9402, the first without the case ``slots`` and the second with
+it, and they draw the same mutants. A mutant counts as caught when a run
+fails or hangs. With ``slots``, which the check runs first, six mutants of
+the register port and the flattener (7 to 10, 98 and 104) hang in its first
+poll, where ``paced`` failed on five of them before. The bench time is the
+processor time summed over the runs of a sign-off bench check (``--only
+bench``) of the same revision, without and with ``slots``, on a shared
+machine.
 
-At the tile level, window 0 of ``far`` now lies 800 to 1,100 px from the
-lines in both directions and fills slots 0 to 36, which raised the tile's
-figure from 24 to 26 of 30. Three survivors still hold one carry of the
-square's reduction tree in one evaluator (7, 10, 29). One holds an
-evaluator's stage 6 valid bit out of reset, which a reset of 32 cycles
-clears through stage 5 anyway (26). Two are in the tile control, in the
-curve-beat term of the local coefficient load (99) and in the start of
-frame of the lag group (103).
+=====================  ==============  ==============  ==============  ==============
+Item                   Top, without    Top, with       Tile, without   Tile, with
+=====================  ==============  ==============  ==============  ==============
+Mutants, all           27 of 30        29 of 30        26 of 30        28 of 30
+Mutants, control       15 of 20        15 of 20        18 of 20        18 of 20
+Bench time (s)         37.5            39.2            38.7            38.5
+=====================  ==============  ==============  ==============  ==============
+
+The case ``slots`` places chords in chosen evaluator slots, with the
+minimum of a window taken from one slot over many pixels and distances that
+reach the upper columns of the square. Window 0 fills slots 0 to 60 with
+arches that meet in cusps 400 to 700 px above three gap-free lines of 700
+pixels, so a pixel below a cusp lies beyond the ends of both chords there,
+hundreds of pixels away. Window 1 follows with a flat edge
+600 px above the lines in slots 62 to 69, and chord 1 of its span 2, in slot
+71, crosses every line to the left of every pixel. Both windows have reach
+10 and curves whose entries alternate between the steepest rise and fall, so
+every step of the curve position changes the alpha. The generator is
+``tests/cases/slot_cases.py``, which uses the model's case builder
+(``--map`` prints the slots of each line).
+
+The case caught four mutants. Top mutant 5 counts the crossings of slot 71
+into window 1 only when the slot holds window 0, which no line can reach
+because a window has 64 records, so it loses the crossing of window 1 that
+slot 71 holds. Top mutant 27 (slot 24) and tile mutants 7 and 29 (evaluators
+7 and 2 of every tile) each change one carry of the square's reduction tree.
+The carries of 27 and 7 change the sum only where the pixel lies beyond the
+end of the chord and one part of its distance passes about 41 px and 357 px,
+and that of 29 only where one part passes 512 px. In the earlier cases no
+such pixel took its window's minimum from the mutated slot.
+
+3.5.1 Survivors
+................................................................................
+
+The check does not try survivors at the top level for differences that no
+output uses, because the design is too large. Where the reasons below rest on
+a proof or a unit testbench, the mutated unit is a copy written by
+``tests/mutants/apply.py`` with the one change that the check reports. The
+unit testbenches do not count for the check. The equivalence proofs run with
+``make -f tools/mutant_proof.mk BUILD=DIR mutant-proofs``, whose self-test
+gives the same job two bad inputs (a state code bit of the segment setup
+stuck at 0, and the stage 6 clock enable of the evaluator taken one stage
+early) and passes only when both are reported as different.
+
+The top-level survivors with ``slots`` are listed in the following table.
+
+=======  ==========================================  ====================================
+Mutant   Change                                      Status
+=======  ==========================================  ====================================
+3        stage 5 valid stuck at 1 at the clock       no output shows it (below); the
+         enable of stage 6, slot 20                  proof gave no answer
+93, 107  stage 2 valid stuck at 1 outside reset,     no top output shows it (below);
+         slots 17 and 11                             not proved
+95       the scheduler's copy of the prepared        no output shows it (below); not
+         enables taken in every cycle but the        proved
+         end of a load
+101      a state code bit of the segment setup       proved equal
+         stuck at 1 where it is already 1
+108      bit 4 of the projection accumulator         caught by the evaluator unit
+         inverted at the register, slot 40           testbench; no bench case
+=======  ==========================================  ====================================
+
+Mutant 3 lets stage 6 take stage 5 in every cycle. Stage 7 takes stage 6
+only in the cycle after a valid stage 5, when both designs hold the same
+value. The equivalence checker gave no answer (exit 2) on the evaluator, in
+mode reset and in mode replace with the reset named, so the open prover
+stands in (``tests/mutants/eval_proof.sh``, property directed reachability on
+a miter of the evaluator and its copy, every output in every cycle, from a
+start of zeros). Its self-test, the stage 6 enable taken one stage early,
+failed at step 13 as it should. On mutant 3 the prover had not finished
+when its limit of 50 minutes ended the run, so the mutant stays listed.
+
+Mutants 93 and 107 make an evaluator's result valid in every cycle in which
+its slot is in use, so the tile merges a minimum into lag cycles without a
+pixel. The falloff and output stages force the alphas of those cycles to 0,
+so no top output shows it, while the tile's own lag minimum does. Mutant 95
+copies the enables of the next line into the prepared enables while that
+line is still being prepared. The input stage reads them only at a line
+start with the line prepared, when both designs hold the enables of the
+load's end. These three would need a proof across units (tile, falloff and
+output stage, or scheduler and input stage), which was not made.
+
+Mutant 101 forces bit 1 of the state after the square steps of the segment
+setup, which is 1 in both of the states that the step can take
+(``FRONT_SQUARE`` and ``FRONT_ROOT_START``). The checker proved the
+synthesized copy of ``wmr_segment`` equal to the reference of the RTL in
+mode replace, in which every run of the copy from any power-up is a run of
+the original. The signoff command does not take this proof, so the mutant
+still counts as a survivor.
+
+Mutant 108 adds or removes 2^-12 px in slot 40's projection at every pixel,
+which shows only where that slot's chord end is the nearest point of its
+window and the along distance crosses a step of 1/64 px, and no case holds
+such a pixel. The evaluator unit testbench (``tests/unit/eval/run.sh``, 6,000
+lines of random coefficients a seed against the model's squares) fails on
+the copy, with about 510 of 36,000 squares wrong in each of seeds 1 to 3.
+
+The tile-level survivors with ``slots`` are listed in the following table.
+The tile check mutates the module, so every one of the eight tiles of the top
+bench carries the mutant.
+
+=======  ==========================================  ====================================
+Mutant   Change                                      Status
+=======  ==========================================  ====================================
+10       a carry term of the square's reduction      caught by the evaluator and tile
+         tree stuck at 0 (level 4, column 26),       unit testbenches; no bench case
+         evaluator 6
+26       stage 6 valid of evaluator 4 without its    no output shows it (below); not
+         reset                                       proved
+99       the curve-beat term of the local            no top output shows it (below);
+         coefficient load stuck, so no tile takes    caught by the tile unit testbench
+         a beat off the spine
+103      start of frame of the lag group inverted    the eight inversions cancel;
+                                                     caught by the tile unit testbench
+=======  ==========================================  ====================================
+
+Mutant 10 lowers a square by 2^26, and only where the along distance passes
+about 344 px, or where both parts pass about 98 px (the check names
+the block but not which of its two full adders, so both were tried). It
+shows where the mutated slot's square is also within 2^26 of its window's
+minimum, and neither ``far`` nor ``slots`` holds such a pixel in slots 6, 16
+and so on. Both unit testbenches fail on each:
+the evaluator testbench with 6,440 to 6,895 (full adder 0) or 1,703 to 1,772
+(full adder 1) wrong squares in each of seeds 1 to 3, and the tile
+testbench at its first window minimum.
+
+Mutant 26 leaves evaluator 4's stage 6 valid bit out of the reset, so in the
+first cycle of a reset it can take stage 5's old valid bit and let stage 7
+take a stale square. Stage 7's valid bit is reset, and the merge reads a
+square only with it, so no output shows the stale square. A reset of 32
+cycles clears stage 5 and then stage 6 anyway.
+
+Mutant 99 passes every coefficient beat east as well as loading it. The
+slot number of a passed beat wraps to 58 or more, which no later tile
+decodes, and the falloff stage takes only curve beats, so no output of the
+top shows it. Mutant 103 inverts the start of frame in each tile, and the
+eight inversions cancel at the output. Both change the tile's own outputs,
+and the tile unit testbench (``tests/unit/tile/tb_tile.sv``, seed 1) fails
+on each copy at once (spine valid at cycle 30, lag group at cycle 22). It
+counts for the tile's mutant check only if the tile's sign-off
+configuration lists it as an extra bench.
 
 4. Netlist checks
 ================================================================================
