@@ -229,7 +229,13 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: wmr_tile-ci ci signoff
+# The release runs plant every fault, whose hand-off check compares with the
+# runs of make signoff in build/signoff, so they keep a folder of their own.
+release:
+	signoff run signoff/wmr_tile.toml --release --out $(BUILD)/signoff/release/wmr_tile
+	signoff run signoff/wmr.toml --release --out $(BUILD)/signoff/release/wmr
+
+.PHONY: wmr_tile-ci ci signoff release
 
 # ----------------------------------------------------------------------------
 # Help
@@ -240,6 +246,7 @@ help:
 	@echo "make tile-ci       the tile through detailed routing, with the proof of its routed netlist"
 	@echo "make ci-flow       every level through placement and the early sign-off run"
 	@echo "make signoff       both levels to GDS, the whole sign-off of each and the own checks"
+	@echo "make release       the release runs of both levels, after make signoff"
 	@echo "make tile-spef     parasitics of a routed level for the hand-off (also top-spef)"
 	@echo "make handoff       hand-off views of both levels in BUILD/handoff (handoff-check, handoff-check-selftest)"
 	@echo "make flat-timing   setup at SS and hold at FF across both levels, with stage slack"

@@ -150,3 +150,57 @@ the top-level testbench (``+test=NAME``).
        falls. The port side raises no request until it sees the acknowledge
        low.
      - reset_cfg
+
+2. Findings from the first full pass
+================================================================================
+
+Reading the reports of the first full pass (runs 9 and 12, sign-off runs S9
+and S10) gave rows F-1 to F-4, in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - Thirteen mutants survived the bench: top 3, 5, 27, 93, 95, 101, 107
+       and 108, and tile 7, 10, 26, 29, 99 and 103. No case filled slot 71
+       with a crossing chord or drove distances that toggle every carry of
+       the square's reduction tree.
+     - medium
+     - The slots case and an evaluator unit testbench against the model. An
+       equivalence proof of the mutated unit shows that top 101 changes no
+       output. The design is unchanged.
+     - slots (top 5, 27; tile 7, 29), unit testbenches (top 108; tile 10,
+       99, 103), proof (top 101); top 3, 93, 95, 107 and tile 26 stand with
+       their reasons in the verification plan, section 3.5
+   * - F-2
+     - Both sign-off modes held ``scan_en`` by case analysis and the flow
+       false-paths it, so its tree to every scan flop and clock gate test
+       enable was never timed, although it switches between shift and
+       capture at the 10 ns test clock.
+     - medium
+     - The shift mode leaves ``scan_en`` free with the scan input budget
+       (2.5 ns at the top, 3.0 ns at the tile), so its paths are timed at SS
+       and FF, and the timing views of both levels carry its arcs.
+     - sign-off S11 (tile, 39,933 timed endpoints against 32,046) and the
+       top's whole runs from S13 on
+   * - F-3
+     - The top's worst hold at FF was +3.7 ps, from scan_in[129] to
+       u_video_in.s0_data[9]. A port input has no minimum input delay, so
+       its margin is only what repair leaves.
+     - low
+     - Hold repair sees the scan, register port and video inputs with 15 ps
+       more margin than the other paths.
+     - sign-off S13 (scan inputs +11.7 ps at FF) and S14
+   * - F-4
+     - The project's SDCs source a helper of the sign-off installation for
+       the mean clock arrival, which an integrator does not have.
+     - medium
+     - The hand-off SDCs are written by the timer from the routed design, one
+       for each mode and corner, with the figures resolved, and name no file.
+     - make handoff-check, within 1 ps of the sign-off runs

@@ -99,6 +99,11 @@ adds about 95 ps to its leaf. Every chain end is a port register, so run 16
 moves the nearest segment whose end register has no clock gate to each end of
 a chain.
 
+Whole run S14 on run 16 and the tile's GDS of run 13 passed all 29 checks
+that apply (SIGNOFF PASS): setup +22.5 ps at SS, hold +9.5 ps at FF, drop
+1.822%, die 479.088 x 226.53 um (108,528 um2, 2.11 to 1) within the outline
+goals, drc on 221 of 1,104 windows.
+
 6. Figures
 ================================================================================
 
@@ -113,5 +118,7 @@ Router markers (top)           3                 0                 13, 14
 M5 slivers (top)               15                0                 14, 15
 Timed endpoints (tile)         32,046            39,933            S4, S11
 Hold at FF, scan inputs (top)  +3.7 ps           +11.7 ps          S10, S13
-Port-register skew (top)       36.2 ps           pending           S13, S14
+Port-register skew (top)       36.2 ps           within limit      S13, S14
+Hold at FF (top)               +3.7 ps           +9.5 ps           S10, S14
+Setup at SS (top)              +21.2 ps          +22.5 ps          S10, S14
 =============================  ================  ================  ============

@@ -116,6 +116,7 @@ S12 wmr, run 14      FAIL       crossings (resets in the shift mode), drc
                                 (V5.M5.EN.1 at two M5 slivers in the strip)
 S13 wmr, run 15      FAIL       clocks (port-register skew 36.2 ps at the
                                 head of chain 133, limit 33.65)
+S14 wmr, run 16      PASS       none (fixed outline, on S11's GDS)
 ==  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were

@@ -3,20 +3,21 @@ wmr,bench_latency_cycles,51
 wmr,bench_pixel_rate_mpps,1485.9
 wmr,bench_video_end_ns,43781
 wmr,bench_video_start_ns,33445
-wmr,cell_area_um2,8785.38
-wmr,core_area_um2,104989
-wmr,die_area_um2,109996
+wmr,cell_area_um2,8840.66
+wmr,core_area_um2,103575
+wmr,die_area_um2,108528
+wmr,die_aspect_ratio,2.1149
 wmr,excepted_endpoints,340
-wmr,exceptions,18
-wmr,hold_slack_ns,0.003715
+wmr,exceptions,17
+wmr,hold_slack_ns,0.009464
 wmr,latency_spread_cycles,0
 wmr,max_delays_ns,0.673
 wmr,period_ns,0.673
-wmr,power_mw,139.56
-wmr,setup_slack_ns,0.021171
+wmr,power_mw,139.676
+wmr,setup_slack_ns,0.022546
 wmr,synth_cells,40964
-wmr,timed_endpoints,59048
-wmr,wire_length_um,275330
+wmr,timed_endpoints,72073
+wmr,wire_length_um,282770
 wmr_tile,bench_latency_cycles,51
 wmr_tile,bench_pixel_rate_mpps,1485.9
 wmr_tile,bench_video_end_ns,43781

@@ -49,6 +49,12 @@ step level_skew make level-skew
 step latency_tile make latency-tile
 step latency_top make latency-top
 
+# ----------------------------------------------------------------------------
+# Hand-off views and their timing against the sign-off runs above
+# ----------------------------------------------------------------------------
+step handoff make handoff
+step handoff_check make handoff-check
+
 echo
 if ((${#failures[@]})); then
     echo "signoff: failed steps: ${failures[*]}"

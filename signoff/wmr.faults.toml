@@ -114,3 +114,21 @@ release = true
 # ----------------------------------------------------------------------------
 # Hand-off timing
 # ----------------------------------------------------------------------------
+
+# The top's clock is 100 ps short in its functional SDC, so the hand-off
+# constraints written from it no longer give the sign-off run's slack.
+[[fault]]
+name    = "top_handoff_clock_short"
+patch   = "tests/faults/top_period_short.patch"
+command = "make handoff-check HANDOFF_LEVELS=wmr"
+says    = "handoff check wmr: FAIL"
+needs   = ["build/wmr/final.odb", "build/wmr/final.def", "build/wmr/final.gds",
+           "build/wmr/views/wmr.lef", "build/wmr/views/wmr.v",
+           "build/wmr/views/wmr_SS.lib", "build/wmr/views/wmr_TT.lib", "build/wmr/views/wmr_FF.lib",
+           "build/wmr/handoff/wmr.spef", "build/wmr/handoff/wmr.v",
+           "build/handoff/wmr/wmr.gds", "build/handoff/wmr/wmr.v",
+           "build/handoff/wmr/wmr_SS.spef", "build/handoff/wmr/wmr_TT.spef", "build/handoff/wmr/wmr_FF.spef",
+           "build/handoff/wmr_tile/wmr_tile.v", "build/handoff/wmr_tile/wmr_tile_SS.lib",
+           "build/handoff/wmr_tile/wmr_tile_TT.lib", "build/handoff/wmr_tile/wmr_tile_FF.lib",
+           "build/wmr_tile/final.gds", "build/wmr_tile/views/wmr_tile.lef"]
+release = true

@@ -61,3 +61,22 @@ release = true
 # ----------------------------------------------------------------------------
 # Hand-off timing
 # ----------------------------------------------------------------------------
+
+# The tile's clock is 50 ps short in its functional SDC, so the hand-off
+# constraints written from it no longer give the sign-off run's slack.  The
+# check compares with the sign-off run in build/signoff, so the release run
+# takes a folder of its own.
+[[fault]]
+name    = "tile_handoff_clock_short"
+patch   = "tests/faults/tile_period_short.patch"
+command = "make handoff-check HANDOFF_LEVELS=wmr_tile"
+says    = "handoff check wmr_tile: FAIL"
+needs   = ["build/wmr_tile/final.odb", "build/wmr_tile/final.def", "build/wmr_tile/final.gds",
+           "build/wmr_tile/views/wmr_tile.lef", "build/wmr_tile/views/wmr_tile.v",
+           "build/wmr_tile/views/wmr_tile_SS.lib", "build/wmr_tile/views/wmr_tile_TT.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/handoff/wmr_tile.spef", "build/wmr_tile/handoff/wmr_tile.v",
+           "build/handoff/wmr_tile/wmr_tile.gds", "build/handoff/wmr_tile/wmr_tile.v",
+           "build/handoff/wmr_tile/wmr_tile_SS.spef", "build/handoff/wmr_tile/wmr_tile_TT.spef",
+           "build/handoff/wmr_tile/wmr_tile_FF.spef"]
+release = true
