@@ -117,6 +117,10 @@ S12 wmr, run 14      FAIL       crossings (resets in the shift mode), drc
 S13 wmr, run 15      FAIL       clocks (port-register skew 36.2 ps at the
                                 head of chain 133, limit 33.65)
 S14 wmr, run 16      PASS       none (fixed outline, on S11's GDS)
+S15 wmr_tile, run    PASS       none (make signoff at 71af696 from an empty
+    13                             build folder; record 18 of 18)
+S16 wmr, run 16      stopped    28 checks passed, record among them; drc and
+                                mutants were stopped by hand before their end
 ==  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
