@@ -122,3 +122,63 @@ Port-register skew (top)       36.2 ps           within limit      S13, S14
 Hold at FF (top)               +3.7 ps           +9.5 ps           S10, S14
 Setup at SS (top)              +21.2 ps          +22.5 ps          S10, S14
 =============================  ================  ================  ============
+
+7. Make signoff and the release runs
+================================================================================
+
+``make signoff`` at revision 71af696 (S15 and S16) passed the tile, but the
+top's run was stopped by hand during its drc and mutants checks, and the own
+checks and hand-off steps did not run. ``make signoff`` at revision e813aed,
+from an empty build folder, passed every step:
+
+::
+
+    === tile_build       done (101 s)
+    === tile_signoff     done (721 s)
+    === top_build        done (206 s)
+    === top_signoff      done (1304 s)
+    === floorplan_check ... latency_top   done (eleven own checks)
+    === handoff          done (346 s)
+    === handoff_check    done (171 s)
+    signoff: every step passed
+
+The flow rebuilt runs 13 and 16 unchanged, and the drawn README picture
+from that build is the committed one, byte for byte. S17 and S18 gave the
+figures of S11 and S14 (record 18 of 18 and 21 of 21). The hand-off check
+read all eight figures of each level (setup and hold, both modes, SS and FF)
+at 0.000 ps from the sign-off runs.
+
+The release runs on the same build (``make release``) planted each listed
+fault and ran every check:
+
+::
+
+    PASS  faults       5 of 5 items passed, 329 s
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    PASS  faults       9 of 9 items passed, 800 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wmr: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The tile's faults were caught by the check that each one targets:
+
+::
+
+    tile_rows_blocked            'FAIL  utilization'
+    tile_period_short            'stage slack: FAIL'
+    tile_lag_valid_bypassed      'LATENCY FAIL wmr_tile'
+    tile_gate_test_enable_open   'SCAN SHIFT FAIL wmr_tile'
+    tile_handoff_clock_short     'handoff check wmr_tile: FAIL'
+
+and the top's likewise:
+
+::
+
+    tile_cells_slvt              'wmr: SLVT share'
+    sof_unqualified              'vout_sof unknown'
+    sram_turned                  'FAIL  macro orientation'
+    top_period_short             'stage slack: FAIL'
+    top_lag_valid_bypassed       'LATENCY FAIL wmr:'
+    tile3_clock_slow             'level skew SS: FAIL'
+    tile_spef_cut                'drivers of loaded nets without full parasitics'
+    top_chain_skip               'problems in the chain trace of wmr'
+    top_handoff_clock_short      'handoff check wmr: FAIL'

@@ -121,6 +121,14 @@ S15 wmr_tile, run    PASS       none (make signoff at 71af696 from an empty
     13                             build folder; record 18 of 18)
 S16 wmr, run 16      stopped    28 checks passed, record among them; drc and
                                 mutants were stopped by hand before their end
+S17 wmr_tile, run    PASS       none (make signoff at e813aed from an empty
+    13                             build folder; record 18 of 18)
+S18 wmr, run 16      PASS       none (the same make signoff, on S17's GDS;
+                                record 21 of 21)
+S19 wmr_tile, run    PASS       none (release run on S17's build; faults 5 of
+    13                             5)
+S20 wmr, run 16      PASS       none (release run on S18's build; faults 9 of
+                                9)
 ==  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -139,6 +147,16 @@ The own checks of the same ``make signoff`` passed, except that the
 floorplan step stopped on a stage name (``final``) that the check does not
 know; revision c8f3b43 gives it ``route``, and the check then passed at
 both levels (utilization 67.7% and 56.3%, chains up to 486 and 466).
+
+Runs S15 and S16 are ``make signoff`` at revision 71af696 from an empty
+build folder. S15 passed; S16 was stopped by hand during its drc and
+mutants checks, so its verdict counts for nothing. Runs S17 and S18 are
+``make signoff`` at revision e813aed from an empty build folder, with every
+step passing: the flow rebuilt the tile and the top with the figures of
+runs 13 and 16, S17 took 721 s and S18 1,304 s, and the own checks and the
+hand-off check followed on the same build. Runs S19 and S20 are the release
+runs (``make release``, ``signoff run --release``) on that build, which
+plant every listed fault (section 7 of Fixed Outline).
 
 3. Records
 ================================================================================

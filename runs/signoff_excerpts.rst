@@ -180,3 +180,44 @@ S10's items::
     setup/shift/SS: 0.34748 ns (at least 0), u_regs.held_wdata[5]$_DFFE_PP_/QN to u_regs.access_wdata[5]$_DFFE_PP_/D
     hold/shift/FF: 0.003715 ns (at least 0), scan_in[129] to u_video_in.s0_data[9]$_DFF_P_/SI
     port_skew/func/SS/clk_core: 0.028849 ns (at most 0.03365), u_sched.r3_t0[16]$_DFF_P_/CLK at 0.3722, mean 0.3434; 0 of 181 port registers over
+
+5. Tile and top, whole runs S17 and S18 (make signoff at e813aed)
+================================================================================
+
+The verdict and record lines of both runs, and the top's slack, clock and
+drop items, are given below.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1287 s
+    PASS  mutants      2 of 2 items passed, 1296 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+S18's items::
+
+    setup/func/SS: 0.022546 ns (at least 0), u_flatten.u_segment.u_divider_x.checking$_SDFFE_PP0P_/QN to u_flatten.u_segment.u_divider_x.remainder[27]$_DFFE_PP_/D
+    hold/func/FF: 0.009464 ns (at least 0), u_sched.request_address[1][1]$_DFF_P_/QN to u_sched.g_bank[1].g_word[1].u_sram.u_macro/addr_in[1]
+    setup/shift/SS: 0.33367 ns (at least 0), u_regs.held_addr[8]$_DFFE_PP_/QN to u_regs.access_addr[8]$_DFFE_PP_/D
+    hold/shift/FF: 0.009464 ns (at least 0), u_sched.request_address[1][1]$_DFF_P_/QN to u_sched.g_bank[1].g_word[1].u_sram.u_macro/addr_in[1]
+    port_skew/func/SS/clk_core: 0.028265 ns (at most 0.03365), u_sched.g_bank[1].g_word[1].u_sram.rdata[10]$_DFF_P_/CLK at 0.3763, mean 0.348; 0 of 181 port registers over
+    drop/VDD: 1.6193 % (at most 2.5), 11.3 mV at u_falloff.g_lane[0].u_lane.u_curve.u_macro (472.468, 23.328)
+    drop/VSS: 1.8217 % (at most 2.5), 12.8 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
+    mutants/all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    mutants/control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+6. Release runs S19 and S20 (make release on the build of S17 and S18)
+================================================================================
+
+::
+
+    PASS  faults       5 of 5 items passed, 329 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    PASS  faults       9 of 9 items passed, 800 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wmr: 31 passed; not applicable: frozen, antenna, rebuilt
