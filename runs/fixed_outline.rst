@@ -182,3 +182,10 @@ and the top's likewise:
     tile_spef_cut                'drivers of loaded nets without full parasitics'
     top_chain_skip               'problems in the chain trace of wmr'
     top_handoff_clock_short      'handoff check wmr: FAIL'
+
+``make signoff`` and ``make release`` were run again at the tag v1.0
+(revision f93f918, which adds only records and documents to e813aed), from a
+new clone and an empty build folder. Every step passed: the tile's run S21
+(631 s) and the top's S22 (1,468 s) printed the same figures lines as S17 and
+S18, the hand-off check again read 16 figures at 0.000 ps, and the release
+runs S23 (faults 5 of 5) and S24 (faults 9 of 9) gave SIGNOFF PASS.

@@ -89,47 +89,54 @@ with taps, as the utilization check measures it. Whole sign-off runs are listed 
 2. Sign-off runs
 ================================================================================
 
-==  ===============  =========  ===================================================
-#   Level and run    Verdict    Failing checks
-==  ===============  =========  ===================================================
-S1  wmr_tile, run 3  FAIL       gatesim (an RTL assertion before reset), mutants
-                                (24 of 30), record (no row yet)
-S2  wmr, run 6       FAIL       electrical, slack, clocks, lvs, routing, drc, ir,
-                                crossings, levels, record
-S3  wmr_tile, run 4  FAIL       ir (0.555% on VDD), and a stale pending row for
-                                record
-S4  wmr_tile, run 9  PASS       none
-S5  wmr, run 10      FAIL       ir (2.698% on VSS), clocks (port-register skew,
-                                3 of 181 over by 1 ps)
-S6  wmr, run 11      FAIL       clocks, only on a stale pending row: the port
-                                registers passed at 32.9 ps; ir open (2.698% on
-                                VSS, listed)
-S7  wmr, run 12      FAIL       ir (2.507% on VSS, at one bump point a strap);
-                                28 checks passed, drc and levels among them
-S8  wmr, run 12      PASS       none (bump pads fed along their straps)
-S9  wmr_tile, run 9  PASS       none (make signoff at 1006215, rebuilt from an
-                                empty build folder)
-S10 wmr, run 12      PASS       none (the same make signoff, on S9's GDS)
-S11 wmr_tile, run    PASS       none (fixed outline, scan_en timed in shift)
-    13
-S12 wmr, run 14      FAIL       crossings (resets in the shift mode), drc
-                                (V5.M5.EN.1 at two M5 slivers in the strip)
-S13 wmr, run 15      FAIL       clocks (port-register skew 36.2 ps at the
-                                head of chain 133, limit 33.65)
-S14 wmr, run 16      PASS       none (fixed outline, on S11's GDS)
-S15 wmr_tile, run    PASS       none (make signoff at 71af696 from an empty
-    13                             build folder; record 18 of 18)
-S16 wmr, run 16      stopped    28 checks passed, record among them; drc and
-                                mutants were stopped by hand before their end
-S17 wmr_tile, run    PASS       none (make signoff at e813aed from an empty
-    13                             build folder; record 18 of 18)
-S18 wmr, run 16      PASS       none (the same make signoff, on S17's GDS;
-                                record 21 of 21)
-S19 wmr_tile, run    PASS       none (release run on S17's build; faults 5 of
-    13                             5)
-S20 wmr, run 16      PASS       none (release run on S18's build; faults 9 of
-                                9)
-==  ===============  =========  ===================================================
+===  ===============  =========  ===================================================
+#    Level and run    Verdict    Failing checks
+===  ===============  =========  ===================================================
+S1   wmr_tile, run 3  FAIL       gatesim (an RTL assertion before reset), mutants
+                                 (24 of 30), record (no row yet)
+S2   wmr, run 6       FAIL       electrical, slack, clocks, lvs, routing, drc, ir,
+                                 crossings, levels, record
+S3   wmr_tile, run 4  FAIL       ir (0.555% on VDD), and a stale pending row for
+                                 record
+S4   wmr_tile, run 9  PASS       none
+S5   wmr, run 10      FAIL       ir (2.698% on VSS), clocks (port-register skew,
+                                 3 of 181 over by 1 ps)
+S6   wmr, run 11      FAIL       clocks, only on a stale pending row: the port
+                                 registers passed at 32.9 ps; ir open (2.698% on
+                                 VSS, listed)
+S7   wmr, run 12      FAIL       ir (2.507% on VSS, at one bump point a strap);
+                                 28 checks passed, drc and levels among them
+S8   wmr, run 12      PASS       none (bump pads fed along their straps)
+S9   wmr_tile, run 9  PASS       none (make signoff at 1006215, rebuilt from an
+                                 empty build folder)
+S10  wmr, run 12      PASS       none (the same make signoff, on S9's GDS)
+S11  wmr_tile, run    PASS       none (fixed outline, scan_en timed in shift)
+     13
+S12  wmr, run 14      FAIL       crossings (resets in the shift mode), drc
+                                 (V5.M5.EN.1 at two M5 slivers in the strip)
+S13  wmr, run 15      FAIL       clocks (port-register skew 36.2 ps at the
+                                 head of chain 133, limit 33.65)
+S14  wmr, run 16      PASS       none (fixed outline, on S11's GDS)
+S15  wmr_tile, run    PASS       none (make signoff at 71af696 from an empty
+     13                             build folder; record 18 of 18)
+S16  wmr, run 16      stopped    28 checks passed, record among them; drc and
+                                 mutants were stopped by hand before their end
+S17  wmr_tile, run    PASS       none (make signoff at e813aed from an empty
+     13                             build folder; record 18 of 18)
+S18  wmr, run 16      PASS       none (the same make signoff, on S17's GDS;
+                                 record 21 of 21)
+S19  wmr_tile, run    PASS       none (release run on S17's build; faults 5 of
+     13                             5)
+S20  wmr, run 16      PASS       none (release run on S18's build; faults 9 of
+                                 9)
+S21  wmr_tile, run    PASS       none (make signoff at v1.0 from an empty build
+     13                             folder; record 18 of 18)
+S22  wmr, run 16      PASS       none (the same make signoff; record 21 of 21)
+S23  wmr_tile, run    PASS       none (release run on S21's build; faults 5 of
+     13                             5)
+S24  wmr, run 16      PASS       none (release run on S22's build; faults 9 of
+                                 9)
+===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
 made with ``--record``, which writes runs/signoff.csv, so their record check
@@ -157,6 +164,10 @@ runs 13 and 16, S17 took 721 s and S18 1,304 s, and the own checks and the
 hand-off check followed on the same build. Runs S19 and S20 are the release
 runs (``make release``, ``signoff run --release``) on that build, which
 plant every listed fault (section 7 of Fixed Outline).
+Runs S21 to S24 repeat ``make signoff`` and ``make release`` at the tag
+v1.0 (revision f93f918), from a new clone and an empty build folder: every
+step passed again, the sign-off figures of S21 and S22 equal those of S17
+and S18 line for line, and S23 and S24 passed with every fault planted.
 
 3. Records
 ================================================================================
