@@ -53,13 +53,13 @@ wmr_tile_SDC ?= flow/wmr_tile/wmr_tile.func.sdc
 # ----------------------------------------------------------------------------
 # Release 1.1: patched copy of the release 1.0 sources
 # ----------------------------------------------------------------------------
-# Release 1.0's RTL, testbench, model and cases stay as they are.  The patches
-# in eco/ (model, RTL, then testbench and cases) are applied to a copy in
+# Release 1.0's RTL, testbench, model, cases and unit testbenches stay as they
+# are.  The patches in eco/ (model, RTL, then testbench and cases) are applied to a copy in
 # $(BUILD)/eco1/src, which the ECO's synthesis, sign-off and checks read.
 ECO1_SRC      := $(BUILD)/eco1/src
 ECO1_PATCHES  := $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch)
 ECO1_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.v tb/*/*.sv model/*.py model/tests/*.py \
-                   tests/cases/*.case tests/cases/*.py))
+                   tests/cases/*.case tests/cases/*.py $(shell find tests/unit -type f)))
 
 $(BUILD)/eco1/src.sig: FORCE
 	$(call signature,$(ECO1_RELEASED) $(ECO1_PATCHES))
@@ -68,7 +68,7 @@ $(ECO1_SRC)/.applied: $(BUILD)/eco1/src.sig
 	@echo "eco: patched copy in $(ECO1_SRC)"
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tests
 	@cp -r rtl tb model $(ECO1_SRC)/
-	@cp -r tests/cases $(ECO1_SRC)/tests/
+	@cp -r tests/cases tests/unit $(ECO1_SRC)/tests/
 	@rm -rf $(ECO1_SRC)/model/__pycache__ $(ECO1_SRC)/model/tests/__pycache__
 	@$(foreach patch,$(ECO1_PATCHES),echo "  $(patch)" && patch -s -p1 -d $(ECO1_SRC) < $(patch) &&) true
 	@touch $@
