@@ -97,9 +97,16 @@ index 2a3d04a..06fd522 100644
    // --------------------------------------------------------------------------
    // Top scan chains
 diff --git a/rtl/wmr_falloff.sv b/rtl/wmr_falloff.sv
-index e7d6123..2acfc3d 100644
+index e7d6123..af12484 100644
 --- a/rtl/wmr_falloff.sv
 +++ b/rtl/wmr_falloff.sv
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// wmr_falloff.sv : four falloff lanes and the curve write delay
++// wmr_falloff.sv : falloff lanes, curve write delay and settings beat
+ // ============================================================================
+ 
+ module wmr_falloff
 @@ -16,15 +16,37 @@ module wmr_falloff
    input  logic [WINDOWS*SQ_W-1:0]     lag_min,
    input  logic [WINDOWS-1:0]          lag_parity,
@@ -419,7 +426,7 @@ index 737f633..7f66da6 100644
        end
      end
 diff --git a/rtl/wmr_video_out.sv b/rtl/wmr_video_out.sv
-index 177e6d4..d5c3d25 100644
+index 177e6d4..c4efa51 100644
 --- a/rtl/wmr_video_out.sv
 +++ b/rtl/wmr_video_out.sv
 @@ -15,8 +15,12 @@ module wmr_video_out
@@ -436,7 +443,7 @@ index 177e6d4..d5c3d25 100644
  
    // video and alphas out, stage 51
    output logic                        vout_valid,
-@@ -63,18 +67,60 @@ module wmr_video_out
+@@ -63,18 +67,61 @@ module wmr_video_out
    end
  
    // --------------------------------------------------------------------------
@@ -480,7 +487,8 @@ index 177e6d4..d5c3d25 100644
 +
 +  assign s49_invert = s49_start ? invert : s50_invert;
 +
-+  // An inactive lane holds alpha 0, and its active bit keeps it at 0.
++  // The flip is gated by the lane's active bit, so an inactive lane keeps
++  // its alpha of 0.
 +  for (genvar w = 0; w < WINDOWS; w++) begin : g_flip
 +    assign s49_flip[w*ALPHA_W +: ALPHA_W] = {ALPHA_W{s49_invert[w] & active[w]}};
 +  end
@@ -501,7 +509,7 @@ index 177e6d4..d5c3d25 100644
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        s50_valid <= 1'b0;
-@@ -87,7 +133,7 @@ module wmr_video_out
+@@ -87,7 +134,7 @@ module wmr_video_out
      s50_sof   <= s49_valid & delay_pixel[DELAY_LAST][PIXEL_W-1];
      s50_eol   <= s49_valid & delay_pixel[DELAY_LAST][PIXEL_W-2];
      s50_data  <= s49_valid ? delay_pixel[DELAY_LAST][VIDEO_W-1:0] : '0;
