@@ -47,6 +47,8 @@ read only with vin_valid. A pixel sampled on clock edge k appears on the
 output after edge k + 51, with its sof, eol and data unchanged and its four
 alphas, and every output cycle repeats the input cycle 51 cycles earlier.
 While vout_valid is 0, vout_sof, vout_eol, vout_data and vout_alpha are 0.
+The alpha of a window is 0 wherever its lane is not active, and an active
+lane gives 4095 minus its alpha when the window is inverted (3.8).
 
 Input pixels in cycles where the core is in reset are not transferred. The
 core reset reaches the east end of the block through the tiles, so pixels in
@@ -76,28 +78,29 @@ Reads have no side effects.
 The registers are listed in the following table. Addresses are word
 addresses. Reset values apply after a core reset.
 
-=================  ===========  ======  =======  =================================
-Name               Address      Access  Reset    Content
-=================  ===========  ======  =======  =================================
-ID                 0x0000       RO      0x574D5201  block identifier
-CONFIG             0x0001       RO      see 3.3  sizes
-CONTROL            0x0002       RW      0        bits 3:0 window enables
-FRAME_LINES        0x0003       RW      2160     bits 11:0 lines a frame, 1 to 4095
-COMMIT             0x0004       WO      0        bit 0 POINTS, bit 1 HOMOGRAPHY
-STATUS             0x0005       RW1C    0        see 3.4
-DROP_COUNT         0x0006       RW      0        bits 15:0 lines with a dropped
-                                                 segment, saturating; any write
-                                                 clears it
-REACH              0x0010+w     RW      4        bits 3:0 reach exponent R of
-                                                 window w, 1 to 10; a write
-                                                 outside is clamped to 1 or 10
-HOMOGRAPHY         0x0020+16w+k RW      see 3.5  coefficient hk of window w,
-                                                 k = 0 to 8 (shadow set)
-POINT_X            0x0100+2i    WO      0        bits 23:0 x of control point i
-POINT_Y            0x0101+2i    WO      --       bits 23:0 y of control point i,
-                                                 writes the point
-CURVE              0x1000+256w+e  WO    --       entry e of the curve of window w
-=================  ===========  ======  =======  =================================
+===========  =============  ======  ==========  ==================================
+Name         Address        Access  Reset       Content
+===========  =============  ======  ==========  ==================================
+ID           0x0000         RO      0x574D5201  block identifier
+CONFIG       0x0001         RO      see 3.3     sizes
+CONTROL      0x0002         RW      0           bits 3:0 ENABLE, bits 7:4 INVERT,
+                                                one bit a window; see 3.8
+FRAME_LINES  0x0003         RW      2160        bits 11:0 lines a frame, 1 to 4095
+COMMIT       0x0004         WO      0           bit 0 POINTS, bit 1 HOMOGRAPHY
+STATUS       0x0005         RW1C    0           see 3.4
+DROP_COUNT   0x0006         RW      0           bits 15:0 lines with a dropped
+                                                segment, saturating; any write
+                                                clears it
+REACH        0x0010+w       RW      4           bits 3:0 reach exponent R of
+                                                window w, 1 to 10; a write
+                                                outside is clamped to 1 or 10
+HOMOGRAPHY   0x0020+16w+k   RW      see 3.5     coefficient hk of window w,
+                                                k = 0 to 8 (shadow set)
+POINT_X      0x0100+2i      WO      0           bits 23:0 x of control point i
+POINT_Y      0x0101+2i      WO      --          bits 23:0 y of control point i,
+                                                writes the point
+CURVE        0x1000+256w+e  WO      --          entry e of the curve of window w
+===========  =============  ======  ==========  ==================================
 
 i runs from 0 to 95 and e from 0 to 255.
 
@@ -150,6 +153,37 @@ bits 15:0. Curves are not double-buffered: a write takes effect for the
 pixels that enter after it (specification, section 5.4). Curve contents are
 not reset, so software writes the curves of a window before enabling it.
 
+3.8 Window control
+--------------------------------------------------------------------------------
+
+CONTROL holds two bits for each window w, as the following table shows.
+Bits 31:8 are ignored on a write and read as 0.
+
+=====  ======  ======  =======  ===============================================
+Bits   Name    Access  Reset    Function
+=====  ======  ======  =======  ===============================================
+3:0    ENABLE  RW      0        bit w draws window w
+7:4    INVERT  RW      0        bit 4 + w inverts the alpha of window w
+=====  ======  ======  =======  ===============================================
+
+Both fields follow the same rules. A write while a commit is pending is not
+performed for either field and sets STATUS.WRITE_REJECTED. A read returns
+the last value written. A flattener pass captures both fields at its start,
+and they take effect with the table that the pass makes, from line 0 of the
+first frame that uses that table (specification, section 4.3). A frame is
+therefore never partly inverted, and a write between commits changes
+nothing that is drawn.
+
+The lane of window w is active for a pixel when the pixel is valid, the line
+is on, and window w is enabled in the line's settings. An active lane of an
+inverted window gives 4095 minus the alpha that the falloff rule gives, and
+every other lane gives 0. Off lines (an early start of frame, lines past
+FRAME_LINES, an unprepared line and the lines after a core reset) therefore
+give 0 for every window, inverted or not.
+
+Release 1.0 has no INVERT. It ignores CONTROL bits 7:4 on a write, reads them
+as 0 and never inverts an alpha.
+
 4. Requests that meet
 ================================================================================
 
@@ -163,8 +197,8 @@ Commit while a pass runs or a table waits       pending, starts when the
                                                 flattener is idle and no table
                                                 waits; acknowledged at once
 Second commit while one is pending              its bits join the pending commit
-Point, homography, CONTROL or REACH write       acknowledged, not performed,
-while a commit is pending                       STATUS.WRITE_REJECTED set
+Point, homography, CONTROL (ENABLE and INVERT)  acknowledged, not performed,
+or REACH write while a commit is pending        STATUS.WRITE_REJECTED set
 Control point write during a pass that          waits until the pass ends, then
 follows a POINTS commit                         is performed
 Homography, CONTROL or REACH write during a     performed on the shadow values;
@@ -175,9 +209,10 @@ Curve write during a gap-free line              waits for an input cycle without
 Curve write and a pixel read of the same        the write lands in an invalid
 entry                                           cycle's read slot; pixels after
                                                 the write see the new entry
-Enable change in mid-frame                      takes effect with the table of
-                                                the next commit, at a frame
-                                                boundary
+Enable or invert change in mid-frame            takes effect with the table of
+                                                the next commit, from line 0 of
+                                                the first frame that uses it
+Inverted window on an off line                  alpha 0
 Commit just before a frame boundary             the table is taken at the first
                                                 boundary after its pass ends
 FRAME_LINES written in mid-frame                used from the next line start

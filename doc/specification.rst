@@ -35,6 +35,13 @@ The sizing parameter ``EVALS_PER_TILE`` (package ``wmr_pkg``) sets the
 evaluators in each tile. ``SLOTS`` is eight times it. The planned value is 8,
 giving 64 segments a pixel.
 
+This specification describes release 1.1, which adds a per-window invert
+(CONTROL.INVERT) to release 1.0. The invert lets a window key the outside of
+its outline without rewriting its curve, which would tear the picture
+because curves are not double-buffered. Release 1.1 changes only the top. The
+tile, the latency and the ports are those of release 1.0. Section 12 lists
+what release 1.0 lacks.
+
 2. Number formats
 ================================================================================
 
@@ -230,9 +237,19 @@ For each window w with reach exponent R::
 
 Entries 0 to 127 of the curve of window w are the inner curve (inside the
 outline), entries 128 to 255 the outer curve. Entry i covers distances from
-i to i + 1 times reach/128. The alpha of window w is 0 when the window is
-not enabled in the line's settings, when the line is off, and for every
-output cycle without valid.
+i to i + 1 times reach/128.
+
+The lane of window w is active for a pixel when the pixel is valid, the line
+is on and window w is enabled in the line's settings. The output alpha of
+window w is::
+
+    out = 4095 - alpha   if the lane is active and invert[w] = 1
+          alpha          if the lane is active and invert[w] = 0
+          0              otherwise
+
+where invert[w] is the INVERT bit of window w in the line's settings. The
+output alpha is therefore 0 on every off line and for every output cycle
+without valid, whether the window is inverted or not.
 
 4. Frames and lines
 ================================================================================
@@ -267,8 +284,9 @@ of an off line passes unchanged. The cause sets a sticky STATUS bit:
 
 A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core when no
 curve write waits, and one cycle more for each curve write that takes a spine
-slot during it (5.4). A line must last at least 2 x 256 + 2 SLOTS + 32
-cycles, counted from its line start to the next. DROP_COUNT and the drop bits
+slot during it (5.4). The settings beat (5.5) lengthens a preparation by at
+most one cycle, within that bound. A line must last at least
+2 x 256 + 2 SLOTS + 32 cycles, counted from its line start to the next. DROP_COUNT and the drop bits
 are updated when a preparation finishes, so an abandoned preparation counts
 nothing. SOF_EARLY and LINE_EXTRA compare with FRAME_LINES as it stands at
 the line start, and a FRAME_LINES of 0 acts as 1.
@@ -279,16 +297,17 @@ the line start, and a FRAME_LINES of 0 acts as 1.
 The frame boundary for the tables is the start of the last line of a frame,
 when line 0 of the next frame is prepared. At each boundary, if the flattener
 has completed a table that has not been taken, that table becomes the active
-table: the scheduler reads its bank from then on, and the window enables and
-reach exponents captured with it become the active table settings. Otherwise
-the active table stays.
+table: the scheduler reads its bank from then on, and the window enables,
+inverts and reach exponents captured with it become the active table
+settings. Otherwise the active table stays.
 
 Each prepared line records the table settings that it was prepared with, and
-the line's pixels use them (enables and reach in the falloff). The last line
-of a frame therefore still uses the old settings, and line 0 the new ones.
+the line's pixels use them (enables, inverts and reach in the falloff). The
+last line of a frame therefore still uses the old settings, and line 0 the
+new ones. A frame is never partly inverted.
 
-After a core reset no table is active and all active enables are 0, so
-every alpha is 0 until the first completed table is taken.
+After a core reset no table is active and all active enables and inverts are
+0, so every alpha is 0 until the first completed table is taken.
 
 4.4 Commits and flattener passes
 --------------------------------------------------------------------------------
@@ -302,10 +321,11 @@ A commit is accepted at once and becomes pending. A pending commit starts
 its pass when the flattener is idle and no completed table waits to be
 taken. At the start of the pass the commit takes effect: POINTS swaps the
 control point banks, HOMOGRAPHY copies the shadow homographies, and the
-window enables (CONTROL.ENABLE) and reach exponents (REACH) are captured for
-the table that the pass makes. While a commit is pending, writes to control
-points, homographies, CONTROL and REACH are not performed: they are
-acknowledged and set STATUS.WRITE_REJECTED.
+window enables (CONTROL.ENABLE), window inverts (CONTROL.INVERT) and reach
+exponents (REACH) are captured for the table that the pass makes. While a
+commit is pending, writes to control points, homographies, CONTROL and REACH
+are not performed: they are acknowledged and set STATUS.WRITE_REJECTED. A
+rejected CONTROL write changes neither ENABLE nor INVERT.
 
 A pass that follows a POINTS commit first copies every entry of the new
 active control point bank into the new shadow bank, so the shadow starts as
@@ -335,7 +355,7 @@ Input stage (line start, line settings)     1        stage 1
 Lag delay (lag group only)                  9        stages 2 to 10
 Tile chain, 8 tiles of 2                    16       stages 11 to 26 (lag)
 Falloff                                     23       stages 27 to 49
-Output alignment                            1        stage 50
+Output alignment and invert                 1        stage 50
 Video output port                           1        stage 51
 ==========================================  =======  ==========================
 
@@ -360,22 +380,30 @@ accumulation, clamp, squares, sum and the tile's minimum.
 --------------------------------------------------------------------------------
 
 The spine carries one beat a cycle beside the lead group, two cycles a tile.
-A beat is a coefficient load or a curve write:
+A beat is a coefficient load, a curve write or a settings beat, with the
+fields in the following table.
 
 ==============  =====  ====================================================
 Field           Bits   Meaning
 ==============  =====  ====================================================
 spine_valid     1      a beat is present
-spine_curve     1      1 for a curve write, 0 for a coefficient load
+spine_curve     1      1 for a curve write or a settings beat, 0 for a
+                       coefficient load
 spine_slot      7      coefficient load: slot index, less EVALS_PER_TILE
-                       for each tile already passed
-spine_data      138    fields of ``wmr_pkg`` (COEF_* or CURVE_*)
+                       for each tile already passed; 0 otherwise
+spine_data      138    fields of ``wmr_pkg`` (COEF_*, CURVE_*, or
+                       SETTINGS_BIT and INVERT_LSB)
 ==============  =====  ====================================================
+
+A curve write has bit ``SETTINGS_BIT`` (42, the bit above the curve write
+fields) at 0. A settings beat has it at 1, the line's INVERT in bits 3:0 and
+every other data bit at 0.
 
 A tile takes a coefficient load whose slot is below EVALS_PER_TILE into the
 shadow coefficients of evaluator ``slot`` and passes no beat east in its
-place. Other loads go east with the slot reduced by EVALS_PER_TILE. Curve
-writes pass every tile unchanged. At a line start every evaluator copies its
+place. Other loads go east with the slot reduced by EVALS_PER_TILE. A tile
+decodes only beats with spine_curve at 0, so curve writes and settings beats
+pass every tile unchanged in all 138 data bits and the slot. At a line start every evaluator copies its
 shadow coefficients into its active ones. A load that enters tile 0 in a cycle
 before a line start reaches every tile before that line start, because the
 spine and the lead group move together.
@@ -392,7 +420,52 @@ end it is delayed by a fixed number of cycles so that it reaches the curve
 SRAM of its window in the read slot of that same invalid cycle, so it never
 meets a read. Pixels that enter after the write's cycle read the new entry,
 pixels that entered before it read the old one. The register port
-acknowledges the write once its beat has entered the spine.
+acknowledges the write once its beat has entered the spine. The curve write
+delay takes no settings beat, so a settings beat never writes a curve SRAM.
+
+5.5 Settings beat and line invert
+--------------------------------------------------------------------------------
+
+The line's INVERT reaches the east region in a settings beat, because the
+tiles are those of release 1.0 and the top cannot route a signal east over a
+tile. The scheduler keeps the active INVERT with the other table settings of
+a preparation, taken at the same point as the enables, and sends one
+settings beat in the load phase of every preparation. The beat takes the
+first load cycle, after the fill loads, in which no coefficient load is
+ready and no curve write is sent, and may use a cycle with a valid pixel. A preparation does not
+finish before its settings beat has entered the spine. An abandoned
+preparation may have sent its beat or not.
+
+The east region holds the INVERT of the last settings beat in a register at
+stage 18, reset to 0. At stage 49 a line starts by the rule of 4.1, applied
+to the valid, start of frame and end of line that reach stage 49: at the
+first valid pixel after a valid pixel with end of line, at a valid pixel
+with start of frame, and at the first valid pixel after the east region's
+reset. At that pixel the held value becomes the line's INVERT, for that pixel
+and the rest of the line. Stage 50 forms alpha XOR 4095, which is 4095 minus
+alpha, for each window whose line INVERT bit is 1 and whose lane was active
+at stage 49.
+
+The beat for line N + 1 is sent while line N runs, and it always reaches
+stage 18 after the first pixel of line N has left stage 49 and before the
+first pixel of line N + 1 reaches stage 49. Let the first pixel of line N be
+at stage 0 in cycle c. The scheduler starts to prepare line N + 1 in cycle
+c + 2, and settling (4 cycles), the count pass over 256 records (at least 265
+cycles) and the threshold search (at least 1 cycle) come before the load
+phase. The settings beat therefore enters spine stage 1 no earlier than cycle
+c + 275 and reaches stage 18 no earlier than cycle c + 292, while the pixel
+was at stage 49 in cycle c + 49. If line N + 1 is on, its preparation finished
+before its first pixel was at stage 0 in some cycle d, so its settings beat
+was at spine stage 1 no later than cycle d - 1 and reached stage 18 no later
+than cycle d + 16, well ahead of cycle d + 49. If line N + 1 is off, its beat
+may be missing or late, but every lane of an off line is inactive and gives
+0. Outside a core reset a beat that was sent is never lost, so each line that
+is on uses the INVERT of its own preparation. A lost or abandoned preparation is corrected
+on the next line, because every preparation sends the active INVERT again.
+
+The east region leaves a core reset 8 cycles after the scheduler. Every line
+is off until a preparation finishes after the reset, and that preparation's
+beat reaches stage 18 after the east region has left its reset.
 
 6. Memories
 ================================================================================
@@ -472,6 +545,7 @@ frame_lines[11:0]      out     FRAME_LINES
 pass_start             out     pulse: a pending commit starts its pass
 pass_swap              out     with pass_start: the pass follows POINTS
 pass_enable[3:0]       out     with pass_start: captured CONTROL.ENABLE
+pass_invert[3:0]       out     with pass_start: captured CONTROL.INVERT
 pass_reach[15:0]       out     with pass_start: captured REACH, window 0 low
 homography[1151:0]     out     committed set, window w coefficient k at
                                bits 32 (9 w + k) + 31 to 32 (9 w + k)
@@ -513,6 +587,7 @@ seg_address[7:0]       out     record index
 seg_data[191:0]        out     record
 active_bank            out     segment bank that the scheduler reads
 active_enable[3:0]     out     active table settings
+active_invert[3:0]     out
 active_reach[15:0]     out
 boundary               in      pulse from wmr_sched: take a waiting table
 =====================  ======  =============================================
@@ -541,7 +616,25 @@ prepared_reach[15:0]   sched
 wmr_video_in decides a line on when ``prepared`` is 1 and ``prepared_line``
 equals the new line number at the line start, and then uses the prepared
 settings for the line. wmr_sched starts the next preparation one cycle
-after the line start, so wmr_video_in samples the old values.
+after the line start, so wmr_video_in samples the old values. The line's
+INVERT does not pass through wmr_video_in: wmr_sched sends it on the spine
+(5.5).
+
+8.4 wmr_falloff and wmr_video_out
+--------------------------------------------------------------------------------
+
+wmr_falloff holds the four falloff lanes, the curve write delay and the held
+settings beat. wmr_video_out holds the video delay, the line invert, the
+output alignment and the output port. The signals between them are listed
+in the following table.
+
+=====================  ======  =============================================
+Signal                 Dir     Meaning
+=====================  ======  =============================================
+alpha[47:0]            out     lane output registers, stage 49
+active[3:0]            out     lane active bits, stage 49
+invert[3:0]            out     INVERT of the last settings beat, stage 18
+=====================  ======  =============================================
 
 9. Timing budgets
 ================================================================================
@@ -730,3 +823,26 @@ the top, and fails outside that range. At placement it fails only above the
 target plus 6 points, because the clock tree and repair still add cells.
 The top of run 14 reads 62.9%, above the 62.0% derived here, because its
 hold repair on the port inputs added buffers (section 11.2).
+
+12. Releases
+================================================================================
+
+Release 1.1 is built as a functional change on the routed top of release
+1.0, whose tile is used unchanged. The differences are listed in the
+following table.
+
+==========================  ==========================  ==========================
+Item                        Release 1.0                 Release 1.1
+==========================  ==========================  ==========================
+CONTROL bits 7:4            ignored on a write, read    INVERT, read-write, reset
+                            as 0                        0 (4.4)
+Output alpha                falloff rule                falloff rule, inverted
+                                                        where INVERT is 1 (3.8)
+Table settings              enables, reach              enables, inverts, reach
+Spine beats                 coefficient loads, curve    also one settings beat
+                            writes                      each preparation (5.5)
+Stage 50                    output alignment            output alignment and
+                                                        invert
+Latency                     51 cycles                   51 cycles
+Ports and tile              as built                    unchanged
+==========================  ==========================  ==========================
