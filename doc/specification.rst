@@ -286,10 +286,10 @@ A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core when no
 curve write waits, and one cycle more for each curve write that takes a spine
 slot during it (5.4). The settings beat (5.5) lengthens a preparation by at
 most one cycle, within that bound. A line must last at least
-2 x 256 + 2 SLOTS + 32 cycles, counted from its line start to the next. DROP_COUNT and the drop bits
-are updated when a preparation finishes, so an abandoned preparation counts
-nothing. SOF_EARLY and LINE_EXTRA compare with FRAME_LINES as it stands at
-the line start, and a FRAME_LINES of 0 acts as 1.
+2 x 256 + 2 SLOTS + 32 cycles, counted from its line start to the next.
+DROP_COUNT and the drop bits are updated when a preparation finishes, so an
+abandoned preparation counts nothing. SOF_EARLY and LINE_EXTRA compare with
+FRAME_LINES as it stands at the line start, and a FRAME_LINES of 0 acts as 1.
 
 4.3 Frame boundary
 --------------------------------------------------------------------------------
@@ -403,10 +403,10 @@ A tile takes a coefficient load whose slot is below EVALS_PER_TILE into the
 shadow coefficients of evaluator ``slot`` and passes no beat east in its
 place. Other loads go east with the slot reduced by EVALS_PER_TILE. A tile
 decodes only beats with spine_curve at 0, so curve writes and settings beats
-pass every tile unchanged in all 138 data bits and the slot. At a line start every evaluator copies its
-shadow coefficients into its active ones. A load that enters tile 0 in a cycle
-before a line start reaches every tile before that line start, because the
-spine and the lead group move together.
+pass every tile unchanged in all 138 data bits and the slot. At a line start
+every evaluator copies its shadow coefficients into its active ones. A load
+that enters tile 0 in a cycle before a line start reaches every tile before
+that line start, because the spine and the lead group move together.
 
 The scheduler sends every load for a line before the line starts and loads
 all SLOTS slots for each line, unused ones with in-use 0.
@@ -428,12 +428,12 @@ delay takes no settings beat, so a settings beat never writes a curve SRAM.
 
 The line's INVERT reaches the east region in a settings beat, because the
 tiles are those of release 1.0 and the top cannot route a signal east over a
-tile. The scheduler keeps the active INVERT with the other table settings of
-a preparation, taken at the same point as the enables, and sends one
-settings beat in the load phase of every preparation. The beat takes the
-first load cycle, after the fill loads, in which no coefficient load is
-ready and no curve write is sent, and may use a cycle with a valid pixel. A preparation does not
-finish before its settings beat has entered the spine. An abandoned
+tile. The scheduler keeps the active INVERT with the other table settings of a
+preparation, taken at the same point as the enables, and sends one settings
+beat in the load phase of every preparation. The beat takes the first load
+cycle, after the fill loads, in which no coefficient load is ready and no
+curve write is sent, and may use a cycle with a valid pixel. A preparation
+does not finish before its settings beat has entered the spine. An abandoned
 preparation may have sent its beat or not.
 
 The east region holds the INVERT of the last settings beat in a register at
@@ -446,22 +446,22 @@ and the rest of the line. Stage 50 forms alpha XOR 4095, which is 4095 minus
 alpha, for each window whose line INVERT bit is 1 and whose lane was active
 at stage 49.
 
-The beat for line N + 1 is sent while line N runs, and it always reaches
-stage 18 after the first pixel of line N has left stage 49 and before the
-first pixel of line N + 1 reaches stage 49. Let the first pixel of line N be
-at stage 0 in cycle c. The scheduler starts to prepare line N + 1 in cycle
-c + 2, and settling (4 cycles), the count pass over 256 records (at least 265
-cycles) and the threshold search (at least 1 cycle) come before the load
-phase. The settings beat therefore enters spine stage 1 no earlier than cycle
-c + 275 and reaches stage 18 no earlier than cycle c + 292, while the pixel
-was at stage 49 in cycle c + 49. If line N + 1 is on, its preparation finished
-before its first pixel was at stage 0 in some cycle d, so its settings beat
-was at spine stage 1 no later than cycle d - 1 and reached stage 18 no later
-than cycle d + 16, well ahead of cycle d + 49. If line N + 1 is off, its beat
-may be missing or late, but every lane of an off line is inactive and gives
-0. Outside a core reset a beat that was sent is never lost, so each line that
-is on uses the INVERT of its own preparation. A lost or abandoned preparation is corrected
-on the next line, because every preparation sends the active INVERT again.
+The beat for line N + 1 is sent while line N runs, and it always reaches stage
+18 after the first pixel of line N has left stage 49 and before the first
+pixel of line N + 1 reaches stage 49. Let the first pixel of line N be at
+stage 0 in cycle c. The scheduler starts to prepare line N + 1 in cycle c + 2,
+and settling (4 cycles), the count pass over 256 records (at least 265 cycles)
+and the threshold search (at least 1 cycle) come before the load phase. The
+settings beat therefore enters spine stage 1 no earlier than cycle c + 275 and
+reaches stage 18 no earlier than cycle c + 292, while the pixel was at stage
+49 in cycle c + 49. If line N + 1 is on, its preparation finished before its
+first pixel was at stage 0 in some cycle d, so its settings beat was at spine
+stage 1 no later than cycle d - 1 and reached stage 18 no later than cycle
+d + 16, well ahead of cycle d + 49. If line N + 1 is off, its beat may be missing
+or late, but every lane of an off line is inactive and gives 0. Outside a core
+reset a beat that was sent is never lost, so each line that is on uses the
+INVERT of its own preparation. A lost or abandoned preparation is corrected on
+the next line, because every preparation sends the active INVERT again.
 
 The east region leaves a core reset 8 cycles after the scheduler. Every line
 is off until a preparation finishes after the reset, and that preparation's
