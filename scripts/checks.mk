@@ -25,6 +25,12 @@ wmr_CHECK_LEFS      ?= $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_VIEWS)/wmr_t
 wmr_tile_STAGE_LIBS ?=
 wmr_STAGE_LIBS      ?= $(SRAM_LIBS) $(TILE_VIEWS)/wmr_tile_SS.lib
 
+# Units whose every register is held to the stage margin: the whole tile, and
+# the top's falloff.  The self-test netlists take the top's units.
+wmr_tile_STAGE_UNITS   := *
+wmr_STAGE_UNITS        := u_falloff u_falloff.*
+stage_test_STAGE_UNITS := $(wmr_STAGE_UNITS) u_pipe
+
 # DEF of a level at the checked stage, unless LEVEL_CHECK_DEF names another
 check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/$(CHECK_STAGE).def)
 
@@ -53,7 +59,7 @@ define stage_slack
 ( mkdir -p $(BUILD)/$(1)/logs $(dir $(4)) && \
   { test -f $(2) || { echo "stage slack: FAIL ($(2) missing)"; exit 1; }; } && \
   { STAGE=$(3) STAGE_DB=$(2) STAGE_MARGIN_PS=$(STAGE_MARGIN) STAGE_REPORT=$(4) \
-    STAGE_LIBS='$($(1)_STAGE_LIBS)' $(call layout,$(1),scripts/stage_slack.tcl,stage_slack_$(3)); \
+    STAGE_LIBS='$($(1)_STAGE_LIBS)' STAGE_UNITS='$($(1)_STAGE_UNITS)' $(call layout,$(1),scripts/stage_slack.tcl,stage_slack_$(3)); \
     status=$$?; cat $(4) 2>/dev/null || tail -n 20 $(BUILD)/$(1)/logs/stage_slack_$(3).log; exit $$status; } )
 endef
 
@@ -109,6 +115,23 @@ stage-slack-selftest:
 	  && echo "ok    stage slack other        expected pass, video_in s3 reported below $(STAGE_MARGIN) ps; got it" \
 	  || { echo "WRONG stage slack other        expected pass, video_in s3 reported below $(STAGE_MARGIN) ps"; \
 	       cat $(SELFTEST_DIR)/stage_slack_other.out; exit 1; }
+	@if $(call stage_slack,stage_test,$(CHECK_CASES)/stage_slack_unplaced.v,route,$(SELFTEST_DIR)/stage_slack_unplaced.txt) \
+	  > $(SELFTEST_DIR)/stage_slack_unplaced.out 2>&1; then \
+	  echo "WRONG stage slack unplaced     expected a falloff register without a stage; got pass"; exit 1; fi; \
+	  grep -q "^not placed in a stage: u_falloff.g_lane.0..u_lane.level.0.$$" $(SELFTEST_DIR)/stage_slack_unplaced.txt \
+	  && grep -q "^stage slack: FAIL (1 registers of the limited units not placed in a stage" $(SELFTEST_DIR)/stage_slack_unplaced.txt \
+	  && ! grep -q "below $(STAGE_MARGIN)" $(SELFTEST_DIR)/stage_slack_unplaced.txt \
+	  && echo "ok    stage slack unplaced     expected u_lane.level not placed in a stage; got it" \
+	  || { echo "WRONG stage slack unplaced     failed without naming u_lane.level alone"; \
+	       cat $(SELFTEST_DIR)/stage_slack_unplaced.out; exit 1; }
+	@if $(call stage_slack,stage_test,$(CHECK_CASES)/stage_slack_rule.v,route,$(SELFTEST_DIR)/stage_slack_rule.txt) \
+	  > $(SELFTEST_DIR)/stage_slack_rule.out 2>&1; then \
+	  echo "WRONG stage slack rule         expected u_falloff.u_lane s49 below $(STAGE_MARGIN) ps; got pass"; exit 1; fi; \
+	  grep -q "^u_falloff.u_lane  *s49  *1 .*alpha.*below $(STAGE_MARGIN)" $(SELFTEST_DIR)/stage_slack_rule.txt \
+	  && grep -q "u_falloff.u_lane s49 alpha  *1$$" $(SELFTEST_DIR)/stage_slack_rule.txt \
+	  && echo "ok    stage slack rule         expected alpha placed in s49, below $(STAGE_MARGIN) ps; got it" \
+	  || { echo "WRONG stage slack rule         failed without s49 of alpha below $(STAGE_MARGIN) ps"; \
+	       cat $(SELFTEST_DIR)/stage_slack_rule.out; exit 1; }
 
 .PHONY: floorplan-check stage-slack slvt-share check-cases checks-selftest stage-slack-selftest
 
@@ -204,7 +227,7 @@ FLAT_SDC        ?= $(wmr_SDC)
 FLAT_DIR        ?= $(BUILD)/checks/flat_timing
 FLAT_PATH_COUNT ?= 10
 
-FLAT_INPUTS := FLAT_TOP=wmr FLAT_TILE=wmr_tile \
+FLAT_INPUTS := FLAT_TOP=wmr FLAT_TILE=wmr_tile FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
   FLAT_TOP_NETLIST=$(BUILD)/wmr/spef/wmr.v FLAT_TOP_SPEF=$(call spef_out,wmr) \
   FLAT_TOP_SOURCE=$(BUILD)/wmr/spef.sig \
   FLAT_TILE_NETLIST=$(BUILD)/wmr_tile/spef/wmr_tile.v FLAT_TILE_SPEF=$(call spef_out,wmr_tile) \
@@ -270,6 +293,11 @@ figure = "$$(sed -n 's/^$(2): [a-zA-Z]* ([A-Z ]*\([-0-9.][0-9.]*\) ps.*/\1/p' $(
 # $(call at_least,LOW,HIGH,MARGIN): both are numbers and HIGH - LOW >= MARGIN
 at_least = awk -v low=$(strip $(1)) -v high=$(strip $(2)) 'BEGIN { exit !(low != "" && high != "" && high - low >= $(3)) }'
 
+# $(call rename_register,FROM,TO,OLD,NEW): a copy of a netlist or SPEF with
+# one register's name replaced
+rename_register = $(CHECK_PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+  open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' $(1) $(2) '$(strip $(3))' '$(strip $(4))'
+
 # $(call expect_failure,LABEL,COMMAND,OUTPUT,CONDITION,EXPECTATION)
 define expect_failure
 if $(2) > $(3) 2>&1; then echo "WRONG $(1) expected $(strip $(5)); got pass"; cat $(3); exit 1; fi; \
@@ -305,6 +333,18 @@ flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 	  $(FLAT_TEST_DIR)/part.out,\
 	  grep -q "^flat timing SS: FAIL .*drivers of loaded nets without full parasitics" $(FLAT_TEST_DIR)/part/flat_timing_SS.txt,\
 	  tile nets without parasitics)
+	@$(call rename_register,$(BUILD)/wmr/spef/wmr.v,$(FLAT_TEST_DIR)/unplaced.v,\
+	  g_lane[0].u_lane.alpha[0],g_lane[0].u_lane.held[0])
+	@$(call rename_register,$(call spef_out,wmr),$(FLAT_TEST_DIR)/unplaced.spef,\
+	  g_lane\[0\]\.u_lane\.alpha\[0\],g_lane\[0\]\.u_lane\.held\[0\])
+	@$(call expect_failure,flat timing unplaced      ,\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/unplaced,$(FLAT_SDC),SS,\
+	    FLAT_TOP_NETLIST=$(FLAT_TEST_DIR)/unplaced.v FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/unplaced.spef),\
+	  $(FLAT_TEST_DIR)/unplaced.out,\
+	  grep -q "^not placed in a stage: u_falloff.g_lane.0..u_lane.held.0." $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt && \
+	    grep -q "^flat timing SS: FAIL .1 registers of the limited pipelines not placed in a stage" \
+	      $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt,\
+	  a lane output register renamed out of its stage to fail alone)
 	@$(call expect_failure,flat timing missing SPEF  ,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/wmr.spef),\
 	  $(FLAT_TEST_DIR)/missing.out,\
@@ -370,21 +410,23 @@ results-selftest:
 	  || { echo "WRONG results design             expected pass"; cat $(RESULTS_TEST_DIR)/design.out; exit 1; }
 	@grep -v '^evaluator  *u_eval  *s5 ' $(BUILD)/checks/flat_timing/flat_timing_SS.txt \
 	  > $(RESULTS_TEST_DIR)/flat_timing_SS.txt
-	@$(call expect_failure,results flat stage line   ,\
+	@stages=$$(grep -cE '^(chain|evaluator|falloff) ' $(BUILD)/checks/flat_timing/flat_timing_SS.txt); \
+	$(call expect_failure,results flat stage line   ,\
 	  $(call results,$(RESULTS_TEST_DIR)/flat.rst,$(RESULTS_TEST_DIR)/integration.rst,\
 	    --report flat_SS=$(RESULTS_TEST_DIR)/flat_timing_SS.txt),\
 	  $(RESULTS_TEST_DIR)/flat.out,\
-	  grep -q "34 stage lines of the limited pipelines" $(RESULTS_TEST_DIR)/flat.out && \
-	    grep -q "its verdict counts 35" $(RESULTS_TEST_DIR)/flat.out && \
+	  grep -q "$$((stages - 1)) stage lines of the limited pipelines" $(RESULTS_TEST_DIR)/flat.out && \
+	    grep -q "its verdict counts $$stages" $(RESULTS_TEST_DIR)/flat.out && \
 	    test ! -e $(RESULTS_TEST_DIR)/flat.rst,\
 	  a failure on evaluator s5 taken out of the flat report)
 	@grep -v '^scheduler  *u_sched  *r4 ' $(BUILD)/wmr/reports/stage_slack.txt > $(RESULTS_TEST_DIR)/stage_slack.txt
-	@$(call expect_failure,results level stage line  ,\
+	@stages=$$(grep -cE '^(flattener|scheduler|video_in|video_out) ' $(BUILD)/wmr/reports/stage_slack.txt); \
+	$(call expect_failure,results level stage line  ,\
 	  $(call results,$(RESULTS_TEST_DIR)/level.rst,$(RESULTS_TEST_DIR)/integration.rst,\
 	    --report stage_top=$(RESULTS_TEST_DIR)/stage_slack.txt),\
 	  $(RESULTS_TEST_DIR)/level.out,\
-	  grep -q "56 stage lines of the other pipelines" $(RESULTS_TEST_DIR)/level.out && \
-	    grep -q "it states 57" $(RESULTS_TEST_DIR)/level.out && \
+	  grep -q "$$((stages - 1)) stage lines of the other pipelines" $(RESULTS_TEST_DIR)/level.out && \
+	    grep -q "it states $$stages" $(RESULTS_TEST_DIR)/level.out && \
 	    test ! -e $(RESULTS_TEST_DIR)/level.rst,\
 	  a failure on scheduler r4 taken out of the top's level report)
 	@$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \

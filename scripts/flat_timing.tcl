@@ -100,12 +100,19 @@ foreach {side delay} $sides {
 # ----------------------------------------------------------------------------
 # Pipeline stages
 # ----------------------------------------------------------------------------
-# A stage register is named sN_ in its unit, as in the tile's own stage
-# slack check.  The chain registers are the tiles' u_ctrl stages, the
+# A stage register is named sN_ in its unit, as in each level's own stage
+# slack check, and every other register of the tiles and of the top's
+# falloff (FLAT_TOP_UNITS) takes its stage from the rules of
+# stage_names.tcl.  The chain registers are the tiles' u_ctrl stages, the
 # evaluator's are u_eval and u_merge, and the falloff's are the top's
-# u_falloff.  Each stage is taken over all tile copies, and its worst copy
-# is named.  The top's other pipelines go to a table of their own, which
-# is reported and not judged.
+# u_falloff.  A register of these that no name or rule places fails the
+# check.  Each stage is taken over all tile copies, and its worst copy is
+# named.  The top's other pipelines go to a table of their own, which is
+# reported and not judged.
+set top_units $::env(FLAT_TOP_UNITS)
+if {![llength $top_units]} {
+  error "flat timing: no limited units of $top given"
+}
 set stages {}
 set stage_count {}
 set stage_crossing {}
@@ -114,19 +121,28 @@ set unconstrained {}
 set others {}
 set other_count {}
 set other_idle {}
+set ruled {}
+set unplaced {}
+set outside {}
+set other_pins {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
-  if {![regexp {^(.*)/D$} $name -> register]} continue
+  if {![regexp {^(.*)/([^/]+)$} $name -> register pin_name]} continue
+  if {$pin_name ne "D"} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    dict incr other_pins [expr {[string match *_ASAP7_* $master] ? "$pin_name pins of flip-flops" : "input pins of $master"}]
+    continue
+  }
   set level [level_of $register]
   set local [expr {$level eq $top ? $register : [string range $register [string length $level/] end]}]
-  set unit ""
-  set named [regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $local -> path number]
-  if {$named} {
-    set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
-  }
-  if {$level eq $top && ![string match u_falloff* $unit]} {
+  set named [regexp {^(?:.*[./])?s\d+_[^./]*$} $local]
+  lassign [limited_stage $local] unit number
+  if {$level eq $top && ![limited_unit $unit $top_units]} {
     set key [other_stage $local]
-    if {$key eq ""} continue
+    if {$key eq ""} {
+      dict incr outside [expr {$unit eq "" ? $top : [lindex [split $unit .] 0]}]
+      continue
+    }
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
       set kind [expr {[llength [get_property [get_pins $register/CLK] clocks]] ? "constant data" : "unconstrained"}]
@@ -139,7 +155,6 @@ foreach pin [all_registers -data_pins] {
     }
     continue
   }
-  if {!$named} continue
   if {$level eq $top} {
     set pipeline falloff
   } else {
@@ -147,10 +162,18 @@ foreach pin [all_registers -data_pins] {
       u_ctrl*  { set pipeline chain }
       u_eval*  -
       u_merge* { set pipeline evaluator }
-      default  { continue }
+      default  { set pipeline "" }
     }
   }
+  if {$number eq "" || $pipeline eq ""} {
+    lappend unplaced $register
+    continue
+  }
   set key [list $pipeline $unit $number]
+  if {!$named} {
+    regsub {\$.*$} [lindex [split [regsub -all {\[\d+\]} $local ""] "./"] end] "" base
+    dict incr ruled "$pipeline $unit s$number $base"
+  }
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
     # A clocked register without a path has a constant data input.
@@ -255,6 +278,22 @@ if {$corner eq "SS"} {
   }
   puts $out "other pipelines $corner: [dict size $others] stages reported"
   puts $out ""
+
+  puts $out "Registers without a stage name, placed by rule (pipeline, unit, stage, register, endpoints over the copies)"
+  foreach entry [lsort -dictionary [dict keys $ruled]] {
+    puts $out [format "  %-46s %6d" $entry [dict get $ruled $entry]]
+  }
+  puts $out "placed by rule: [dict size $ruled] register groups"
+  foreach register [lrange $unplaced 0 19] {
+    puts $out "not placed in a stage: $register"
+  }
+  dict for {unit number} $outside {
+    puts $out "outside the pipelines: $unit, $number registers, not judged"
+  }
+  dict for {kind number} $other_pins {
+    puts $out "not a stage endpoint: $number $kind"
+  }
+  puts $out ""
 }
 
 # ----------------------------------------------------------------------------
@@ -288,10 +327,13 @@ if {$corner eq "SS"} {
   if {[dict size $unconstrained]} {
     lappend failures "[dict size $unconstrained] stages with unconstrained endpoints"
   }
+  if {[llength $unplaced]} {
+    lappend failures "[llength $unplaced] registers of the limited pipelines not placed in a stage, such as [lindex $unplaced 0]"
+  }
   if {$short} {
     lappend failures "$short stages below $margin ps"
   }
-  puts $out "stage slack $corner: [expr {$short || [dict size $unconstrained] || [llength $missing] ? {FAIL} : {pass}}] ($short of [dict size $stages] stages below $margin ps)"
+  puts $out "stage slack $corner: [expr {$short || [dict size $unconstrained] || [llength $missing] || [llength $unplaced] ? {FAIL} : {pass}}] ($short of [dict size $stages] stages below $margin ps)"
 }
 if {[llength $failures]} {
   puts $out "flat timing $corner: FAIL ([join $failures {; }])"

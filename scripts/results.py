@@ -635,8 +635,11 @@ def results_rst(args, build):
     out.append(para(
         f"Every register stage of these pipelines must keep {MARGIN_PS:.0f} ps of setup slack after routing\n"
         f"at SS. The following table gives the worst slack of each stage by the stage names of the RTL\n"
-        f"(``sN_`` in its unit). The flat column links both routed levels of {both} and takes the worst of\n"
-        f"the eight tile copies. The level column times each routed level alone (the tile of\n"
+        f"(``sN_`` in its unit). Every other register of the tile and of the falloff takes its stage from\n"
+        f"the pipeline (the lane's ``alpha`` is s49, the curve write delay block ``g_write[N]`` is sN), and\n"
+        f"the check fails on a register that it cannot place. The flat column links both routed\n"
+        f"levels of {both} and takes the worst of the eight tile copies. The level column times each\n"
+        f"routed level alone (the tile of\n"
         f"{tile_run} and the top of {top_run}), the tile against its port budgets. Endpoints count all tile\n"
         f"copies in the flat column.\n"))
     rows = []

@@ -68,3 +68,57 @@ proc stage_rank {stage} {
   }
   expr {$stage eq "spine" ? 1000 : 2000}
 }
+
+# ----------------------------------------------------------------------------
+# Limited pipelines
+# ----------------------------------------------------------------------------
+# The registers of the evaluator, chain and falloff pipelines that carry no
+# sN_ name take their stage from the pipeline by these rules (unit, register
+# name, stage).  The reset chain register is the tile's west port register of
+# the reset, clocked with the lead group's stage 0.  The shadow coefficients
+# take the stage 0 spine register with stage 1, and the active ones are
+# swapped at line start in the edge that writes stage 2.  The curve memory
+# registers its request from stage 43 (stage 44) and its read data beside
+# s46_fraction (stage 46).  A register of the curve write delay (g_write[N])
+# is stage N.
+set stage_rules {
+  u_ctrl                    rst_chain_n  0
+  u_eval                    shadow_*     1
+  u_eval                    active_*     2
+  u_falloff.u_lane.u_curve  request_*    44
+  u_falloff.u_lane.u_curve  rdata        46
+  u_falloff.u_lane          alpha        49
+}
+
+# {unit stage} of a register of a limited pipeline, with the stage number of
+# its sN_ name, of its write delay block or of its rule, or "" where none of
+# them places it
+proc limited_stage {register} {
+  set parts [split [regsub -all {\[\d+\]} $register ""] "./"]
+  set unit [join [lsearch -all -inline -glob [lrange $parts 0 end-1] u_*] .]
+  set name [lindex $parts end]
+  if {[regexp {^s(\d+)_} $name -> number]} {
+    return [list $unit $number]
+  }
+  if {$unit eq "u_falloff" && [regexp {(?:^|[./])g_write\[(\d+)\][./]} $register -> number]} {
+    return [list $unit $number]
+  }
+  regsub {\$.*$} $name "" base
+  foreach {rule_unit pattern number} $::stage_rules {
+    if {$unit eq $rule_unit && [string match $pattern $base]} {
+      return [list $unit $number]
+    }
+  }
+  list $unit ""
+}
+
+# Whether a unit's registers are limited, for a list of unit patterns such
+# as {u_falloff u_falloff.*} at the top and * in the tile
+proc limited_unit {unit patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $unit]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -61,36 +61,65 @@ if {$netlist} {
 # module instances (u_) above it, without generate blocks and indices
 # (g_eval[3].u_eval is u_eval), or the level itself for its own registers.
 # The other registers of the top's unlimited pipelines go to a table of
-# their own, which is reported and not judged.
+# their own, which is reported and not judged.  Every other register of the
+# limited units (STAGE_UNITS) takes its stage from the rules of
+# stage_names.tcl, and one that no rule places fails the check.
+set limited_units $::env(STAGE_UNITS)
+if {![llength $limited_units]} {
+  error "stage slack: no limited units given for $level"
+}
 set worst {}
 set unconstrained {}
 set constant {}
 set others {}
 set other_count {}
 set other_idle {}
+set ruled {}
+set unplaced {}
+set outside {}
+set other_pins {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
-  if {![regexp {^(.*)/D$} $name -> register]} continue
-  if {![regexp {^(?:(.*)[./])?s(\d+)_[^./]*$} $register -> path number]} {
-    set key [other_stage $register]
-    if {$key eq ""} continue
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      set kind [expr {[llength [get_property [get_pins $register/CLK] clocks]] ? "constant data" : "unconstrained"}]
-      dict lappend other_idle [list $kind {*}$key] $register
-      continue
-    }
-    dict incr other_count $key
-    if {![dict exists $others $key] || $slack < [lindex [dict get $others $key] 0]} {
-      dict set others $key [list $slack $register]
-    }
+  if {![regexp {^(.*)/([^/]+)$} $name -> register pin_name]} continue
+  if {$pin_name ne "D"} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    dict incr other_pins [expr {[string match *_ASAP7_* $master] ? "$pin_name pins of flip-flops" : "input pins of $master"}]
     continue
   }
-  set unit [join [lsearch -all -inline -glob [split [regsub -all {\[\d+\]} $path ""] "./"] u_*] .]
+  lassign [limited_stage $register] unit number
+  set named [regexp {^(?:.*[./])?s\d+_[^./]*$} $register]
+  if {!$named} {
+    set key [other_stage $register]
+    if {$key ne ""} {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        set kind [expr {[llength [get_property [get_pins $register/CLK] clocks]] ? "constant data" : "unconstrained"}]
+        dict lappend other_idle [list $kind {*}$key] $register
+        continue
+      }
+      dict incr other_count $key
+      if {![dict exists $others $key] || $slack < [lindex [dict get $others $key] 0]} {
+        dict set others $key [list $slack $register]
+      }
+      continue
+    }
+    if {![limited_unit $unit $limited_units]} {
+      dict incr outside [expr {$unit eq "" ? $level : [lindex [split $unit .] 0]}]
+      continue
+    }
+    if {$number eq ""} {
+      lappend unplaced $register
+      continue
+    }
+  }
   if {$unit eq ""} {
     set unit $level
   }
   set key [list $unit $number]
+  if {!$named} {
+    regsub {\$.*$} [lindex [split [regsub -all {\[\d+\]} $register ""] "./"] end] "" base
+    dict incr ruled "$unit s$number $base"
+  }
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
     # A clocked register without a slack has a constant data input (the low
@@ -157,7 +186,26 @@ if {[dict size $others] || [dict size $other_idle]} {
   puts $out "other pipelines: [dict size $others] stages reported"
 }
 
+puts $out ""
+puts $out "Registers without a stage name, placed by rule (unit, stage, register, endpoints)"
+foreach entry [lsort -dictionary [dict keys $ruled]] {
+  puts $out [format "  %-36s %6d" $entry [dict get $ruled $entry]]
+}
+puts $out "placed by rule: [dict size $ruled] register groups"
+foreach register [lrange $unplaced 0 19] {
+  puts $out "not placed in a stage: $register"
+}
+dict for {unit number} $outside {
+  puts $out "outside the pipelines: $unit, $number registers, not judged"
+}
+dict for {kind number} $other_pins {
+  puts $out "not a stage endpoint: $number $kind"
+}
+
 set failures {}
+if {[llength $unplaced]} {
+  lappend failures "[llength $unplaced] registers of the limited units not placed in a stage, such as [lindex $unplaced 0]"
+}
 if {![llength $keys]} {
   lappend failures "no stage registers (sN_) found"
 }
