@@ -293,11 +293,6 @@ figure = "$$(sed -n 's/^$(2): [a-zA-Z]* ([A-Z ]*\([-0-9.][0-9.]*\) ps.*/\1/p' $(
 # $(call at_least,LOW,HIGH,MARGIN): both are numbers and HIGH - LOW >= MARGIN
 at_least = awk -v low=$(strip $(1)) -v high=$(strip $(2)) 'BEGIN { exit !(low != "" && high != "" && high - low >= $(3)) }'
 
-# $(call rename_register,FROM,TO,OLD,NEW): a copy of a netlist or SPEF with
-# one register's name replaced
-rename_register = $(CHECK_PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
-  open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' $(1) $(2) '$(strip $(3))' '$(strip $(4))'
-
 # $(call expect_failure,LABEL,COMMAND,OUTPUT,CONDITION,EXPECTATION)
 define expect_failure
 if $(2) > $(3) 2>&1; then echo "WRONG $(1) expected $(strip $(5)); got pass"; cat $(3); exit 1; fi; \
@@ -333,10 +328,10 @@ flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 	  $(FLAT_TEST_DIR)/part.out,\
 	  grep -q "^flat timing SS: FAIL .*drivers of loaded nets without full parasitics" $(FLAT_TEST_DIR)/part/flat_timing_SS.txt,\
 	  tile nets without parasitics)
-	@$(call rename_register,$(BUILD)/wmr/spef/wmr.v,$(FLAT_TEST_DIR)/unplaced.v,\
-	  g_lane[0].u_lane.alpha[0],g_lane[0].u_lane.held[0])
-	@$(call rename_register,$(call spef_out,wmr),$(FLAT_TEST_DIR)/unplaced.spef,\
-	  g_lane\[0\]\.u_lane\.alpha\[0\],g_lane\[0\]\.u_lane\.held\[0\])
+	@$(CHECK_PYTHON) tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' \
+	  --to 'u_falloff.g_lane[0].u_lane.held[0]' \
+	  --netlist $(BUILD)/wmr/spef/wmr.v $(FLAT_TEST_DIR)/unplaced.v \
+	  --spef $(call spef_out,wmr) $(FLAT_TEST_DIR)/unplaced.spef
 	@$(call expect_failure,flat timing unplaced      ,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/unplaced,$(FLAT_SDC),SS,\
 	    FLAT_TOP_NETLIST=$(FLAT_TEST_DIR)/unplaced.v FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/unplaced.spef),\
