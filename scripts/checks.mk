@@ -7,8 +7,14 @@ include tools/checks.mk
 CHECK_THREADS := 2
 CHECK_PYTHON  ?= python3
 CHECK_CASES   := tests/cases/checks
-CHECK_LEVELS  ?= wmr_tile wmr
 CHECK_STAGE   ?= place
+
+# The top's checks run on release 1.0's top (wmr) or on release 1.1's ECO of
+# it (TOP_LEVEL=wmr_eco1), whose netlists keep the module name wmr.
+TOP_LEVEL    ?= wmr
+TOP_MODULE   := wmr
+CHECK_LEVELS ?= wmr_tile $(TOP_LEVEL)
+top_suffix    = $(if $(filter wmr,$(TOP_LEVEL)),,_$(TOP_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Views of each level
@@ -29,10 +35,22 @@ wmr_STAGE_LIBS      ?= $(SRAM_LIBS) $(TILE_VIEWS)/wmr_tile_SS.lib
 # the top's falloff.  The self-test netlists take the top's units.
 wmr_tile_STAGE_UNITS   := *
 wmr_STAGE_UNITS        := u_falloff u_falloff.*
+wmr_eco1_STAGE_UNITS   := $(wmr_STAGE_UNITS)
 stage_test_STAGE_UNITS := $(wmr_STAGE_UNITS) u_pipe
+
+# The ECO writes its final stage alone, and is checked against the top's
+# settings and limits.
+wmr_eco1_CHECK_LEFS   ?= $(wmr_CHECK_LEFS)
+wmr_eco1_STAGE_LIBS   ?= $(wmr_STAGE_LIBS)
+wmr_eco1_SDC          ?= $(wmr_SDC)
+wmr_eco1_CHECK_DEF    ?= $(BUILD)/wmr_eco1/final.def
+wmr_eco1_DESIGN       := wmr
 
 # DEF of a level at the checked stage, unless LEVEL_CHECK_DEF names another
 check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/$(CHECK_STAGE).def)
+
+# Design that a level's layout holds
+check_design = $(or $($(1)_DESIGN),$(1))
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -40,8 +58,8 @@ check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/$(CHECK_STAGE).def)
 # Every level is checked, and the target fails if any level fails.
 floorplan-check:
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(CHECK_PYTHON) scripts/floorplan_check.py --level $(level) \
-	  --def $(call check_def,$(level)) --stage $(CHECK_STAGE) --limits signoff/$(level).limits.toml \
+	$(foreach level,$(CHECK_LEVELS),$(CHECK_PYTHON) scripts/floorplan_check.py --level $(call check_design,$(level)) \
+	  --def $(call check_def,$(level)) --stage $(CHECK_STAGE) --limits signoff/$(call check_design,$(level)).limits.toml \
 	  --lef $($(level)_CHECK_LEFS) || status=1; echo;) \
 	exit $$status
 
@@ -139,15 +157,22 @@ stage-slack-selftest:
 # Four-state simulation after reset
 # ----------------------------------------------------------------------------
 # The files are the top's design description with the cell models and the
-# harness.  A missing file fails the compile, which fails the check.
-XPROP_DESIGN  ?= design.json
+# harness.  A missing file fails the compile, which fails the check.  The
+# ECO's description and cell models are those of the patched copy.
+xprop_design_wmr      := design.json
+xprop_design_wmr_eco1 := designs/wmr_eco1.json
+xprop_cells_wmr       := $(wildcard tb/cells/*.v)
+xprop_cells_wmr_eco1  := $(patsubst tb/%,$(ECO1_SRC)/tb/%,$(xprop_cells_wmr))
+xprop_source_wmr_eco1 := $(ECO1_SRC)/.applied
+
+XPROP_DESIGN  ?= $(xprop_design_$(TOP_LEVEL))
 XPROP_HARNESS := tests/xprop/tb_xprop.sv
-XPROP_DIR     ?= $(BUILD)/checks/xprop
+XPROP_DIR     ?= $(BUILD)/checks/xprop$(top_suffix)
 XPROP_FILES   ?= $(if $(wildcard $(XPROP_DESIGN)),$(shell $(CHECK_PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XPROP_DESIGN)),\
-  $(XPROP_DESIGN)) $(wildcard tb/cells/*.v)
+  $(XPROP_DESIGN)) $(xprop_cells_$(TOP_LEVEL))
 
-xprop:
+xprop: $(xprop_source_$(TOP_LEVEL))
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_FILES) $(XPROP_HARNESS) > $(XPROP_DIR)/files.f
 	@$(call xprop_sim,$(XPROP_DIR)/files.f,tb_xprop,$(XPROP_DIR)/sim.log); status=$$?; \
@@ -207,7 +232,7 @@ $(1)-spef: $(call spef_out,$(1))
 .PHONY: $(1)-spef
 endef
 
-$(foreach level,wmr_tile wmr,$(eval $(call spef_rules,$(level))))
+$(foreach level,wmr_tile wmr wmr_eco1,$(eval $(call spef_rules,$(level))))
 
 tile-spef: wmr_tile-spef
 top-spef: wmr-spef
@@ -223,13 +248,13 @@ top-spef: wmr-spef
 # the timer mixes their clock latencies.
 FLAT_THREADS    := 4
 FLAT_CORNERS    ?= SS FF
-FLAT_SDC        ?= $(wmr_SDC)
-FLAT_DIR        ?= $(BUILD)/checks/flat_timing
+FLAT_SDC        ?= $($(TOP_LEVEL)_SDC)
+FLAT_DIR        ?= $(BUILD)/checks/flat_timing$(top_suffix)
 FLAT_PATH_COUNT ?= 10
 
-FLAT_INPUTS := FLAT_TOP=wmr FLAT_TILE=wmr_tile FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
-  FLAT_TOP_NETLIST=$(BUILD)/wmr/spef/wmr.v FLAT_TOP_SPEF=$(call spef_out,wmr) \
-  FLAT_TOP_SOURCE=$(BUILD)/wmr/spef.sig \
+FLAT_INPUTS = FLAT_TOP=$(TOP_MODULE) FLAT_TILE=wmr_tile FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
+  FLAT_TOP_NETLIST=$(BUILD)/$(TOP_LEVEL)/spef/$(TOP_LEVEL).v FLAT_TOP_SPEF=$(call spef_out,$(TOP_LEVEL)) \
+  FLAT_TOP_SOURCE=$(BUILD)/$(TOP_LEVEL)/spef.sig \
   FLAT_TILE_NETLIST=$(BUILD)/wmr_tile/spef/wmr_tile.v FLAT_TILE_SPEF=$(call spef_out,wmr_tile) \
   FLAT_TILE_SOURCE=$(BUILD)/wmr_tile/spef.sig
 
@@ -256,7 +281,7 @@ define flat_check
 done; exit $$status )
 endef
 
-flat-timing: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+flat-timing: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	@$(call flat_check,flat_timing,$(FLAT_DIR),$(FLAT_SDC),$(FLAT_CORNERS))
 
 .PHONY: flat-timing
@@ -268,10 +293,10 @@ flat-timing: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 # included, judged at the slow corner against the specification's limit.
 SKEW_LIMIT   ?= 120
 SKEW_CORNERS ?= SS FF
-SKEW_SDC     ?= $(wmr_SDC)
-SKEW_DIR     ?= $(BUILD)/checks/level_skew
+SKEW_SDC     ?= $($(TOP_LEVEL)_SDC)
+SKEW_DIR     ?= $(BUILD)/checks/level_skew$(top_suffix)
 
-level-skew: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+level-skew: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	@$(call flat_check,level_skew,$(SKEW_DIR),$(SKEW_SDC),$(SKEW_CORNERS))
 
 .PHONY: level-skew
@@ -283,8 +308,8 @@ level-skew: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 # A test passes only when the check fails on its bad input for the reason
 # put in, and where a figure moves, only when it moves from the design's by
 # about the amount put in.  The design's own verdict is not judged here.
-FLAT_TEST_DIR := $(BUILD)/checks/flat_selftest
-SKEW_TEST_DIR := $(BUILD)/checks/skew_selftest
+FLAT_TEST_DIR = $(BUILD)/checks/flat_selftest$(top_suffix)
+SKEW_TEST_DIR = $(BUILD)/checks/skew_selftest$(top_suffix)
 
 # $(call figure,REPORT,LINE): the first time on a verdict line, such as
 # -191.9 on "setup SS: FAIL (WNS -191.9 ps, ..."
@@ -300,7 +325,7 @@ if $(4); then echo "ok    $(1) expected $(strip $(5)); got it"; \
 else echo "WRONG $(1) expected $(strip $(5)); failed otherwise"; cat $(3); exit 1; fi
 endef
 
-flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+flat-timing-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	@mkdir -p $(FLAT_TEST_DIR)
 	@$(call flat_check,flat_timing,$(FLAT_TEST_DIR)/design,$(FLAT_SDC),SS FF) > $(FLAT_TEST_DIR)/design.out 2>&1; \
 	  grep -q "^flat timing SS: " $(FLAT_TEST_DIR)/design/flat_timing_SS.txt \
@@ -330,8 +355,8 @@ flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 	  tile nets without parasitics)
 	@$(CHECK_PYTHON) tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' \
 	  --to 'u_falloff.g_lane[0].u_lane.held[0]' \
-	  --netlist $(BUILD)/wmr/spef/wmr.v $(FLAT_TEST_DIR)/unplaced.v \
-	  --spef $(call spef_out,wmr) $(FLAT_TEST_DIR)/unplaced.spef
+	  --netlist $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_LEVEL).v $(FLAT_TEST_DIR)/unplaced.v \
+	  --spef $(call spef_out,$(TOP_LEVEL)) $(FLAT_TEST_DIR)/unplaced.spef
 	@$(call expect_failure,flat timing unplaced      ,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/unplaced,$(FLAT_SDC),SS,\
 	    FLAT_TOP_NETLIST=$(FLAT_TEST_DIR)/unplaced.v FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/unplaced.spef),\
@@ -341,12 +366,12 @@ flat-timing-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
 	      $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt,\
 	  a lane output register renamed out of its stage to fail alone)
 	@$(call expect_failure,flat timing missing SPEF  ,\
-	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/wmr.spef),\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/$(TOP_LEVEL).spef),\
 	  $(FLAT_TEST_DIR)/missing.out,\
 	  grep -q "no verdict" $(FLAT_TEST_DIR)/missing.out && grep -q "top_spef .* is missing" $(FLAT_TEST_DIR)/missing/flat_timing_SS.log,\
 	  a failure on the missing top SPEF)
 
-level-skew-selftest: $(call spef_out,wmr) $(call spef_out,wmr_tile)
+level-skew-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	@mkdir -p $(SKEW_TEST_DIR)
 	@$(call flat_check,level_skew,$(SKEW_TEST_DIR)/design,$(SKEW_SDC),SS,SKEW_LIMIT_PS=1000) \
 	  > $(SKEW_TEST_DIR)/design.out 2>&1 \

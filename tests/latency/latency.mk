@@ -22,17 +22,29 @@ latency_netlist_wmr_tile = $(wildcard $(BUILD)/wmr_tile/final.v)
 latency_block_wmr_tile =
 latency_block_wmr      = --block-netlist $(latency_netlist_wmr_tile)
 
+# Release 1.1's ECO of the top (TOP_LEVEL=wmr_eco1) is simulated from its
+# routed netlist, whose module is wmr, with the patched copy's package.
+TOP_LEVEL                 ?= wmr
+latency_netlist_wmr_eco1   = $(wildcard $(BUILD)/wmr_eco1/final.v)
+latency_block_wmr_eco1     = $(latency_block_wmr)
+latency_module_wmr_eco1   := wmr
+latency_package_wmr_eco1  := $(ECO1_SRC)/rtl/wmr_pkg.sv
+latency_source_wmr_eco1   := $(ECO1_SRC)/.applied
+latency_module             = $(or $(latency_module_$(1)),$(1))
+latency_package            = $(or $(latency_package_$(1)),rtl/wmr_pkg.sv)
+
 LATENCY_LIBS   = $(LIBS_TT)
 LATENCY_MACROS = $(wildcard tb/macros/*.sv)
 
 latency_bench_wmr_tile := tb_latency_tile
 latency_bench_wmr      := tb_latency_top
+latency_bench_wmr_eco1 := tb_latency_top
 
 # $(call latency_prepare,LEVEL,NETLIST,OUT)
 define latency_prepare
-$(LATENCY_PYTHON) tests/latency/latency_prepare.py --level $(1) --netlist $(2) \
+$(LATENCY_PYTHON) tests/latency/latency_prepare.py --level $(call latency_module,$(1)) --netlist $(2) \
   $(latency_block_$(1)) --liberty $(LATENCY_LIBS) --macro-models $(LATENCY_MACROS) \
-  --package rtl/wmr_pkg.sv --specification doc/specification.rst \
+  --package $(call latency_package,$(1)) --specification doc/specification.rst \
   --bench tests/latency/$(latency_bench_$(1)).sv --out $(3)
 endef
 
@@ -45,7 +57,7 @@ define latency_run
   status=$$?; \
   grep -E '^latency:|LATENCY (PASS|FAIL)' $(2)/sim.log || tail -20 $(2)/sim.log; \
   echo "latency: simulation ended with status $$status after $$(( $$(date +%s) - start )) s"; \
-  test $$status -eq 0 && grep -q '^LATENCY PASS $(1):' $(2)/sim.log )
+  test $$status -eq 0 && grep -q '^LATENCY PASS $(call latency_module,$(1)):' $(2)/sim.log )
 endef
 
 # $(call latency_level,LEVEL)
@@ -63,8 +75,8 @@ endef
 latency-tile: $(LATENCY_SOURCES)
 	@$(call latency_level,wmr_tile)
 
-latency-top: $(LATENCY_SOURCES)
-	@$(call latency_level,wmr)
+latency-top: $(LATENCY_SOURCES) $(latency_source_$(TOP_LEVEL))
+	@$(call latency_level,$(TOP_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -76,6 +88,7 @@ latency-top: $(LATENCY_SOURCES)
 # the copy, and must finish to say so.
 LATENCY_BYPASS_wmr_tile := u_ctrl.s9_lag_valid
 LATENCY_BYPASS_wmr      := u_video_in.g_lag[5].stage_valid
+LATENCY_BYPASS_wmr_eco1 := $(LATENCY_BYPASS_wmr)
 
 # $(call latency_bypass,LEVEL)
 define latency_bypass
@@ -87,17 +100,17 @@ out=$(LATENCY_DIR)/selftest/$(1); mkdir -p $$out; \
   if $(call latency_run,$(1),$$out) > $$out/run.txt; then \
     cat $$out/run.txt; echo "latency selftest: FAIL, the $(1) bench passed the bypassed copy"; exit 1; fi; \
   grep -E 'LATENCY FAIL|measured' $$out/run.txt; \
-  grep -q 'LATENCY FAIL $(1):' $$out/sim.log || \
+  grep -q 'LATENCY FAIL $(call latency_module,$(1)):' $$out/sim.log || \
     { tail -20 $$out/run.txt; echo "latency selftest: FAIL, the $(1) bench did not finish on the copy"; exit 1; }; \
   echo "latency selftest: the $(1) copy with $(LATENCY_BYPASS_$(1)) bypassed fails as it must"
 endef
 
 # The levels run one after another, so that the check keeps to its threads.
-latency-selftest: $(LATENCY_SOURCES) tests/latency/bypass_register.py
+latency-selftest: $(LATENCY_SOURCES) tests/latency/bypass_register.py $(latency_source_$(TOP_LEVEL))
 	@$(call latency_level,wmr_tile)
-	@$(call latency_level,wmr)
+	@$(call latency_level,$(TOP_LEVEL))
 	@$(call latency_bypass,wmr_tile)
-	@$(call latency_bypass,wmr)
-	@echo "LATENCY SELFTEST PASS wmr_tile wmr"
+	@$(call latency_bypass,$(TOP_LEVEL))
+	@echo "LATENCY SELFTEST PASS wmr_tile $(TOP_LEVEL)"
 
 .PHONY: latency-tile latency-top latency-selftest

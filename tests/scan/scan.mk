@@ -18,15 +18,24 @@ SCAN_SOURCES := tests/scan/scan_prepare.py tests/scan/liberty.py tests/scan/netl
 # compared when that log wrote the placed netlist now on disk.
 scan_netlist = $(firstword $(shell ls -t $(BUILD)/$(1)/final.v $(BUILD)/$(1)/place.v 2>/dev/null))
 
+# The top is release 1.0's (wmr) or release 1.1's ECO of it
+# (TOP_LEVEL=wmr_eco1), whose netlist keeps the module name wmr.  The ECO's
+# flow may name the log that holds its stitched chain lengths.
+TOP_LEVEL           ?= wmr
+scan_module_wmr_eco1 := wmr
+scan_module          = $(or $(scan_module_$(1)),$(1))
+scan_chain_report    = $(or $($(1)_CHAIN_REPORT),$(BUILD)/$(1)/logs/place.log)
+scan_report_netlist  = $(or $($(1)_CHAIN_NETLIST),$(BUILD)/$(1)/place.v)
+
 SCAN_CLOCKS := clk_core clk_cfg
 SCAN_LIBS   := $(LIBS_TT) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
 
 # $(call scan_prepare,LEVEL,NETLIST,OUT,EXTRA)
 define scan_prepare
-$(SCAN_PYTHON) tests/scan/scan_prepare.py --level $(1) --netlist $(2) \
+$(SCAN_PYTHON) tests/scan/scan_prepare.py --level $(call scan_module,$(1)) --netlist $(2) \
   --liberty $(SCAN_LIBS) --clocks $(SCAN_CLOCKS) \
-  --chain-report $(BUILD)/$(1)/logs/place.log --report-netlist $(BUILD)/$(1)/place.v \
+  --chain-report $(call scan_chain_report,$(1)) --report-netlist $(call scan_report_netlist,$(1)) \
   --out $(3) $(4)
 endef
 
@@ -50,12 +59,12 @@ scan-shift-tile: $(SCAN_SOURCES)
 	  $(call scan_run,$(SCAN_DIR)/wmr_tile)
 
 scan-shift-top: $(SCAN_SOURCES)
-	@netlist='$(call scan_netlist,wmr)'; tile='$(call scan_netlist,wmr_tile)'; \
-	  test -n "$$netlist" || { echo "scan: FAIL, wmr has no placed or routed netlist"; exit 1; }; \
+	@netlist='$(call scan_netlist,$(TOP_LEVEL))'; tile='$(call scan_netlist,wmr_tile)'; \
+	  test -n "$$netlist" || { echo "scan: FAIL, $(TOP_LEVEL) has no placed or routed netlist"; exit 1; }; \
 	  test -n "$$tile" || { echo "scan: FAIL, wmr_tile has no placed or routed netlist"; exit 1; }; \
-	  mkdir -p $(SCAN_DIR)/wmr; \
-	  $(call scan_prepare,wmr,$$netlist,$(SCAN_DIR)/wmr,--block-netlist $$tile) && \
-	  $(call scan_run,$(SCAN_DIR)/wmr)
+	  mkdir -p $(SCAN_DIR)/$(TOP_LEVEL); \
+	  $(call scan_prepare,$(TOP_LEVEL),$$netlist,$(SCAN_DIR)/$(TOP_LEVEL),--block-netlist $$tile) && \
+	  $(call scan_run,$(SCAN_DIR)/$(TOP_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -70,6 +79,7 @@ SCAN_MUTANTS := open skip gate
 
 scan_block_wmr_tile :=
 scan_block_wmr       = --block-netlist $(call scan_netlist,wmr_tile)
+scan_block_wmr_eco1  = $(scan_block_wmr)
 
 # $(call scan_mutants,LEVEL)
 define scan_mutants
@@ -90,10 +100,10 @@ set -e; netlist='$(call scan_netlist,$(1))'; \
       cat $$out/run.txt; echo "scan selftest: FAIL, the simulation passed the $(1) $$mode copy"; exit 1; fi; \
     head -4 $$out/run.txt; \
     if [ $$mode = gate ]; then \
-      grep -q "SCAN SHIFT FAIL $(1)" $$out/sim/sim.log || \
+      grep -q "SCAN SHIFT FAIL $(call scan_module,$(1))" $$out/sim/sim.log || \
         { echo "scan selftest: FAIL, the $(1) gate copy's simulation did not finish"; exit 1; }; \
     else \
-      grep -q "SCAN SHIFT FAIL $(1)[^:]*: 1 of" $$out/sim/sim.log && \
+      grep -q "SCAN SHIFT FAIL $(call scan_module,$(1))[^:]*: 1 of" $$out/sim/sim.log && \
         grep -q "^chain $$chain: .*fail" $$out/sim/sim.log || \
         { echo "scan selftest: FAIL, the $(1) $$mode copy did not fail chain $$chain alone"; exit 1; }; \
     fi; \
@@ -101,9 +111,10 @@ set -e; netlist='$(call scan_netlist,$(1))'; \
   done
 endef
 
-SCAN_SELFTEST_LEVELS ?= wmr_tile wmr
+SCAN_SELFTEST_LEVELS ?= wmr_tile $(TOP_LEVEL)
 scan_target_wmr_tile := scan-shift-tile
 scan_target_wmr      := scan-shift-top
+scan_target_wmr_eco1 := scan-shift-top
 
 scan-shift-selftest: $(foreach level,$(SCAN_SELFTEST_LEVELS),$(scan_target_$(level))) tests/scan/break_chain.py
 	@$(foreach level,$(SCAN_SELFTEST_LEVELS),$(call scan_mutants,$(level)) && ) true
