@@ -333,7 +333,8 @@ if {$corner eq "SS"} {
   if {$short} {
     lappend failures "$short stages below $margin ps"
   }
-  puts $out "stage slack $corner: [expr {$short || [dict size $unconstrained] || [llength $missing] || [llength $unplaced] ? {FAIL} : {pass}}] ($short of [dict size $stages] stages below $margin ps)"
+  set placement [expr {[llength $unplaced] ? ", [llength $unplaced] registers not placed in a stage" : ""}]
+  puts $out "stage slack $corner: [expr {$short || [dict size $unconstrained] || [llength $missing] || [llength $unplaced] ? {FAIL} : {pass}}] ($short of [dict size $stages] stages below $margin ps)$placement"
 }
 if {[llength $failures]} {
   puts $out "flat timing $corner: FAIL ([join $failures {; }])"

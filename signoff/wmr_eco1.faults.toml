@@ -31,7 +31,7 @@ release = true
 name    = "eco_alpha_unplaced"
 build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_eco1/spef/wmr_eco1.v build/wmr_eco1/spef/wmr_eco1.v --spef build/wmr_eco1/spef/wmr_eco1.spef build/wmr_eco1/spef/wmr_eco1.spef"
 command = "make flat-timing TOP_LEVEL=wmr_eco1"
-says    = "not placed in a stage: u_falloff.g_lane[0].u_lane.held[0]"
+says    = "not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]"
 needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
            "build/wmr_eco1/spef/wmr_eco1.spef", "build/wmr_eco1/spef/wmr_eco1.v",
            "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
