@@ -232,7 +232,12 @@ $(1)-spef: $(call spef_out,$(1))
 .PHONY: $(1)-spef
 endef
 
-$(foreach level,wmr_tile wmr wmr_eco1,$(eval $(call spef_rules,$(level))))
+$(foreach level,wmr_tile wmr,$(eval $(call spef_rules,$(level))))
+
+# The top's parasitics and netlist carry the module's name, also those that
+# the ECO's flow extracts into its own folder.
+top_spef         = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).spef
+top_spef_netlist = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).v
 
 tile-spef: wmr_tile-spef
 top-spef: wmr-spef
@@ -253,7 +258,7 @@ FLAT_DIR        ?= $(BUILD)/checks/flat_timing$(top_suffix)
 FLAT_PATH_COUNT ?= 10
 
 FLAT_INPUTS = FLAT_TOP=$(TOP_MODULE) FLAT_TILE=wmr_tile FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
-  FLAT_TOP_NETLIST=$(BUILD)/$(TOP_LEVEL)/spef/$(TOP_LEVEL).v FLAT_TOP_SPEF=$(call spef_out,$(TOP_LEVEL)) \
+  FLAT_TOP_NETLIST=$(top_spef_netlist) FLAT_TOP_SPEF=$(top_spef) \
   FLAT_TOP_SOURCE=$(BUILD)/$(TOP_LEVEL)/spef.sig \
   FLAT_TILE_NETLIST=$(BUILD)/wmr_tile/spef/wmr_tile.v FLAT_TILE_SPEF=$(call spef_out,wmr_tile) \
   FLAT_TILE_SOURCE=$(BUILD)/wmr_tile/spef.sig
@@ -281,7 +286,7 @@ define flat_check
 done; exit $$status )
 endef
 
-flat-timing: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
+flat-timing: $(top_spef) $(call spef_out,wmr_tile)
 	@$(call flat_check,flat_timing,$(FLAT_DIR),$(FLAT_SDC),$(FLAT_CORNERS))
 
 .PHONY: flat-timing
@@ -296,7 +301,7 @@ SKEW_CORNERS ?= SS FF
 SKEW_SDC     ?= $($(TOP_LEVEL)_SDC)
 SKEW_DIR     ?= $(BUILD)/checks/level_skew$(top_suffix)
 
-level-skew: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
+level-skew: $(top_spef) $(call spef_out,wmr_tile)
 	@$(call flat_check,level_skew,$(SKEW_DIR),$(SKEW_SDC),$(SKEW_CORNERS))
 
 .PHONY: level-skew
@@ -325,7 +330,7 @@ if $(4); then echo "ok    $(1) expected $(strip $(5)); got it"; \
 else echo "WRONG $(1) expected $(strip $(5)); failed otherwise"; cat $(3); exit 1; fi
 endef
 
-flat-timing-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
+flat-timing-selftest: $(top_spef) $(call spef_out,wmr_tile)
 	@mkdir -p $(FLAT_TEST_DIR)
 	@$(call flat_check,flat_timing,$(FLAT_TEST_DIR)/design,$(FLAT_SDC),SS FF) > $(FLAT_TEST_DIR)/design.out 2>&1; \
 	  grep -q "^flat timing SS: " $(FLAT_TEST_DIR)/design/flat_timing_SS.txt \
@@ -355,8 +360,8 @@ flat-timing-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	  tile nets without parasitics)
 	@$(CHECK_PYTHON) tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' \
 	  --to 'u_falloff.g_lane[0].u_lane.held[0]' \
-	  --netlist $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_LEVEL).v $(FLAT_TEST_DIR)/unplaced.v \
-	  --spef $(call spef_out,$(TOP_LEVEL)) $(FLAT_TEST_DIR)/unplaced.spef
+	  --netlist $(top_spef_netlist) $(FLAT_TEST_DIR)/unplaced.v \
+	  --spef $(top_spef) $(FLAT_TEST_DIR)/unplaced.spef
 	@$(call expect_failure,flat timing unplaced      ,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/unplaced,$(FLAT_SDC),SS,\
 	    FLAT_TOP_NETLIST=$(FLAT_TEST_DIR)/unplaced.v FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/unplaced.spef),\
@@ -366,12 +371,12 @@ flat-timing-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
 	      $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt,\
 	  a lane output register renamed out of its stage to fail alone)
 	@$(call expect_failure,flat timing missing SPEF  ,\
-	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/$(TOP_LEVEL).spef),\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/$(TOP_MODULE).spef),\
 	  $(FLAT_TEST_DIR)/missing.out,\
 	  grep -q "no verdict" $(FLAT_TEST_DIR)/missing.out && grep -q "top_spef .* is missing" $(FLAT_TEST_DIR)/missing/flat_timing_SS.log,\
 	  a failure on the missing top SPEF)
 
-level-skew-selftest: $(call spef_out,$(TOP_LEVEL)) $(call spef_out,wmr_tile)
+level-skew-selftest: $(top_spef) $(call spef_out,wmr_tile)
 	@mkdir -p $(SKEW_TEST_DIR)
 	@$(call flat_check,level_skew,$(SKEW_TEST_DIR)/design,$(SKEW_SDC),SS,SKEW_LIMIT_PS=1000) \
 	  > $(SKEW_TEST_DIR)/design.out 2>&1 \

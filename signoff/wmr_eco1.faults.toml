@@ -20,7 +20,7 @@ build   = "awk '/^\\*D_NET/ { nets++ } nets > 2000 { exit } { print }' build/wmr
 command = "make flat-timing TOP_LEVEL=wmr_eco1"
 says    = "drivers of loaded nets without full parasitics"
 needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr_eco1.spef", "build/wmr_eco1/spef/wmr_eco1.v",
+           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
            "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
 release = true
 
@@ -29,11 +29,11 @@ release = true
 # a stage, and must fail on it rather than pass over it.
 [[fault]]
 name    = "eco_alpha_unplaced"
-build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_eco1/spef/wmr_eco1.v build/wmr_eco1/spef/wmr_eco1.v --spef build/wmr_eco1/spef/wmr_eco1.spef build/wmr_eco1/spef/wmr_eco1.spef"
+build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_eco1/spef/wmr.v build/wmr_eco1/spef/wmr.v --spef build/wmr_eco1/spef/wmr.spef build/wmr_eco1/spef/wmr.spef"
 command = "make flat-timing TOP_LEVEL=wmr_eco1"
 says    = "not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]"
 needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr_eco1.spef", "build/wmr_eco1/spef/wmr_eco1.v",
+           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
            "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
 release = true
 
@@ -46,7 +46,7 @@ patch   = "tests/faults/tile3_clock_slow.patch"
 command = "make level-skew TOP_LEVEL=wmr_eco1"
 says    = "level skew SS: FAIL"
 needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr_eco1.spef", "build/wmr_eco1/spef/wmr_eco1.v",
+           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
            "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
 release = true
 
