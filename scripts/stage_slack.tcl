@@ -30,13 +30,6 @@ if {$netlist} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The 5% derates are set again after the SDC, so that the report holds them
-# even if the SDC changes.  Cell-specific derates in the SDC still win.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -53,6 +46,27 @@ if {$netlist} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set parasitics "extracted from the routed wires"
 }
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Once the tree is built the constraints are read again with it, after the
+# parasitics, and the clocks are propagated, so that every path sees its own
+# clock arrivals and the port budgets count from the registers' mean arrival.
+set clocks ideal
+if {!$netlist && $stage ne "place"} {
+  set clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+}
+
+# The 5% derates are set again after the SDC, so that the report holds them
+# even if the SDC changes.  Cell-specific derates in the SDC still win.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
 # Endpoints by unit and stage
@@ -146,7 +160,7 @@ set keys [lsort -command {apply {{a b} {
 }}} [dict keys $worst]]
 
 set out [open $report w]
-puts $out "stage slack $level at $stage, SS libraries, 5% derates, parasitics $parasitics"
+puts $out "stage slack $level at $stage, SS libraries, 5% derates, parasitics $parasitics, $clocks clocks"
 puts $out "database $::env(STAGE_DB), constraints $::env(SDC_FILE)"
 if {$stage eq "place"} {
   puts $out "rule: at placement a report only; after routing every stage keeps $margin ps"
