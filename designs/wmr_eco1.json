@@ -77,7 +77,8 @@
       "+test=far +pace=full +cfg_period_ns=2.9 +case=build/eco1/src/tests/cases/far.case",
       "+test=reset_core +pace=random +seed=13 +cfg_period_ns=1.3 +case=build/eco1/src/tests/cases/reset_core.case",
       "+test=reset_cfg +pace=random +seed=17 +case=build/eco1/src/tests/cases/reset_cfg.case",
-      "+test=slots +pace=full +cfg_period_ns=1.3 +case=build/eco1/src/tests/cases/slots.case"
+      "+test=slots +pace=full +cfg_period_ns=1.3 +case=build/eco1/src/tests/cases/slots.case",
+      "+test=invert +pace=random +seed=19 +cfg_period_ns=1.5 +case=build/eco1/src/tests/cases/invert.case"
     ]
   },
   "spec": "doc/specification.rst",
