@@ -69,7 +69,7 @@ index 314d16e..42ff1e2 100644
 +                words[i] |= alpha << (12 * w)
          return words
 diff --git a/model/cases.py b/model/cases.py
-index f57b356..09cff32 100644
+index f57b356..a6c2b04 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -221,9 +221,9 @@ SHORT_GAP = 450
@@ -151,7 +151,7 @@ index f57b356..09cff32 100644
      case.note("frame 1 drawn, line 0 included")
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
-@@ -672,6 +674,93 @@ def case_far():
+@@ -672,6 +674,99 @@ def case_far():
      return case
  
  
@@ -162,6 +162,7 @@ index f57b356..09cff32 100644
 +                  1: (ellipse(150, 2, 50, 30, angle=0.4), IDENTITY, 2),
 +                  2: (ellipse(215, -8, 30, 20), IDENTITY, 3),
 +                  3: (ellipse(128, 1, 110, 70), IDENTITY, 4)}
++LONG = 1000
 +
 +
 +def case_invert():
@@ -203,9 +204,10 @@ index f57b356..09cff32 100644
 +    ready = case.reg_mark()
 +    plain_line(case)
 +    case.vid_after(ready)
-+    case.note("the last line of frame 2 takes table 2 and starts the "
-+              "pending pass, which captures window 2's INVERT for table 3")
-+    plain_line(case)
++    case.note("the last line of frame 2, 1,000 gap-free pixels long, takes "
++              "table 2 while its own pixels run, and starts the pending pass, "
++              "which captures window 2's INVERT for table 3")
++    plain_line(case, pace=0, count=LONG)
 +    plain_line(case, sof=1)
 +    plain_line(case)
 +    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
@@ -226,7 +228,11 @@ index f57b356..09cff32 100644
 +              "frame 5")
 +    case.write(b.CONTROL, enables | 0x8 << 4)
 +    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
-+    plain_frame(case, lines, ready=case.reg_mark())
++    ready = case.reg_mark()
++    plain_line(case, sof=1)
++    plain_line(case)
++    case.vid_after(ready)
++    plain_line(case, pace=0, count=LONG)
 +    plain_frame(case, lines)
 +
 +    case.note("window 3 inverted over an early start of frame, a line past "
@@ -245,7 +251,7 @@ index f57b356..09cff32 100644
  # ----------------------------------------------------------------------------
  # resets
  # ----------------------------------------------------------------------------
-@@ -680,14 +769,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
+@@ -680,14 +775,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
  
  
  def after_core_reset(case, lines):
@@ -264,7 +270,7 @@ index f57b356..09cff32 100644
      case.video_waits()
      plain_line(case)
      plain_frame(case, lines)
-@@ -696,19 +786,25 @@ def after_core_reset(case, lines):
+@@ -696,19 +792,25 @@ def after_core_reset(case, lines):
  
  
  def case_reset_core():
@@ -295,7 +301,7 @@ index f57b356..09cff32 100644
      after_core_reset(case, lines)
      return case
  
-@@ -724,22 +820,27 @@ def case_reset_cfg():
+@@ -724,22 +826,27 @@ def case_reset_cfg():
      case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
      case.check(b.CONTROL, 0xFFFFFFFF, 0)
      case.check(b.REACH + 1, 0xFFFFFFFF, 4)
@@ -332,7 +338,7 @@ index f57b356..09cff32 100644
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
      return case
-@@ -759,6 +860,7 @@ CASES = {
+@@ -759,6 +866,7 @@ CASES = {
      "far": case_far,
      "reset_core": case_reset_core,
      "reset_cfg": case_reset_cfg,
