@@ -69,7 +69,7 @@ index 314d16e..42ff1e2 100644
 +                words[i] |= alpha << (12 * w)
          return words
 diff --git a/model/cases.py b/model/cases.py
-index f57b356..a6c2b04 100644
+index f57b356..cbead4b 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -221,9 +221,9 @@ SHORT_GAP = 450
@@ -151,7 +151,7 @@ index f57b356..a6c2b04 100644
      case.note("frame 1 drawn, line 0 included")
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
-@@ -672,6 +674,99 @@ def case_far():
+@@ -672,6 +674,101 @@ def case_far():
      return case
  
  
@@ -224,15 +224,17 @@ index f57b356..a6c2b04 100644
 +    plain_line(case)
 +    status_check(case, b.LINE_UNPREPARED | b.WRITE_REJECTED)
 +
-+    case.note("table 4 with window 3 inverted, taken at the last line of "
-+              "frame 5")
++    case.note("table 4 with window 3 inverted")
 +    case.write(b.CONTROL, enables | 0x8 << 4)
 +    case.commit_and_wait(b.COMMIT_HOMOGRAPHY)
 +    ready = case.reg_mark()
 +    plain_line(case, sof=1)
 +    plain_line(case)
++    case.note("the last line of frame 5, without end of line, takes table 4, "
++              "and line 0 starts at the start of frame that follows it")
 +    case.vid_after(ready)
-+    plain_line(case, pace=0, count=LONG)
++    case.line(LONG, pace=0, eol=False)
++    case.gap(SHORT_GAP)
 +    plain_frame(case, lines)
 +
 +    case.note("window 3 inverted over an early start of frame, a line past "
@@ -251,7 +253,7 @@ index f57b356..a6c2b04 100644
  # ----------------------------------------------------------------------------
  # resets
  # ----------------------------------------------------------------------------
-@@ -680,14 +775,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
+@@ -680,14 +777,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
  
  
  def after_core_reset(case, lines):
@@ -270,7 +272,7 @@ index f57b356..a6c2b04 100644
      case.video_waits()
      plain_line(case)
      plain_frame(case, lines)
-@@ -696,19 +792,25 @@ def after_core_reset(case, lines):
+@@ -696,19 +794,25 @@ def after_core_reset(case, lines):
  
  
  def case_reset_core():
@@ -301,7 +303,7 @@ index f57b356..a6c2b04 100644
      after_core_reset(case, lines)
      return case
  
-@@ -724,22 +826,27 @@ def case_reset_cfg():
+@@ -724,22 +828,27 @@ def case_reset_cfg():
      case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
      case.check(b.CONTROL, 0xFFFFFFFF, 0)
      case.check(b.REACH + 1, 0xFFFFFFFF, 4)
@@ -338,7 +340,7 @@ index f57b356..a6c2b04 100644
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
      return case
-@@ -759,6 +866,7 @@ CASES = {
+@@ -759,6 +868,7 @@ CASES = {
      "far": case_far,
      "reset_core": case_reset_core,
      "reset_cfg": case_reset_cfg,
