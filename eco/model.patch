@@ -69,7 +69,7 @@ index 314d16e..42ff1e2 100644
 +                words[i] |= alpha << (12 * w)
          return words
 diff --git a/model/cases.py b/model/cases.py
-index f57b356..cbead4b 100644
+index f57b356..b52531b 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -221,9 +221,9 @@ SHORT_GAP = 450
@@ -151,7 +151,7 @@ index f57b356..cbead4b 100644
      case.note("frame 1 drawn, line 0 included")
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
-@@ -672,6 +674,101 @@ def case_far():
+@@ -672,6 +674,108 @@ def case_far():
      return case
  
  
@@ -204,10 +204,17 @@ index f57b356..cbead4b 100644
 +    ready = case.reg_mark()
 +    plain_line(case)
 +    case.vid_after(ready)
-+    case.note("the last line of frame 2, 1,000 gap-free pixels long, takes "
++    case.note("the last line of frame 2, 1,000 paced pixels long, takes "
 +              "table 2 while its own pixels run, and starts the pending pass, "
-+              "which captures window 2's INVERT for table 3")
-+    plain_line(case, pace=0, count=LONG)
++              "which captures window 2's INVERT for table 3. Curve entries "
++              "are written again with the values that they hold, so that "
++              "their spine slots meet line 0's loads and settings")
++    started = case.vid_mark()
++    plain_line(case, count=LONG)
++    case.reg_after(started)
++    for w in range(WINDOWS):
++        for e in range(128 - 6, 128 + 6):
++            case.write(b.CURVE + 256 * w + e, curves[w][e])
 +    plain_line(case, sof=1)
 +    plain_line(case)
 +    case.poll(b.STATUS, BUSY_MASK, TABLE_READY)
@@ -253,7 +260,7 @@ index f57b356..cbead4b 100644
  # ----------------------------------------------------------------------------
  # resets
  # ----------------------------------------------------------------------------
-@@ -680,14 +777,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
+@@ -680,14 +784,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
  
  
  def after_core_reset(case, lines):
@@ -272,7 +279,7 @@ index f57b356..cbead4b 100644
      case.video_waits()
      plain_line(case)
      plain_frame(case, lines)
-@@ -696,19 +794,25 @@ def after_core_reset(case, lines):
+@@ -696,19 +801,25 @@ def after_core_reset(case, lines):
  
  
  def case_reset_core():
@@ -303,7 +310,7 @@ index f57b356..cbead4b 100644
      after_core_reset(case, lines)
      return case
  
-@@ -724,22 +828,27 @@ def case_reset_cfg():
+@@ -724,22 +835,27 @@ def case_reset_cfg():
      case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
      case.check(b.CONTROL, 0xFFFFFFFF, 0)
      case.check(b.REACH + 1, 0xFFFFFFFF, 4)
@@ -340,7 +347,7 @@ index f57b356..cbead4b 100644
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
      return case
-@@ -759,6 +868,7 @@ CASES = {
+@@ -759,6 +875,7 @@ CASES = {
      "far": case_far,
      "reset_core": case_reset_core,
      "reset_cfg": case_reset_cfg,
