@@ -493,3 +493,251 @@ committing them with the change.
 At revision fb6a263 the model's 54 tests passed, all ten committed case
 files replayed with PASS, and the generator wrote ten files identical to the
 committed ones.
+
+6. Release 1.1
+================================================================================
+
+Release 1.1 adds INVERT, CONTROL bits 7:4, as a functional ECO on the
+release 1.0 top. Its model, testbench and case changes are the patches
+``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-src`` applies
+with the RTL patch to a copy of the release 1.0 sources in build/eco1/src.
+The release 1.0 files are not changed, and the sign-off configuration of the
+ECO (``signoff/wmr_eco1.toml``) runs the patched bench on the patched copy.
+E-1 to E-3 are the rows of release 1.1 in the design review.
+
+6.1 Model
+--------------------------------------------------------------------------------
+
+The block model keeps the INVERT bits in CONTROL and rejects a CONTROL write
+while a commit is pending, so the enables and the INVERT bits are written
+together. A pass captures the INVERT bits with the enables and reach, and
+each prepared line records them with the other table settings. On a line
+that is on, an enabled window whose INVERT bit is 1 gives 4095 minus its
+release 1.0 alpha. A disabled window, an off line and an output cycle
+without valid give 0 whatever INVERT holds.
+
+The block tests in ``model/tests/test_invert.py`` are listed in the following
+table.
+
+========================================================  =======================
+Test                                                      Rule
+========================================================  =======================
+test_invert_resets_to_zero_and_reads_back                 read-write, reset 0
+test_invert_write_is_rejected_while_a_commit_is_pending   rejected,
+                                                          WRITE_REJECTED set
+test_register_port_reset_keeps_invert                     rst_cfg_n alone keeps
+                                                          it
+test_inverted_window_gives_4095_minus_its_alpha           each window alone, all
+                                                          four
+test_inverted_window_that_is_not_enabled_stays_zero       0 unless enabled
+test_invert_is_captured_at_the_start_of_the_pass          a write during the pass
+                                                          is not in its table
+test_invert_takes_effect_from_line_0_of_the_next_frame    old value to the end of
+                                                          the frame, new from
+                                                          line 0
+test_abandoned_line_0_still_uses_the_new_invert           early start of frame in
+                                                          line 0's preparation
+                                                          (E-1)
+test_off_lines_give_zero_for_inverted_windows             early start of frame,
+                                                          extra line, unprepared
+                                                          line (E-2)
+test_lines_after_a_core_reset_give_zero_with_invert_set   lines after a core
+                                                          reset (E-2)
+========================================================  =======================
+
+Two wrong copies of the model were tried against these tests, one that
+takes INVERT from the register instead of the line's settings and one that
+gives 4095 on off lines. Each failed two of the new tests. One release 1.0
+test changes, because CONTROL bits 7:4 now read back. All 64 tests pass on
+the patched copy.
+
+With the patched block model and the release 1.0 generator, all eleven case
+files (the ten of ``python3 -m model.cases`` and ``slots`` of
+``tests/cases/slot_cases.py``) were written again into a scratch folder and
+compared with ``cmp``. All eleven are identical to the committed release 1.0
+files. With the patched generator, the seven cases that release 1.1 does not
+change (paced, gaps, overflow, curves, commits, far and slots) are again
+identical.
+
+6.2 Cases
+--------------------------------------------------------------------------------
+
+Release 1.1 adds the case ``invert`` and changes four cases, as the
+following table shows. Every valid pixel of every run is held to the
+model's alpha, as in release 1.0.
+
+==========  ==================================================================
+Case        Release 1.1 content
+==========  ==================================================================
+workload    all four windows enabled and inverted (CONTROL 0xFF), so the
+            sustained workload gives the pixel rate and the activity for
+            power with inversion on
+frames      windows 0 and 2 inverted and window 1 not, over early starts of
+            frame (at a line start and in mid-line), lines past FRAME_LINES,
+            FRAME_LINES cut in mid-frame, an unprepared line and lines up to
+            4,095 (E-2)
+reset_core  CONTROL 0xF5, so windows 0 and 2 are enabled and inverted and
+            windows 1 and 3 are inverted but not enabled; rst_core_n asserted
+            in mid-line with pixels in flight, a table waiting and a commit
+            pending; reads from the first cycle after the reset; lines after
+            the reset with CONTROL 0xF5 written again, every alpha 0 (E-2)
+reset_cfg   a table with window 0 inverted and window 2 not; rst_cfg_n
+            asserted at its minimum length as line 0 ends, with its pixels in
+            flight; CONTROL and the other registers read from the first cycle
+            after the reset, and the lines after it drawn with the table
+invert      new, described below
+==========  ==================================================================
+
+The case ``invert`` has all four windows enabled over frames of three lines
+of 256 pixels, and takes four tables, each with one window inverted. It is
+written by ``python3 -m model.cases invert``.
+
+1. Table 1 inverts window 0.
+2. Once line 0 of a frame has begun, CONTROL is written with window 1's
+   INVERT bit and a HOMOGRAPHY commit follows. The rest of that frame keeps
+   table 1, and table 2 applies from line 0 of the next frame. CONTROL is
+   written again during the pass (window 2's bit), which the register holds
+   and table 2 does not.
+3. A commit while table 2 waits stays pending, and a CONTROL write with
+   window 3's bit is rejected and flags WRITE_REJECTED. The last line of the
+   frame, which takes table 2 and starts the pending pass, is 1,000 paced
+   pixels long, so that line 0's loads and INVERT travel the spine while that
+   line's own pixels still run. During it, 48 curve entries are written again
+   with the values that they hold, so that their spine slots meet line 0's
+   loads and its INVERT without changing any alpha. Table 3 inverts window 2.
+4. The last line of the frame that takes table 3 lasts 200 gap-free cycles,
+   and a start of frame abandons line 0's preparation (E-1). Line 0 is off,
+   and lines 1 and 2 are drawn with table 3.
+5. Table 4 inverts window 3. The line that takes it is 1,000 gap-free pixels
+   without end of line, so that line 0 starts at the start of frame that
+   follows.
+6. Window 3 stays inverted over an early start of frame, a line past
+   FRAME_LINES and an unprepared line, where every alpha is 0 (E-2).
+
+The testbench change is small, because the alphas come from the case files:
+the reset checks of the directed part read CONTROL bits 7:0, and the writes
+before a core reset set CONTROL to 0xFF, so that the INVERT bits are seen to
+return to 0.
+
+6.3 Runs
+--------------------------------------------------------------------------------
+
+The bench has twelve runs, the eleven of release 1.0 and ``invert``
+(``+pace=random +seed=19 +cfg_period_ns=1.5``). The figures in the following
+table come from the bench check of the sign-off run of the ECO configuration
+(``--only lock,design,bench,coverage,mutants``, listed in section 6.4) on the
+patched copy, with every run started at once on a shared machine. The time
+is each run's processor time. Every run printed
+``FIGURE latency_cycles 51`` and passed.
+
+==========  ===============  =========  ==========  ===========  ===========
+Run         Pacing           clk_cfg    Simulated   Verilator    Rate (Mpps)
+                             (ns)       (us)        (s)
+==========  ===============  =========  ==========  ===========  ===========
+workload    full             5.0        44          9.3          1485.9
+paced       four             2.3        18          4.6          150.0
+gaps        random, seed 7   1.9        19          3.5          131.2
+frames      four             2.7        33          10.9         470.1
+overflow    full             2.1        17          3.8          138.2
+curves      random, seed 3   1.1        22          6.8          233.3
+commits     random, seed 5   1.7        41          9.6          50.4
+far         full             2.9        19          3.0          126.9
+reset_core  random, seed 13  1.3        34          8.9          164.2
+reset_cfg   random, seed 17  5.0        48          10.9         528.1
+slots       full             1.3        14          4.0          208.0
+invert      random, seed 19  1.5        56          14.7         159.5
+==========  ===============  =========  ==========  ===========  ===========
+
+The runs took 90 s together. For a comparison at one load, the bench checks
+of release 1.0 (``signoff/wmr.toml``) and of the ECO configuration were run
+one after the other at the same revision, and took 63 s and 85 s. The seven
+unchanged runs took 30.4 s and 33.7 s of these. The increase is the run
+``invert`` (11.4 s), most of whose 83,000 cycles are its four flattener
+passes, and the pass that ``reset_cfg`` now makes (13.5 s against 8.9 s).
+The workload's pixel rate is that of release 1.0, 1,485.9 Mpps, which is one
+pixel a cycle of clk_core.
+
+On the release 1.0 RTL the same bench fails exactly the five runs with an
+inverted window (workload, frames, reset_core, reset_cfg and invert), each at
+its first inverted alpha, and the other seven pass.
+
+6.4 Coverage and mutants
+--------------------------------------------------------------------------------
+
+The figures in the following table come from one sign-off run of the ECO
+configuration, ``signoff run signoff/wmr_eco1.toml --only
+lock,design,bench,coverage,mutants -j 4``, on the patched copy made from the
+patches of revision 2ba09bc and the RTL patch of revision 3b155a7 of the RTL
+change. The bars are those of release 1.0.
+
+=====================  ====================  ====================
+Item                   Release 1.1           Bar
+=====================  ====================  ====================
+Lines                  100 % (1418/1418)     90 %
+Branches               99.81 % (520/521)     90 %
+Mutants, all           29 of 30              26 of 30
+Mutants, control       15 of 20              14 of 20
+=====================  ====================  ====================
+
+The one branch not reached is the one of release 1.0 (section 3.5), the
+segment setup's front stage waiting for its back stage
+(``wmr_segment.sv``, the else of line 92).
+
+The patched RTL draws 50 mutants, like release 1.0, and the six survivors
+are the mutants of release 1.0's survivors (section 3.5.1) at the same
+places, where release 1.0's mutants 107 and 108 are now numbered 108 and
+109. They are listed in the following table. No bench case was written for
+them in release 1.1. None lies in logic that release 1.1 changes, and the
+reasons of section 3.5.1 hold for each.
+
+=======  ==========================================  ====================================
+Mutant   Change                                      Status
+=======  ==========================================  ====================================
+3        stage 5 valid stuck at 1 at the clock       as mutant 3 of release 1.0: no
+         enable of stage 6, slot 20                  output shows it, not proved
+93, 108  stage 2 valid stuck at 1 outside reset,     as mutants 93 and 107: no top
+         slots 17 and 11                             output shows it, not proved
+95       the scheduler's copy of the prepared        as mutant 95: no output shows it,
+         enables taken in every cycle but the        not proved
+         end of a load
+101      a state code bit of the segment setup       as mutant 101: proved equal in
+         stuck at 1 where it is already 1            release 1.0, module unchanged
+109      bit 4 of the projection accumulator         as mutant 108: caught by the
+         inverted at the register, slot 40           evaluator unit testbench only
+=======  ==========================================  ====================================
+
+Of the 50 mutants, one lies in logic that release 1.1 adds: mutant 103 holds
+the settings flag of a spine beat at 0 in the falloff stage's curve write
+enable, so that every settings beat writes a curve entry. The bench caught
+it. The draw is the sign-off command's own, so the new logic (the INVERT
+register and its capture, the settings beat and the stage 50 inversion) is
+judged by the cases of section 6.2 rather than by its share of mutants.
+
+6.5 Review findings
+--------------------------------------------------------------------------------
+
+The bench runs that cover the review rows of release 1.1 are listed in the
+following table.
+
+=======  ====================================================================
+Row      Bench coverage
+=======  ====================================================================
+E-1      ``invert``, step 4: table 3 changes INVERT, a start of frame
+         200 cycles into the last line abandons line 0's preparation, and
+         every alpha of lines 1 and 2 is held to the model, which draws them
+         with table 3's INVERT
+E-2      ``frames`` (windows 0 and 2 inverted over early starts of frame,
+         lines past FRAME_LINES and an unprepared line), ``invert`` step 6
+         (window 3), and ``reset_core`` (the lines after a core reset with
+         every INVERT bit set), every alpha 0
+E-3      not a bench matter: the stage slack report of the ECO layout
+=======  ====================================================================
+
+6.6 What was not run
+--------------------------------------------------------------------------------
+
+The netlist simulations (the sign-off command's gate-level runs, the latency
+bench and the four-state simulation) are not part of these figures, because
+they need the ECO's netlists, which the ECO stage builds. The unit
+testbenches are not part of the sign-off checks, and their changes come with
+the RTL patch.
