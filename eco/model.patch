@@ -69,7 +69,7 @@ index 314d16e..42ff1e2 100644
 +                words[i] |= alpha << (12 * w)
          return words
 diff --git a/model/cases.py b/model/cases.py
-index f57b356..b52531b 100644
+index f57b356..151e6e1 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -221,9 +221,9 @@ SHORT_GAP = 450
@@ -116,7 +116,18 @@ index f57b356..b52531b 100644
      case.note("frame 0 takes the first table at its last line")
      plain_frame(case, frame_lines, pace=pace, ready=ready)
  
-@@ -290,7 +290,8 @@ def reset_fenced(case, core, cfg, cycles):
+@@ -279,18 +279,12 @@ def status_check(case, expect, clear=True):
+     case.video_waits()
+ 
+ 
+-def reset_fenced(case, core, cfg, cycles):
+-    case.gap(64)
+-    case.registers_wait()
+-    case.video_waits()
+-    case.reset(core, cfg, cycles)
+-
+-
+ # ----------------------------------------------------------------------------
  # workload
  # ----------------------------------------------------------------------------
  def case_workload():
@@ -126,7 +137,7 @@ index f57b356..b52531b 100644
      frame_lines = 2
      width = 3840
      windows = {
-@@ -303,7 +304,7 @@ def case_workload():
+@@ -303,7 +297,7 @@ def case_workload():
      curves = {0: soft_curve(), 1: soft_curve(edge=3000, shape=0.5),
                2: soft_curve(edge=1024, inner_top=3500, shape=2.0),
                3: random_curve(random.Random(11))}
@@ -135,7 +146,7 @@ index f57b356..b52531b 100644
  
      case.note("frame 0 takes the table at its last line and frame 1 is "
                "drawn, all lines without gaps")
-@@ -404,12 +405,13 @@ def case_gaps():
+@@ -404,12 +398,13 @@ def case_gaps():
  # frames
  # ----------------------------------------------------------------------------
  def case_frames():
@@ -151,7 +162,7 @@ index f57b356..b52531b 100644
      case.note("frame 1 drawn, line 0 included")
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
-@@ -672,6 +674,108 @@ def case_far():
+@@ -672,6 +667,108 @@ def case_far():
      return case
  
  
@@ -260,7 +271,7 @@ index f57b356..b52531b 100644
  # ----------------------------------------------------------------------------
  # resets
  # ----------------------------------------------------------------------------
-@@ -680,14 +784,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
+@@ -680,14 +777,15 @@ RESET_WINDOWS = {0: (ellipse(120, 2, 70), IDENTITY, 5),
  
  
  def after_core_reset(case, lines):
@@ -279,7 +290,7 @@ index f57b356..b52531b 100644
      case.video_waits()
      plain_line(case)
      plain_frame(case, lines)
-@@ -696,19 +801,25 @@ def after_core_reset(case, lines):
+@@ -696,19 +794,25 @@ def after_core_reset(case, lines):
  
  
  def case_reset_core():
@@ -310,7 +321,7 @@ index f57b356..b52531b 100644
      after_core_reset(case, lines)
      return case
  
-@@ -724,22 +835,27 @@ def case_reset_cfg():
+@@ -724,22 +828,27 @@ def case_reset_cfg():
      case.check(b.FRAME_LINES, 0xFFFFFFFF, 2160)
      case.check(b.CONTROL, 0xFFFFFFFF, 0)
      case.check(b.REACH + 1, 0xFFFFFFFF, 4)
@@ -347,7 +358,7 @@ index f57b356..b52531b 100644
      plain_frame(case, lines)
      status_check(case, b.LINE_UNPREPARED)
      return case
-@@ -759,6 +875,7 @@ CASES = {
+@@ -759,6 +868,7 @@ CASES = {
      "far": case_far,
      "reset_core": case_reset_core,
      "reset_cfg": case_reset_cfg,
