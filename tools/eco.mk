@@ -39,8 +39,8 @@ endef
 # The job is the top's (tools.mk): the tile a black box on both sides, both
 # clocks listed, the control rule off, scan_en held at 0 and the scan
 # outputs taken off both designs.
-# $(call eco_eqcheck_job,ECO,TOP,NETLIST,CLOCKS,EXTRA_LINE)
-define eco_eqcheck_job
+# $(call eco_equivalence_job,ECO,TOP,NETLIST,CLOCKS,EXTRA_LINE)
+define eco_equivalence_job
 rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 $(GATESYN) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
   --findings $(BUILD)/$(1)/eqcheck/in/ref.findings -o $(BUILD)/$(1)/eqcheck/in/ref.v $($(1)_RTL) \
