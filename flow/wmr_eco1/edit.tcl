@@ -27,7 +27,7 @@ source $::env(ECO_PATCH)
 # only new cells are placed and the figures below count against the start.
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus] [is_fill $inst]]
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus] [is_fill $inst] [$inst isDoNotTouch]]
 }
 
 remove_fillers
@@ -114,32 +114,18 @@ save_stage edit
 # ----------------------------------------------------------------------------
 # Placement of new cells
 # ----------------------------------------------------------------------------
-# Every cell of the start stays locked where it is while the new cells are
-# legalized, and takes its own status back afterwards.
-foreach inst [$block getInsts] {
-  if {[is_new $inst]} continue
-  $inst setPlacementStatus LOCKED
-}
+# Every cell of the start stays locked where it is, and dont_touch, while
+# the new cells are legalized, repaired and routed, and takes its own status
+# back at the end.
+hold_start_cells
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-  }
-}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Repair of the new paths
 # ----------------------------------------------------------------------------
-# Cells of the start are held as they are, so that repair sizes new cells
-# and adds buffers only.  The pipeline stages keep their own margin as in
-# the top's flow.
-foreach inst [$block getInsts] {
-  if {![is_new $inst]} {
-    $inst setDoNotTouch 1
-  }
-}
+# Repair sizes new cells and adds buffers only.  The pipeline stages and the
+# port paths keep their own margins, as in the top's flow.
 estimate_parasitics -placement
 repair_design
 tighten_stages
@@ -148,33 +134,10 @@ relax_stages
 tighten_port_hold
 repair_timing -hold -hold_margin $hold_margin
 relax_port_hold
-foreach inst [$block getInsts] {
-  if {[is_new $inst]} continue
-  $inst setPlacementStatus LOCKED
-}
+restore_start_places
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-    $inst setDoNotTouch 0
-  }
-}
 check_placement -verbose
-
-# Repair's own cells take the patch's prefix too.
-foreach inst [$block getInsts] {
-  if {[is_new $inst] && ![string match $eco_prefix* [$inst getName]] && ![dict exists $new_registers [$inst getName]]} {
-    $inst rename $eco_prefix[$inst getName]
-  }
-}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match ${eco_prefix}* [[$driver getInst] getName]] &&
-      ![string match $eco_prefix* [$net getName]]} {
-    $net rename $eco_prefix[$net getName]
-  }
-}
+prefix_new_cells
 save_stage place
 
 # ----------------------------------------------------------------------------
@@ -190,7 +153,24 @@ foreach net $rerouted {
 }
 global_route -end_incremental -congestion_report_file $level_dir/reports/eco.congestion.rpt
 detailed_route -output_drc $level_dir/reports/eco_route.drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# New loads on start nets can slow a start path that had little slack, and
+# only extraction shows it, so the routed repair of the top's flow runs
+# again with the start held.
+tighten_stages
+tighten_port_hold
+source $::env(ROUTED_REPAIR_HOOK)
+relax_port_hold
+relax_stages
+source $::env(FINISH_ROUTE_HOOK)
+restore_start_places
+release_start_cells
+prefix_new_cells
 save_stage route
+set rerouted [touched_nets $start_cells]
 
 # ----------------------------------------------------------------------------
 # Figures

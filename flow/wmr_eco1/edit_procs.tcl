@@ -537,3 +537,57 @@ proc write_frozen {path removed added} {
   puts $stream "\]"
   close $stream
 }
+
+# ----------------------------------------------------------------------------
+# Start cells held
+# ----------------------------------------------------------------------------
+proc hold_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_new $inst]} continue
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+}
+
+proc release_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_new $inst]} continue
+    lassign [dict get $::start_cells [$inst getName]] x y status fill held
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $held
+  }
+}
+
+# Repair legalizes its own buffers and may shift a start cell by a site to
+# make room, so every start cell goes back to its place before the next
+# legalization.
+proc restore_start_places {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_new $inst]} continue
+    lassign [dict get $::start_cells [$inst getName]] x y
+    if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
+      puts "placement: [$inst getName] back to its start place"
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+# Repair's own cells and nets take the patch's prefix too.  New registers
+# keep their RTL names, which the checks pair by.
+proc prefix_new_cells {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![is_new $inst] || [string match $::eco_prefix* [$inst getName]]} continue
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm SE] ne "NULL"} continue
+    $inst rename $::eco_prefix[$inst getName]
+  }
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match $::eco_prefix* [$net getName]]} continue
+    if {[string match $::eco_prefix* [[$driver getInst] getName]]} {
+      $net rename $::eco_prefix[$net getName]
+    }
+  }
+}

@@ -300,7 +300,9 @@ def evaluate(netlist, cells, leaf_key, width, leaf_numbers):
     def gate_inputs(instance, cell):
         return [instance.pins.get(pin) for pin in cell.inputs]
 
-    # Depth first, with an explicit stack, since cones can be deep.
+    # Depth first, with an explicit stack, since cones can be deep.  A net
+    # is expanded once; meeting it again while expanded is a loop.
+    expanded = set()
     for start in pending:
         if start in evaluation.word:
             continue
@@ -314,15 +316,22 @@ def evaluate(netlist, cells, leaf_key, width, leaf_numbers):
             instance = netlist.instances[name]
             cell = cells[instance.master]
             inputs = gate_inputs(instance, cell)
-            missing = [n for n in inputs if n is not None and n not in evaluation.word]
+            missing = []
+            for n in inputs:
+                if n is None or n in evaluation.word or n in missing:
+                    continue
+                if n not in netlist.driver:
+                    evaluation.leaf(n, "undriven:" + n)
+                    continue
+                missing.append(n)
             if missing:
+                if net in expanded:
+                    raise ValueError(f"combinational loop through {net}")
+                expanded.add(net)
                 for n in missing:
-                    if n not in netlist.driver:
-                        evaluation.leaf(n, "undriven:" + n)
-                    elif n in stack:
+                    if n in expanded:
                         raise ValueError(f"combinational loop through {n}")
-                    else:
-                        stack.append(n)
+                    stack.append(n)
                 continue
             key = (instance.master, pin)
             if key not in functions:

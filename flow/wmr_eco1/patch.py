@@ -91,19 +91,6 @@ def endpoints(netlist, cells):
 
 
 # ----------------------------------------------------------------------------
-# Routed database names
-# ----------------------------------------------------------------------------
-def routed_nets(path):
-    names = set()
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", line)
-            if match:
-                names.add(match.group(1).lstrip("\\"))
-    return names
-
-
-# ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
 def main():
@@ -121,7 +108,8 @@ def main():
     macro_outputs = {}
     old = nl.read_verilog(arguments.old)
     new = nl.read_verilog(arguments.new)
-    for netlist in (old, new):
+    routed = nl.read_verilog(arguments.routed)
+    for netlist in (old, new, routed):
         unknown = {i.master for i in netlist.instances.values() if i.master not in cells}
         if unknown:
             sys.exit(f"patch: no Liberty for {sorted(unknown)}")
@@ -131,6 +119,7 @@ def main():
     key = leaf_key(cells)
     old_eval = nl.evaluate(old, cells, key, WIDTH, leaves)
     new_eval = nl.evaluate(new, cells, key, WIDTH, leaves)
+    routed_eval = nl.evaluate(routed, cells, key, WIDTH, leaves)
     old_data, old_clocks = endpoints(old, cells)
     new_data, new_clocks = endpoints(new, cells)
 
@@ -166,17 +155,20 @@ def main():
         if is_register(cells[instance.master]):
             new_registers[base_name(instance.name)] = instance
 
-    # Existing nets that a new net may stand for
-    present = routed_nets(arguments.routed)
+    # Nets of the routed top that a new net may stand for: same word and
+    # same support there.  They are judged on the routed netlist itself,
+    # since repair rebuilds logic and a net's name alone says little.
     least = int(WIDTH * LEAST_SHARE)
     reusable = {}
-    for net, word in old_eval.word.items():
-        if net not in present or net in old.inputs:
+    for net, word in routed_eval.word.items():
+        if net in routed.inputs or net not in routed.driver:
+            continue
+        if routed.driver[net][0] == "port":
             continue
         ones = bin(word).count("1")
         if ones < least or ones > WIDTH - least:
             continue
-        reusable.setdefault((word, old_eval.support[net]), net)
+        reusable.setdefault((word, routed_eval.support[net]), net)
 
     references = {}
     new_cells = []

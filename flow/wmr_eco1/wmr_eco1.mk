@@ -66,7 +66,8 @@ $(ECO1_PATCH): $(ECO1_DIR)/patch.sig
 # Fill, the checks, the netlist and the drop analysis are the top's own
 # final step, run on the ECO's folder.
 ECO1_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl flow/wmr/setup.tcl flow/wmr/query.tcl \
-  flow/wmr/clock_report.tcl flow/wmr_eco1/edit.tcl flow/wmr_eco1/edit_procs.tcl
+  flow/wmr/clock_report.tcl flow/wmr_eco1/edit.tcl flow/wmr_eco1/edit_procs.tcl \
+  tools/hooks/routed_repair.tcl tools/hooks/finish_route.tcl
 
 $(ECO1_DIR)/route.sig: $(ECO1_START) $(ECO1_PATCH) FORCE
 	$(call signature,$(ECO1_START) $(ECO1_PATCH) $(wmr_SDC) $(ECO1_SCRIPTS) \
