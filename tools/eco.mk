@@ -39,8 +39,11 @@ endef
 # ----------------------------------------------------------------------------
 # The job is the top's (tools.mk): the tile a black box on both sides, both
 # clocks listed, the control rule off, scan_en held at 0 and the scan
-# outputs taken off both designs.
-# $(call eco_equivalence_job,ECO,TOP,NETLIST,CLOCKS,EXTRA_LINE)
+# outputs taken off both designs.  The routed netlist keeps the start's
+# logic wherever the patch left it, so the hints are the synthesis stages of
+# both the patched copy and the start.  With the patched copy's alone, the
+# job ended with no answer after 1,800 s.
+# $(call eco_equivalence_job,ECO,TOP,NETLIST,CLOCKS,EXTRA_LINE,START_LEVEL)
 define eco_equivalence_job
 rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 $(GATESYN) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
@@ -48,6 +51,7 @@ $(GATESYN) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port s
   > $(BUILD)/$(1)/logs/eqcheck_ref.log 2>&1
 python3 tools/drop_ports.py $(3) $(BUILD)/$(1)/eqcheck/in/net.v scan_out
 cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages
+cp -r $(BUILD)/$(6)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages_start
 $(foreach lib,$(LIBS_SS),zcat -f $(lib) > $(BUILD)/$(1)/eqcheck/in/$(notdir $(lib:.gz=)) &&) true
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -60,7 +64,7 @@ $(foreach lib,$(LIBS_SS),zcat -f $(lib) > $(BUILD)/$(1)/eqcheck/in/$(notdir $(li
   echo "coarse_cells: true"; \
   echo "clock: [$(4)]"; \
   echo "constants: {scan_en: 0}"; \
-  echo "hints: ['in/stages']"; \
+  echo "hints: ['in/stages', 'in/stages_start']"; \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
   $(if $(5),echo "$(5)";) \
