@@ -134,7 +134,7 @@ $(ECO1_DIR)/spef/wmr.spef: $(ECO1_DIR)/spef.sig $(ECO1_DIR)/final.odb
 $(ECO1_DIR)/equiv.pass: LIBS_SS += $(WMR_SRAM_LIBS)
 $(ECO1_DIR)/equiv.pass: $(ECO1_DIR)/final.odb tools/drop_ports.py
 	@echo "equivalence: wmr_eco1 routed netlist against the patched RTL"
-	@$(call eco_equivalence_job,wmr_eco1,wmr,$(ECO1_DIR)/final.v,clk_core$(comma) clk_cfg,control_rule: off)
+	@$(call eco_equivalence_job,wmr_eco1,wmr,$(ECO1_DIR)/final.v,clk_core$(comma) clk_cfg,control_rule: off,wmr)
 	@touch $@
 
 wmr_eco1-gds:   $(ECO1_DIR)/final.gds
