@@ -118,10 +118,13 @@ Left out were lock, design, bench, coverage, mutants, gatesim, drc, lvs,
 levels, faults and record.
 
 The project's own proof of the routed netlist against the patched RTL
-(``make wmr_eco1-equiv``, the top's job on the ECO's folder) ended with no
-answer (exit 2) after its 1,800 s budget in both tries of the round, while
-the same job passed on the patched copy's synthesized netlist in about two
-minutes. The sign-off's equiv and rtl checks both passed on the routed
-netlist. A pattern comparison of the routed netlist with the synthesized
-one (every register, macro and tile pin and output port, 1,024 patterns)
-found differences only at the scan outputs, which the scan chains drive.
+(``make wmr_eco1-equiv``, the top's job on the ECO's folder) at first ended
+with no answer (exit 2) after its 1,800 s budget, twice, while the same job
+passed on the patched copy's synthesized netlist in about two minutes. The
+routed netlist keeps release 1.0's logic wherever the patch left it, so the
+job now also takes release 1.0's synthesis stages as hints. It then passed
+(EQUIVALENT, exit 0) in about three minutes. The sign-off's equiv and rtl
+checks had passed on the same netlist. A pattern comparison of the routed
+netlist with the synthesized one (every register, macro and tile pin and
+output port, 1,024 patterns) found differences only at the scan outputs,
+which the scan chains drive.
