@@ -128,3 +128,20 @@ checks had passed on the same netlist. A pattern comparison of the routed
 netlist with the synthesized one (every register, macro and tile pin and
 output port, 1,024 patterns) found differences only at the scan outputs,
 which the scan chains drive.
+
+A second run, ``--only lock,design,bench,levels,drc,lvs,goals`` (out folder
+build/signoff_eco/decks), had printed the lines below when this record was
+written. Its drc, levels and goals checks had not ended, and no verdict is
+claimed for them.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  bench        15 of 15 items passed, 298 s
+    PASS  lvs          7 of 7 items passed, 716 s
+
+Coverage, mutants, gatesim, faults and record were not run on the ECO, and
+no run with --record was made. The bench is release 1.0's on the patched
+copy, since no testbench patch was in place. Round 1 ran the stage with 4
+threads, so its layout is not yet the one that the pinned 8 threads give.
