@@ -1,21 +1,89 @@
 # ============================================================================
-# layout_picture.py : small floorplan and cell density picture of the top
+# layout_picture.py : small picture of the top's routed stream
 # ============================================================================
 
-# klayout -zz -r flow/wmr/layout_picture.py -rd def=IN.def -rd lefs="A.lef B.lef"
-#   -rd out=OUT.png -rd pixels=800
+# klayout -zz -r flow/wmr/layout_picture.py -rd gds=final.gds -rd top=wmr
+#   -rd lefs="SRAM.lef ..." -rd out=OUT.png -rd pixels=800
 
-import re
+import hashlib
+import os
+import struct
+import zlib
 
+import numpy
 import pya
 
-BIN = 4.0
-SHADES = ["#dfe8d2", "#b9d39a", "#8fbf62", "#5f9e35", "#3b6e1c"]
+# ----------------------------------------------------------------------------
+# Colors
+# ----------------------------------------------------------------------------
+# Each layer is blended over the one below by its share of every pixel.
+BACKGROUND   = "0b0e13"
+ACTIVE       = ("b8b0a0", 0.60, 2.2)
+SIGNAL_M6    = ("4f8cff", 1.00, 3.0)
+SIGNAL_M7    = ("40d080", 1.00, 3.0)
+STRAPS_M6_M7 = ("7080a0", 0.22, 1.0)
+GRID_M8_M9   = ("e0a040", 0.14, 1.0)
+MACRO        = ("c07830", 0.25, 1.0)
+LEVEL_STEP   = 8
+
+# Wires of 0.4 um and wider on M6 and M7 are power straps.
+STRAP_WIDTH_UM = 0.4
+
+# ----------------------------------------------------------------------------
+# Stream and raster
+# ----------------------------------------------------------------------------
+top_name = globals().get("top", "wmr")
+pixels = int(globals().get("pixels", 800))
+layout = pya.Layout()
+layout.read(gds)
+cell = layout.cell(top_name)
+if cell is None:
+    raise SystemExit(f"layout picture: no cell {top_name} in {gds}")
+
+frame = cell.bbox()
+pitch = (frame.width() + pixels - 1) // pixels
+height = (frame.height() + pitch - 1) // pitch
+image = numpy.zeros((height, pixels, 3))
+image[:] = numpy.array([int(BACKGROUND[i:i + 2], 16) for i in (0, 2, 4)]) / 255.0
 
 
-# Macro sizes from the LEF files
+def drawn(number):
+    index = layout.find_layer(number, 0)
+    if index is None:
+        raise SystemExit(f"layout picture: no layer {number}/0 in {gds}")
+    return pya.Region(cell.begin_shapes_rec(index))
+
+
+def share(region):
+    area = numpy.array(region.rasterize(frame.p1, pya.Vector(pitch, pitch), pixels, height))
+    return area / float(pitch * pitch)
+
+
+def paint(region, style):
+    color, opacity, gain = style
+    rgb = numpy.array([int(color[i:i + 2], 16) for i in (0, 2, 4)]) / 255.0
+    weight = (numpy.clip(share(region) * gain, 0.0, 1.0) * opacity)[:, :, None]
+    image[:] = image * (1.0 - weight) + rgb * weight
+
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# ASAP7 stream layers: active 11, M6 60, M7 70, M8 80, M9 90.
+paint(drawn(11), ACTIVE)
+
+strap = int(round(STRAP_WIDTH_UM / layout.dbu))
+for number, style in ((60, SIGNAL_M6), (70, SIGNAL_M7)):
+    metal = drawn(number).merged()
+    straps = metal.sized(-strap // 2).sized(strap // 2) & metal
+    paint(metal - straps, style)
+    paint(straps, STRAPS_M6_M7)
+
+for number in (80, 90):
+    paint(drawn(number).merged(), GRID_M8_M9)
+
+# The platform's SRAMs have no layout, so they are drawn from their LEF size.
 sizes = {}
-classes = {}
 for path in lefs.split():
     name = None
     for line in open(path):
@@ -24,94 +92,47 @@ for path in lefs.split():
             name = words[1]
         elif name and len(words) >= 4 and words[0] == "SIZE":
             sizes[name] = (float(words[1]), float(words[3]))
-        elif name and len(words) >= 2 and words[0] == "CLASS":
-            classes[name] = words[1]
 
-# Die, rows and placed components from the DEF
-text = open(globals()["def"]).read()
-dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [float(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-components = re.findall(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section)
+macros = pya.Region()
+for instance in cell.each_inst():
+    master = instance.cell
+    if master.name in sizes and master.bbox().empty():
+        width, depth = sizes[master.name]
+        outline = pya.Box(0, 0, int(round(width / layout.dbu)), int(round(depth / layout.dbu)))
+        macros.insert(outline.transformed(instance.trans))
+paint(macros, MACRO)
+paint(macros - macros.sized(-int(pitch * 1.2)), (MACRO[0], 0.9, 1.0))
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("wmr")
-layers = {key: layout.layer(number, 0) for number, key in enumerate(
-    ["die", "tile", "sram", "strip", "text"] + [f"shade{k}" for k in range(len(SHADES))], 1)}
+# ----------------------------------------------------------------------------
+# PNG with its source
+# ----------------------------------------------------------------------------
+levels = (numpy.clip(image[::-1], 0.0, 1.0) * 255.0 + 0.5).astype(numpy.uint8)
+levels = (levels // LEVEL_STEP) * LEVEL_STEP
+rows = b"".join(b"\x00" + levels[row].tobytes() for row in range(height))
+
+digest = hashlib.sha256()
+with open(gds, "rb") as stream:
+    for block in iter(lambda: stream.read(1 << 20), b""):
+        digest.update(block)
+source = os.path.relpath(gds) if not os.path.relpath(gds).startswith("..") else gds
+notes = {
+    "Title": f"{top_name} routed layout",
+    "Source": f"{source}, top cell {top_name}, SHA-256 {digest.hexdigest()}",
+    "Description": "Active area of the cells, M6 and M7 signal wires and straps, the M8 and M9 grid, "
+                   "and the SRAMs as outlines of their LEF size, since the platform has no layout for them. "
+                   f"{pitch * layout.dbu:.3f} um a pixel.",
+    "Software": f"flow/wmr/layout_picture.py on KLayout {pya.Application.instance().version().split()[-1]}",
+}
 
 
-def box(layer, x0, y0, x1, y1):
-    top.shapes(layers[layer]).insert(pya.DBox(x0, y0, x1, y1))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
 
-# Cell area per bin, standard cells only, fill and taps left out
-columns = int(die[2] / BIN) + 1
-rows = int(die[3] / BIN) + 1
-area = [[0.0] * columns for _ in range(rows)]
-tiles = []
-srams = []
-for name, master, x, y, orient in components:
-    x = float(x) / dbu
-    y = float(y) / dbu
-    width, height = sizes.get(master, (0.0, 0.0))
-    if orient in ("R90", "R270", "MXR90", "MYR90"):
-        width, height = height, width
-    if classes.get(master) == "BLOCK":
-        (tiles if master == "wmr_tile" else srams).append((name, master, x, y, width, height))
-        continue
-    if master.startswith(("FILLER", "TAPCELL", "DECAP")):
-        continue
-    area[int((y + height / 2) / BIN)][int((x + width / 2) / BIN)] += width * height
-
-box("die", die[0], die[1], die[2], die[3])
-for row in range(rows):
-    for column in range(columns):
-        share = area[row][column] / (BIN * BIN)
-        if share < 0.05:
-            continue
-        shade = min(len(SHADES) - 1, int(share * len(SHADES)))
-        box(f"shade{shade}", column * BIN, row * BIN, (column + 1) * BIN, (row + 1) * BIN)
-
-for name, master, x, y, width, height in tiles:
-    box("tile", x, y, x + width, y + height)
-    label = pya.DText(name.replace("u_", ""), pya.DTrans(pya.DTrans.R90, x + width / 2 + 3, y + height / 2 - 14))
-    label.size = 9
-    top.shapes(layers["text"]).insert(label)
-for name, master, x, y, width, height in srams:
-    box("sram", x, y, x + width, y + height)
-
-strip_floor = max(y + height for _, _, _, y, _, height in tiles)
-box("strip", die[0], strip_floor, die[2], die[3])
-for words, x in (("west", 8.0), ("north strip", die[2] / 2 - 25.0), ("east", die[2] - 30.0)):
-    label = pya.DText(words, pya.DTrans(x, strip_floor + 4))
-    label.size = 9
-    top.shapes(layers["text"]).insert(label)
-
-# Drawing
-view = pya.LayoutView()
-view.show_layout(layout, False)
-colors = {"die": ("#000000", "#ffffff", 1), "tile": ("#2b4f8a", "#9fb8e0", 1),
-          "sram": ("#9a5a12", "#f0b060", 1), "strip": ("#707070", "#d8d8d8", 1),
-          "text": ("#000000", "#000000", 0)}
-for k, shade in enumerate(SHADES):
-    colors[f"shade{k}"] = (shade, shade, 1)
-order = ["die"] + [f"shade{k}" for k in range(len(SHADES))] + ["strip", "sram", "tile", "text"]
-for key in order:
-    frame, fill, pattern = colors[key]
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(layers[key]).layer}/0@1"
-    properties.frame_color = int(frame[1:], 16)
-    properties.fill_color = int(fill[1:], 16)
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "1")
-view.set_config("apply-text-trans", "true")
-view.set_config("default-text-size", "9")
-view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 4, die[1] - 4, die[2] + 4, die[3] + 4))
-pixels = int(globals().get("pixels", 800))
-view.save_image(out, pixels, int(pixels * (die[3] + 8) / (die[2] + 8)))
-print(f"layout picture: {len(tiles)} tiles, {len(srams)} SRAMs, {out}")
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", pixels, height, 8, 2, 0, 0, 0))
+for key, text in notes.items():
+    png += chunk(b"tEXt", key.encode("latin-1") + b"\x00" + text.encode("latin-1"))
+png += chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b"")
+with open(out, "wb") as picture:
+    picture.write(png)
+print(f"layout picture: {out}, {pixels} x {height}, {len(png) // 1024} KB, from {notes['Source']}")

@@ -138,10 +138,10 @@ $(BUILD)/wmr/wmr.png: $(BUILD)/wmr/place.def flow/wmr/picture.tcl
 	  PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/wmr/picture.tcl > $(BUILD)/wmr/logs/picture.log 2>&1
 
-# The README's picture: floorplan, macros and cell density of the routed top
-doc/layout.png: $(BUILD)/wmr/final.def flow/wmr/layout_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/wmr/layout_picture.py -rd def=$< \
-	  -rd lefs='$(WMR_LEFS)' -rd out=$@ -rd pixels=800
+# The README's picture, drawn from the routed top's stream
+doc/layout.png: $(BUILD)/wmr/final.gds flow/wmr/layout_picture.py
+	klayout -zz -r flow/wmr/layout_picture.py -rd gds=$< -rd top=wmr \
+	  -rd lefs='$(WMR_SRAM_LEFS)' -rd out=$@ -rd pixels=800
 
 # The sign-off configuration takes the grid's feed points from this file.
 signoff/wmr.power.toml: $(BUILD)/wmr/grid.odb
