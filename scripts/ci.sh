@@ -6,28 +6,101 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 log_dir=build/ci
-mkdir -p "$log_dir"
-passed=0
-failed=0
-open=0
-failures=()
+result_dir=$log_dir/results
+rm -rf "$result_dir"
+mkdir -p "$result_dir"
+started=$SECONDS
 
-step() {
+# ----------------------------------------------------------------------------
+# Cores and memory
+# ----------------------------------------------------------------------------
+# Steps run side by side while their cores and memory fit the machine.  Each
+# step states what it holds: the flow its THREADS (tools/tools.mk), a sign-off
+# run the cores it is given with -j, and the peak memory measured in a
+# clean-clone run.
+CI_CORES=${CI_CORES:-$(nproc)}
+CI_MEMORY_GB=${CI_MEMORY_GB:-$(($(awk '/^MemTotal:/ { print int($2 / 1048576) }' /proc/meminfo) - 4))}
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+# add NAME CORES MEMORY_GB "AFTER ..." PENDING_KEY COMMAND
+# COMMAND is run by eval with $cores set.  PENDING_KEY is - for a step whose
+# failure always fails CI; for an own check it is its key in signoff/pending.
+# A step starts once every step that it comes after has ended, whatever its
+# verdict, so that each failing step still shows its own log.  The list is in
+# order of priority, longest chain first.
+order=()
+declare -A step_cores step_memory step_after step_key step_command
+add() {
     local name=$1
-    shift
-    local start=$SECONDS
-    echo "=== $name"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "    pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "    FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/    | /'
-    fi
+    order+=("$name")
+    step_cores[$name]=$(($2 < CI_CORES ? $2 : CI_CORES))
+    step_memory[$name]=$(($3 < CI_MEMORY_GB ? $3 : CI_MEMORY_GB))
+    step_after[$name]=$4
+    step_key[$name]=$5
+    step_command[$name]=$6
 }
 
+# The make steps that visit a level's stages run one after another: each
+# rewrites the stages' signature files, which another make must not read
+# half written.
+
+# Flow at full size, layout and slack of the routed levels.  An illegal
+# macro, an unconnected supply, an unrouted net, a router violation, negative
+# slack, an unconstrained endpoint or a constraint that matches nothing fails
+# here unless signoff/pending lists it.
+add tile_flow        8  3 ""                         - 'make tile-ci tile-gds tile-views'
+add top_flow         8  4 "tile_flow"                - 'make top-ci top-gds'
+add top_layout       8 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
+add tile_layout      6 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
+
+# Model and function, which need only the sources
+add tile_function    4  4 ""                         - 'signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function -j $cores'
+add top_function     3  3 ""                         - 'signoff run signoff/wmr.toml --only lock,design,bench --out build/signoff/ci_top_function -j $cores'
+add eco1_function    3  3 ""                         - 'make eco1-src && signoff run signoff/wmr_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function -j $cores'
+add model_tests      1  1 ""                         - 'python3 -m pytest -q model/tests'
+add xprop            2  1 ""                         - 'make xprop'
+
+# Own simulations of the netlists
+add scan_shift_tile  2  2 "tile_flow"                - 'make scan-shift-tile'
+add latency_tile     4  2 "tile_flow"                - 'make latency-tile'
+add scan_shift_top   2  3 "top_flow"                 - 'make scan-shift-top'
+add latency_top      4  3 "top_flow"                 - 'make latency-top'
+
+# Early sign-off and floorplan targets.  The early runs are started by make,
+# so they take every core that they can use.
+add tile_early       6  4 "top_flow"                 - 'make tile-early'
+add top_early        6  4 "tile_early"               - 'make top-early'
+add floorplan_check  1  1 "top_flow"                 - 'make floorplan-check'
+
+# Own checks across the levels.  The first makes both levels' parasitics,
+# which the second reads.
+add flat_timing      4  3 "top_flow"                 flat_timing       'make flat-timing'
+add level_skew       4  3 "flat_timing"              clock_skew_levels 'make level-skew'
+
+# Release 1.1's flow, once its own make file defines the targets
+eco1_targets="wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv"
+add eco1_flow        8  4 "top_early eco1_function"  - "make $eco1_targets"
+add eco1_layout      6 22 "eco1_flow"                - 'signoff run signoff/wmr_eco1.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_eco1_layout -j $cores'
+
+# ----------------------------------------------------------------------------
+# Release 1.1's flow steps
+# ----------------------------------------------------------------------------
+# They run only when make knows every target, and are reported as skipped
+# otherwise.
+declare -A skipped=()
+rules=$(make -pq help 2>/dev/null)
+for target in $eco1_targets; do
+    if ! grep -q "^$target:" <<<"$rules"; then
+        skipped[eco1_flow]="make has no rule for one of $eco1_targets (flow/wmr_eco1/wmr_eco1.mk)"
+        skipped[eco1_layout]="its layout comes from eco1_flow, which is skipped"
+    fi
+done
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
 # An own check whose miss stands in signoff/pending under its key is counted
 # as open, and one that passes while its row is still there fails, as the
 # sign-off command treats its own rows.
@@ -35,79 +108,126 @@ listed() {
     grep -q "^$1[[:space:]]" signoff/pending
 }
 
-own_step() {
-    local name=$1 key=$2
-    shift 2
-    local start=$SECONDS
-    echo "=== $name"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
-        if listed "$key"; then
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "    FAIL ($((SECONDS - start)) s): passes, but signoff/pending still lists $key"
+# Each step's lines are printed whole when it ends, under a lock, so that
+# steps that end together do not mix their lines.
+report() {
+    local name=$1 verdict=$2 text=$3
+    echo "$verdict" > "$result_dir/$name"
+    {
+        flock 9
+        printf '=== %s\n%s\n' "$name" "$text"
+    } 9> "$log_dir/.print"
+}
+
+run_step() {
+    local name=$1 cores=${step_cores[$1]} start=$SECONDS status verdict text
+    local log=$log_dir/$name.log pending_key=${step_key[$1]}
+    (eval "${step_command[$name]}") > "$log" 2>&1
+    status=$?
+    local seconds=$((SECONDS - start))
+    if [[ $pending_key == - ]]; then
+        if ((status == 0)); then
+            verdict=passed text="    pass ($seconds s)"
         else
-            passed=$((passed + 1))
-            echo "    pass ($((SECONDS - start)) s)"
+            verdict=failed text="    FAIL ($seconds s), last lines of $log:"$'\n'$(tail -n 25 "$log" | sed 's/^/    | /')
         fi
-    elif listed "$key"; then
-        open=$((open + 1))
-        echo "    open ($((SECONDS - start)) s), listed in signoff/pending as $key; last lines:"
-        tail -n 8 "$log_dir/$name.log" | sed 's/^/    | /'
+    elif ((status == 0)); then
+        if listed "$pending_key"; then
+            verdict=failed text="    FAIL ($seconds s): passes, but signoff/pending still lists $pending_key"
+        else
+            verdict=passed text="    pass ($seconds s)"
+        fi
+    elif listed "$pending_key"; then
+        verdict=open text="    open ($seconds s), listed in signoff/pending as $pending_key; last lines:"$'\n'$(tail -n 8 "$log" | sed 's/^/    | /')
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "    FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/    | /'
+        verdict=failed text="    FAIL ($seconds s), last lines of $log:"$'\n'$(tail -n 25 "$log" | sed 's/^/    | /')
     fi
+    report "$name" "$verdict" "$text"
 }
 
 # ----------------------------------------------------------------------------
-# Model and function
+# Schedule
 # ----------------------------------------------------------------------------
-step model_tests python3 -m pytest -q model/tests
-step tile_function signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
-step top_function signoff run signoff/wmr.toml --only lock,design,bench --out build/signoff/ci_top_function
+# Steps start in list order.  A step that is ready but does not fit holds
+# back every step below it, so that a long step is never kept waiting by
+# short ones.
+echo "ci: ${#order[@]} steps on $CI_CORES cores and $CI_MEMORY_GB GB"
+free_cores=$CI_CORES
+free_memory=$CI_MEMORY_GB
+declare -A ended=() running_step=()
+waiting=()
+for name in "${order[@]}"; do
+    if [[ -n ${skipped[$name]:-} ]]; then
+        report "$name" skipped "    skipped: ${skipped[$name]}"
+        ended[$name]=1
+    else
+        waiting+=("$name")
+    fi
+done
+
+ready() {
+    local before
+    for before in ${step_after[$1]}; do
+        [[ -n ${ended[$before]:-} ]] || return 1
+    done
+}
+
+while ((${#waiting[@]} + ${#running_step[@]})); do
+    still=()
+    blocked=
+    for name in "${waiting[@]}"; do
+        if [[ -z $blocked ]] && ready "$name"; then
+            if ((${step_cores[$name]} <= free_cores && ${step_memory[$name]} <= free_memory)); then
+                run_step "$name" &
+                running_step[$!]=$name
+                free_cores=$((free_cores - ${step_cores[$name]}))
+                free_memory=$((free_memory - ${step_memory[$name]}))
+                continue
+            fi
+            blocked=$name
+        fi
+        still+=("$name")
+    done
+    waiting=("${still[@]}")
+    ((${#running_step[@]})) || break
+    wait -n -p finished
+    name=${running_step[$finished]}
+    unset "running_step[$finished]"
+    ended[$name]=1
+    free_cores=$((free_cores + ${step_cores[$name]}))
+    free_memory=$((free_memory + ${step_memory[$name]}))
+done
+
+# A step left waiting here could never start, which fails it.
+for name in "${waiting[@]}"; do
+    report "$name" failed "    FAIL: never started, after ${step_after[$name]}"
+done
 
 # ----------------------------------------------------------------------------
-# Flow at full size
+# Summary
 # ----------------------------------------------------------------------------
-step tile_flow make tile-ci tile-gds tile-views
-step top_flow make top-ci top-gds
-
-# ----------------------------------------------------------------------------
-# Layout and slack of the routed levels
-# ----------------------------------------------------------------------------
-# An illegal macro, an unconnected supply, an unrouted net, a router violation,
-# negative slack, an unconstrained endpoint or a constraint that matches
-# nothing fails here unless signoff/pending lists it.
-step tile_layout signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout
-step top_layout signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout
-
-# ----------------------------------------------------------------------------
-# Early sign-off and floorplan targets
-# ----------------------------------------------------------------------------
-step tile_early make tile-early
-step top_early make top-early
-step floorplan_check make floorplan-check
-
-# ----------------------------------------------------------------------------
-# Own simulations of the netlists
-# ----------------------------------------------------------------------------
-step xprop make xprop
-step scan_shift_tile make scan-shift-tile
-step scan_shift_top make scan-shift-top
-
-# ----------------------------------------------------------------------------
-# Own checks across the levels
-# ----------------------------------------------------------------------------
-own_step flat_timing flat_timing make flat-timing
-own_step level_skew clock_skew_levels make level-skew
-own_step latency_tile latency_routed make latency-tile
-own_step latency_top latency_routed make latency-top
+passed=0
+failed=0
+open=0
+failures=()
+skips=()
+for name in "${order[@]}"; do
+    verdict=$(cat "$result_dir/$name" 2>/dev/null || echo failed)
+    case $verdict in
+        passed)  passed=$((passed + 1)) ;;
+        open)    open=$((open + 1)) ;;
+        skipped) skips+=("$name") ;;
+        *)       failed=$((failed + 1)); failures+=("$name") ;;
+    esac
+done
 
 echo
+if ((${#skips[@]})); then
+    echo "skipped steps: ${skips[*]}"
+fi
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed, $open open (listed in signoff/pending)"
+echo "ci: $(((SECONDS - started) / 60)) min $(((SECONDS - started) % 60)) s"
+echo "ci: $passed passed, $failed failed, $open open"
 ((failed == 0))
