@@ -53,7 +53,7 @@ add() {
 add tile_flow        8  3 ""                         - 'make tile-ci tile-gds tile-views'
 add top_flow         8  4 "tile_flow"                - 'make top-ci top-gds'
 add top_layout       8 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
-add tile_layout      6 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
+add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
 
 # Model and function, which need only the sources
 add tile_function    4  4 ""                         - 'signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function -j $cores'
@@ -148,9 +148,8 @@ run_step() {
 # ----------------------------------------------------------------------------
 # Schedule
 # ----------------------------------------------------------------------------
-# Steps start in list order.  A step that is ready but does not fit holds
-# back every step below it, so that a long step is never kept waiting by
-# short ones.
+# Ready steps start in list order, each as soon as it fits, so that the
+# steps of the longest chain take the cores that their predecessors free.
 echo "ci: ${#order[@]} steps on $CI_CORES cores and $CI_MEMORY_GB GB"
 free_cores=$CI_CORES
 free_memory=$CI_MEMORY_GB
@@ -174,19 +173,15 @@ ready() {
 
 while ((${#waiting[@]} + ${#running_step[@]})); do
     still=()
-    blocked=
     for name in "${waiting[@]}"; do
-        if [[ -z $blocked ]] && ready "$name"; then
-            if ((${step_cores[$name]} <= free_cores && ${step_memory[$name]} <= free_memory)); then
-                run_step "$name" &
-                running_step[$!]=$name
-                free_cores=$((free_cores - ${step_cores[$name]}))
-                free_memory=$((free_memory - ${step_memory[$name]}))
-                continue
-            fi
-            blocked=$name
+        if ready "$name" && ((${step_cores[$name]} <= free_cores && ${step_memory[$name]} <= free_memory)); then
+            run_step "$name" &
+            running_step[$!]=$name
+            free_cores=$((free_cores - ${step_cores[$name]}))
+            free_memory=$((free_memory - ${step_memory[$name]}))
+        else
+            still+=("$name")
         fi
-        still+=("$name")
     done
     waiting=("${still[@]}")
     ((${#running_step[@]})) || break
