@@ -1,9 +1,10 @@
 # ============================================================================
-# handoff.mk : hand-off views of both levels and their timing check
+# handoff.mk : hand-off views of every level and their checks
 # ============================================================================
 
 HANDOFF_DIR      ?= $(BUILD)/handoff
-HANDOFF_LEVELS   := wmr_tile wmr
+HANDOFF_ALL      := wmr_tile wmr wmr_eco1
+HANDOFF_LEVELS   ?= $(HANDOFF_ALL)
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := $(VIEW_CORNERS)
 HANDOFF_THREADS  := 4
@@ -30,23 +31,44 @@ $(HANDOFF_KIT_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/icg_clock_arcs.awk
 # ----------------------------------------------------------------------------
 # Inputs of each level
 # ----------------------------------------------------------------------------
+# Release 1.1 (wmr_eco1) is an ECO of the top, so its design, views and
+# constraints keep the top's name and folder.  Its views stand in a folder
+# of their own, beside release 1.0's.
+wmr_tile_HANDOFF_DESIGN  := wmr_tile
+wmr_HANDOFF_DESIGN       := wmr
+wmr_eco1_HANDOFF_DESIGN  := wmr
+
+wmr_tile_HANDOFF_SDC_DIR := flow/wmr_tile
+wmr_HANDOFF_SDC_DIR      := flow/wmr
+wmr_eco1_HANDOFF_SDC_DIR := flow/wmr
+
+wmr_tile_HANDOFF_RELEASE := release 1.0
+wmr_HANDOFF_RELEASE      := release 1.0
+wmr_eco1_HANDOFF_RELEASE := release 1.1, a functional ECO of release 1.0's routed top
+
 # The top reads the SRAMs by their typical view and the tiles by the tile's
 # hand-off Liberty of the same corner, as an integrator does.
 wmr_tile_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
 wmr_HANDOFF_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(WMR_SRAM_LEFS) $(TILE_VIEWS)/wmr_tile.lef
+wmr_eco1_HANDOFF_LEFS = $(wmr_HANDOFF_LEFS)
 
 # $(call LEVEL_handoff_macro_libs,CORNER)
 wmr_tile_handoff_macro_libs =
 wmr_handoff_macro_libs      = $(WMR_SRAM_LIBS) $(HANDOFF_DIR)/wmr_tile/wmr_tile_$(1).lib
+wmr_eco1_handoff_macro_libs = $(call wmr_handoff_macro_libs,$(1))
 
 wmr_tile_HANDOFF_MACROS =
 wmr_HANDOFF_MACROS      = the tile layout and the SRAMs as empty cells
+wmr_eco1_HANDOFF_MACROS = the tile layout of release 1.0 and the SRAMs as empty cells
+
+# $(call handoff_base,LEVEL): the hand-off folder and file name stem
+handoff_base = $(HANDOFF_DIR)/$(1)/$($(1)_HANDOFF_DESIGN)
 
 # Views from the level's own flow: stream, abstract and Liberty
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+handoff_views = $(addprefix $(call handoff_base,$(1)),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
 # Views of the hand-off extraction and the timer
-handoff_timing = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+handoff_timing = $(addprefix $(call handoff_base,$(1)),.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode)_$(corner).sdc)))
 
 # ----------------------------------------------------------------------------
@@ -56,47 +78,47 @@ handoff_timing = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v $(foreach corner,$(HAND
 # level.  Parasitics and netlist come from one extraction of the routed DEF
 # with the platform's via resistance, done as the sign-off run does it, so
 # that the check below reads what sign-off read.
-# $(call handoff_rules,LEVEL)
+# $(call handoff_rules,LEVEL,DESIGN)
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF_DIR)/$(1)/$(2).lef: $(BUILD)/$(1)/views/$(2).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views/$(2).lef
 	@mkdir -p $$(@D)
-	@test -s $(BUILD)/$(1)/views/$(1)_$$*.lib || { echo "handoff: no $(1)_$$*.lib in $(BUILD)/$(1)/views"; exit 1; }
-	cp $(BUILD)/$(1)/views/$(1)_$$*.lib $$@
+	@test -s $(BUILD)/$(1)/views/$(2)_$$*.lib || { echo "handoff: no $(2)_$$*.lib in $(BUILD)/$(1)/views"; exit 1; }
+	cp $(BUILD)/$(1)/views/$(2)_$$*.lib $$@
 
-$(BUILD)/$(1)/handoff/$(1).spef: $(BUILD)/$(1)/final.def flow/lib/handoff_spef.tcl $$($(1)_HANDOFF_LEFS)
+$(BUILD)/$(1)/handoff/$(2).spef: $(BUILD)/$(1)/final.def flow/lib/handoff_spef.tcl $$($(1)_HANDOFF_LEFS)
 	@echo "extraction: $(1) hand-off parasitics from $(BUILD)/$(1)/final.def"
-	@rm -f $$@ $(BUILD)/$(1)/handoff/$(1).v
+	@rm -f $$@ $(BUILD)/$(1)/handoff/$(2).v
 	@mkdir -p $(BUILD)/$(1)/logs
-	@HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(BUILD)/$(1)/handoff HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	@HANDOFF_DESIGN=$(2) HANDOFF_DIR=$(BUILD)/$(1)/handoff HANDOFF_DEF=$(BUILD)/$(1)/final.def \
 	  HANDOFF_LEFS='$$($(1)_HANDOFF_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  $(HANDOFF_OPENROAD) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/lib/handoff_spef.tcl \
 	  > $(BUILD)/$(1)/logs/handoff_spef.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/handoff_spef.log; exit 1; }
-	@test -s $$@ && test -s $(BUILD)/$(1)/handoff/$(1).v \
+	@test -s $$@ && test -s $(BUILD)/$(1)/handoff/$(2).v \
 	  || { echo "handoff: $(1) wrote no SPEF or netlist (log $(BUILD)/$(1)/logs/handoff_spef.log)"; exit 1; }
 
-$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff/$(1).spef
+$(BUILD)/$(1)/handoff/$(2).v: $(BUILD)/$(1)/handoff/$(2).spef
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/$(1).spef
+$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(BUILD)/$(1)/handoff/$(2).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/handoff/$(1).v
+$(HANDOFF_DIR)/$(1)/$(2).v: $(BUILD)/$(1)/handoff/$(2).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_views,$(1)) $(call handoff_timing,$(1)) scripts/handoff_manifest.py FORCE
-	@python3 scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF_DIR)/$(1) \
-	  --revision '$$(HANDOFF_REVISION)' --commit '$$(HANDOFF_COMMIT)' --database $(BUILD)/$(1)/final.odb \
-	  --macros '$$($(1)_HANDOFF_MACROS)' --output $$@ \
+	@python3 scripts/handoff_manifest.py --level $(1) --design $(2) --folder $(HANDOFF_DIR)/$(1) \
+	  --release '$$($(1)_HANDOFF_RELEASE)' --revision '$$(HANDOFF_REVISION)' --commit '$$(HANDOFF_COMMIT)' \
+	  --database $(BUILD)/$(1)/final.odb --macros '$$($(1)_HANDOFF_MACROS)' --output $$@ \
 	  $$(notdir $(call handoff_views,$(1)) $(call handoff_timing,$(1)))
 
 $(1)-handoff: $(HANDOFF_DIR)/$(1)/MANIFEST
@@ -105,29 +127,32 @@ endef
 
 # Each mode's SDC is resolved at each corner by the timer, from the
 # hand-off netlist and SPEF, and must name no file.
-# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+# $(call handoff_sdc_rule,LEVEL,DESIGN,MODE,CORNER)
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1).$(2)_$(3).sdc: flow/$(1)/$(1).$(2).sdc scripts/handoff_sdc.tcl \
-  $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call $(1)_handoff_macro_libs,$(3)) \
-  $(call handoff_cell_libs,$(3))
-	@echo "timer: $(1) $(2) constraints at $(3)"
+$(HANDOFF_DIR)/$(1)/$(2).$(3)_$(4).sdc: $($(1)_HANDOFF_SDC_DIR)/$(2).$(3).sdc scripts/handoff_sdc.tcl \
+  $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)_$(4).spef $(call $(1)_handoff_macro_libs,$(4)) \
+  $(call handoff_cell_libs,$(4))
+	@echo "timer: $(1) $(3) constraints at $(4)"
 	@mkdir -p $(BUILD)/$(1)/logs
-	@HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-	  HANDOFF_MACRO_LIBS='$(call $(1)_handoff_macro_libs,$(3))' LIBS_$(3)='$(call handoff_cell_libs,$(3))' \
+	@HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$(4) HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(2)_$(4).spef \
+	  HANDOFF_MACRO_LIBS='$(call $(1)_handoff_macro_libs,$(4))' LIBS_$(4)='$(call handoff_cell_libs,$(4))' \
 	  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
-	  > $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log 2>&1 \
-	  || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log; exit 1; }
+	  > $(BUILD)/$(1)/logs/handoff_sdc_$(3)_$(4).log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/handoff_sdc_$(3)_$(4).log; exit 1; }
 	@if grep -n -E '^\s*(source|include|read_[a-z_]+)\s|/(opt|work|var|tmp|home)/' $$@; then \
 	  echo "handoff: $$@ names a file"; rm -f $$@; exit 1; fi
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level)))\
+# Rules stand for every level, so that a run restricted by HANDOFF_LEVELS
+# still finds the tile's views that the tops read.
+$(foreach level,$(HANDOFF_ALL),$(eval $(call handoff_rules,$(level),$($(level)_HANDOFF_DESIGN)))\
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+    $(eval $(call handoff_sdc_rule,$(level),$($(level)_HANDOFF_DESIGN),$(mode),$(corner))))))
 
-# The top's constraints are resolved against the tile's hand-off views.
+# Both tops' constraints are resolved against the tile's hand-off views.
 $(HANDOFF_DIR)/wmr/MANIFEST: $(HANDOFF_DIR)/wmr_tile/MANIFEST
+$(HANDOFF_DIR)/wmr_eco1/MANIFEST: $(HANDOFF_DIR)/wmr_tile/MANIFEST
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
 	@cat $^
@@ -147,8 +172,9 @@ HANDOFF_SIGNOFF_DIR   ?= $(BUILD)/signoff
 
 # $(call handoff_session,LEVEL,VIEWS,DIR,MODE,CORNER[,SETTINGS])
 define handoff_session
-HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_FIGURES=$(3)/$(1)_$(4)_$(5).txt \
-  HANDOFF_NETLIST=$(2)/$(1).v HANDOFF_SPEF=$(2)/$(1)_$(5).spef HANDOFF_SDC=$(2)/$(1).$(4)_$(5).sdc \
+HANDOFF_LEVEL=$(1) HANDOFF_DESIGN=$($(1)_HANDOFF_DESIGN) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) \
+  HANDOFF_FIGURES=$(3)/$(1)_$(4)_$(5).txt HANDOFF_NETLIST=$(2)/$($(1)_HANDOFF_DESIGN).v \
+  HANDOFF_SPEF=$(2)/$($(1)_HANDOFF_DESIGN)_$(5).spef HANDOFF_SDC=$(2)/$($(1)_HANDOFF_DESIGN).$(4)_$(5).sdc \
   HANDOFF_MACRO_LIBS='$(call $(1)_handoff_macro_libs,$(5))' \
   LIBS_$(5)='$(call handoff_cell_libs,$(5))' $(6) \
   $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_check.tcl \
@@ -159,9 +185,14 @@ endef
 
 # $(call handoff_check,LEVEL,VIEWS,DIR,REPORT[,SETTINGS]): every session
 # runs, and the level fails when a session fails or a figure is missing or
-# off.  SETTINGS come last, so that they can replace the inputs.
+# off.  SETTINGS come last, so that they can replace the inputs.  Only the
+# level's own results are removed first, since one level's name can begin
+# another's.
+handoff_results = $(2)/$(1).txt $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(2)/$(1)_$(mode)_$(corner).txt))
+
 define handoff_check
-( status=0; mkdir -p $(3); rm -f $(3)/$(1)_*.txt; \
+( status=0; mkdir -p $(3); rm -f $(call handoff_results,$(1),$(3)); \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
     echo "handoff check: $(1) $(mode) $(corner)"; $(call handoff_session,$(1),$(2),$(3),$(mode),$(corner),$(5)))) \
   python3 scripts/handoff_compare.py --level $(1) --signoff $(4) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \

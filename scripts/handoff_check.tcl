@@ -3,6 +3,7 @@
 # ============================================================================
 
 set level  $::env(HANDOFF_LEVEL)
+set design $::env(HANDOFF_DESIGN)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set result $::env(HANDOFF_FIGURES)
@@ -30,7 +31,7 @@ foreach lib [concat $::env(LIBS_$corner) $macro_libs] {
   read_liberty $lib
 }
 read_verilog [dict get $inputs netlist]
-link_design $level
+link_design $design
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -103,6 +104,7 @@ set to_ns [expr {[sta::unit_scale time] * 1e9}]
 
 set out [open $result w]
 puts $out "level $level"
+puts $out "design $design"
 puts $out "mode $mode"
 puts $out "corner $corner"
 dict for {name path} $inputs {

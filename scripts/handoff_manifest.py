@@ -22,10 +22,10 @@ CORNERS = {"SS": "slow (SS)", "TT": "typical (TT)", "FF": "fast (FF)"}
 MODES = {"func": "functional", "shift": "scan shift"}
 
 
-def describe(name, level, macros):
+def describe(name, design, macros):
     for pattern, text in KINDS:
         match = re.search(pattern, name)
-        if not match or not name.startswith(level):
+        if not match or not name.startswith(design):
             continue
         keys = match.groups()
         mode = MODES.get(keys[0], "") if keys else ""
@@ -45,6 +45,8 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--design", required=True, help="top module, which names the views")
+    parser.add_argument("--release", required=True)
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--revision", required=True)
     parser.add_argument("--commit", required=True)
@@ -60,7 +62,7 @@ def main():
         path = args.folder / name
         if not path.is_file() or path.stat().st_size == 0:
             sys.exit(f"handoff manifest: {path} is missing or empty")
-        text = describe(name, args.level, macros)
+        text = describe(name, args.design, macros)
         if text is None:
             sys.exit(f"handoff manifest: no description for {name}")
         rows.append((name, path.stat().st_size, sha256(path), text))
@@ -71,6 +73,8 @@ def main():
     lines = [
         f"Hand-off views of {args.level}",
         "",
+        f"release    {args.release}",
+        f"design     {args.design}",
         f"revision   {args.revision}",
         f"commit     {args.commit}",
         f"database   {args.database.name} (sha256 {sha256(args.database)})",

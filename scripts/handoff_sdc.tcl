@@ -2,7 +2,7 @@
 # handoff_sdc.tcl : resolved constraints of one mode and corner
 # ============================================================================
 
-set level  $::env(HANDOFF_LEVEL)
+set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set result $::env(HANDOFF_SDC)
 
@@ -17,7 +17,7 @@ foreach lib [concat $::env(LIBS_$corner) $::env(HANDOFF_MACRO_LIBS)] {
   read_liberty $lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $level
+link_design $design
 read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
@@ -33,4 +33,4 @@ set_propagated_clock [all_clocks]
 
 file mkdir [file dirname $result]
 write_sdc -no_timestamp -digits 6 $result
-puts "handoff sdc: $level [file tail $::env(HANDOFF_MODE_SDC)] at $corner to $result"
+puts "handoff sdc: $design [file tail $::env(HANDOFF_MODE_SDC)] at $corner to $result"

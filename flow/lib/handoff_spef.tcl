@@ -2,7 +2,7 @@
 # handoff_spef.tcl : hand-off parasitics and netlist of a routed level
 # ============================================================================
 
-set level   $::env(HANDOFF_LEVEL)
+set design  $::env(HANDOFF_DESIGN)
 set out_dir $::env(HANDOFF_DIR)
 set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -51,6 +51,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 file mkdir $out_dir
-write_spef $out_dir/$level.spef
-write_verilog -remove_cells $physical $out_dir/$level.v
-puts "handoff spef: $level from $::env(HANDOFF_DEF)"
+write_spef $out_dir/$design.spef
+write_verilog -remove_cells $physical $out_dir/$design.v
+puts "handoff spef: $design from $::env(HANDOFF_DEF)"
