@@ -61,6 +61,9 @@ wmr_tile_HANDOFF_MACROS =
 wmr_HANDOFF_MACROS      = the tile layout and the SRAMs as empty cells
 wmr_eco1_HANDOFF_MACROS = the tile layout of release 1.0 and the SRAMs as empty cells
 
+# The ECO must keep every pin of the release 1.0 top.
+wmr_eco1_HANDOFF_PINS_OF := wmr
+
 # $(call handoff_base,LEVEL): the hand-off folder and file name stem
 handoff_base = $(HANDOFF_DIR)/$(1)/$($(1)_HANDOFF_DESIGN)
 
@@ -202,10 +205,45 @@ define handoff_check
   exit $$status )
 endef
 
-handoff-check: handoff $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_cell_libs,$(corner)))
+# ----------------------------------------------------------------------------
+# Pins of an ECO against its start
+# ----------------------------------------------------------------------------
+# An ECO level names the level whose abstract it must keep in
+# LEVEL_HANDOFF_PINS_OF.  Every pin (name, direction, use, layers and
+# shapes) and the macro's size and origin are compared, and any difference
+# fails.
+HANDOFF_PIN_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_HANDOFF_PINS_OF),$(level)))
+
+# $(call handoff_pins,REFERENCE_LEF,LEF,MACRO,REPORT)
+handoff_pins = python3 scripts/handoff_pins.py --reference $(1) --lef $(2) --macro $(3) --output $(4)
+
+# $(call handoff_pin_check,LEVEL)
+handoff_pin_check = $(call handoff_pins,$(call handoff_base,$($(1)_HANDOFF_PINS_OF)).lef,\
+  $(call handoff_base,$(1)).lef,$($(1)_HANDOFF_DESIGN),$(HANDOFF_CHECK_DIR)/$(1)_pins.txt)
+
+handoff_pin_lefs = $(foreach level,$(HANDOFF_PIN_LEVELS),\
+  $(call handoff_base,$(level)).lef $(call handoff_base,$($(level)_HANDOFF_PINS_OF)).lef)
+
+handoff-pins: $(handoff_pin_lefs) scripts/handoff_pins.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(foreach level,$(HANDOFF_PIN_LEVELS),$(call handoff_pin_check,$(level)) || status=1; echo;) \
+	exit $$status
+
+.PHONY: handoff-pins
+
+# ----------------------------------------------------------------------------
+# Whole hand-off check
+# ----------------------------------------------------------------------------
+# Timing of every level, then the pins of every ECO, all run before the
+# verdict.
+handoff-check: handoff $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_cell_libs,$(corner))) \
+  $(handoff_pin_lefs) scripts/handoff_pins.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level),$(HANDOFF_CHECK_DIR),\
 	  $(HANDOFF_SIGNOFF_DIR)/$(level)/report.json) || status=1; echo;) \
+	$(foreach level,$(HANDOFF_PIN_LEVELS),$(call handoff_pin_check,$(level)) || status=1; echo;) \
 	exit $$status
 
 .PHONY: handoff-check
@@ -268,3 +306,45 @@ handoff-check-selftest: $(HANDOFF_DIR)/wmr_tile/MANIFEST $(call handoff_cell_lib
 	  an unread sign-off report)
 
 .PHONY: handoff-check-selftest
+
+# ----------------------------------------------------------------------------
+# Pin comparison self-test
+# ----------------------------------------------------------------------------
+# The release 1.0 top's abstract is compared with copies of itself.  Each bad
+# copy must fail for the change put in: one pin shape moved 48 nm north, the
+# macro 0.216 um wider, and the file cut inside a pin.
+HANDOFF_PIN_TEST_DIR := $(BUILD)/checks/handoff_pins_selftest
+HANDOFF_PIN_TEST_LEF := $(call handoff_base,wmr).lef
+HANDOFF_PIN_MOVED    := vout_valid
+
+# $(call handoff_pin_test,NAME)
+handoff_pin_test = $(call handoff_pins,$(HANDOFF_PIN_TEST_LEF),$(HANDOFF_PIN_TEST_DIR)/$(1).lef,wmr,\
+  $(HANDOFF_PIN_TEST_DIR)/$(1).txt)
+
+handoff-pins-selftest: $(HANDOFF_PIN_TEST_LEF) scripts/handoff_pins.py
+	@rm -rf $(HANDOFF_PIN_TEST_DIR) && mkdir -p $(HANDOFF_PIN_TEST_DIR)
+	@cp $(HANDOFF_PIN_TEST_LEF) $(HANDOFF_PIN_TEST_DIR)/design.lef
+	@$(call handoff_pin_test,design) > $(HANDOFF_PIN_TEST_DIR)/design.out 2>&1 \
+	  && echo "ok    handoff pins same          expected pass; got pass" \
+	  || { echo "WRONG handoff pins same          expected pass"; cat $(HANDOFF_PIN_TEST_DIR)/design.out; exit 1; }
+	@awk -v pin=$(HANDOFF_PIN_MOVED) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1 } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
+	  $(HANDOFF_PIN_TEST_LEF) > $(HANDOFF_PIN_TEST_DIR)/moved.lef
+	@test "$$(diff $(HANDOFF_PIN_TEST_LEF) $(HANDOFF_PIN_TEST_DIR)/moved.lef | grep -c '^>')" = 1
+	@$(call expect_failure,handoff pins moved shape  ,$(call handoff_pin_test,moved),$(HANDOFF_PIN_TEST_DIR)/moved.out,\
+	  grep -q "fault: pin $(HANDOFF_PIN_MOVED): shapes differ" $(HANDOFF_PIN_TEST_DIR)/moved.txt,\
+	  a moved shape of $(HANDOFF_PIN_MOVED))
+	@awk '$$1 == "SIZE" && !done { $$2 = sprintf("%.3f", $$2 + 0.216); done = 1 } { print }' \
+	  $(HANDOFF_PIN_TEST_LEF) > $(HANDOFF_PIN_TEST_DIR)/size.lef
+	@test "$$(diff $(HANDOFF_PIN_TEST_LEF) $(HANDOFF_PIN_TEST_DIR)/size.lef | grep -c '^>')" = 1
+	@$(call expect_failure,handoff pins macro size   ,$(call handoff_pin_test,size),$(HANDOFF_PIN_TEST_DIR)/size.out,\
+	  grep -q "fault: macro size differs" $(HANDOFF_PIN_TEST_DIR)/size.txt,\
+	  a wider macro)
+	@awk '$$1 == "PIN" && $$2 == "$(HANDOFF_PIN_MOVED)" { cut = 1 } cut && $$1 == "RECT" { exit } { print }' \
+	  $(HANDOFF_PIN_TEST_LEF) > $(HANDOFF_PIN_TEST_DIR)/cut.lef
+	@$(call expect_failure,handoff pins cut abstract ,$(call handoff_pin_test,cut),$(HANDOFF_PIN_TEST_DIR)/cut.out,\
+	  grep -q "fault: .*cut.lef.* ends inside" $(HANDOFF_PIN_TEST_DIR)/cut.txt,\
+	  an abstract that ends inside a pin)
+
+.PHONY: handoff-pins-selftest
