@@ -44,7 +44,7 @@ wmr_eco1_HANDOFF_SDC_DIR := flow/wmr
 
 wmr_tile_HANDOFF_RELEASE := release 1.0
 wmr_HANDOFF_RELEASE      := release 1.0
-wmr_eco1_HANDOFF_RELEASE := release 1.1, a functional ECO of release 1.0's routed top
+wmr_eco1_HANDOFF_RELEASE := release 1.1, a functional ECO of the routed release 1.0 top
 
 # The top reads the SRAMs by their typical view and the tiles by the tile's
 # hand-off Liberty of the same corner, as an integrator does.
