@@ -214,11 +214,11 @@ endef
 # fails.
 HANDOFF_PIN_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_HANDOFF_PINS_OF),$(level)))
 
-# $(call handoff_pins,REFERENCE_LEF,LEF,MACRO,REPORT)
-handoff_pins = python3 scripts/handoff_pins.py --reference $(1) --lef $(2) --macro $(3) --output $(4)
+# $(call handoff_pins,LEVEL,REFERENCE_LEF,LEF,MACRO,REPORT)
+handoff_pins = python3 scripts/handoff_pins.py --level $(1) --reference $(2) --lef $(3) --macro $(4) --output $(5)
 
 # $(call handoff_pin_check,LEVEL)
-handoff_pin_check = $(call handoff_pins,$(call handoff_base,$($(1)_HANDOFF_PINS_OF)).lef,\
+handoff_pin_check = $(call handoff_pins,$(1),$(call handoff_base,$($(1)_HANDOFF_PINS_OF)).lef,\
   $(call handoff_base,$(1)).lef,$($(1)_HANDOFF_DESIGN),$(HANDOFF_CHECK_DIR)/$(1)_pins.txt)
 
 handoff_pin_lefs = $(foreach level,$(HANDOFF_PIN_LEVELS),\
@@ -318,7 +318,7 @@ HANDOFF_PIN_TEST_LEF := $(call handoff_base,wmr).lef
 HANDOFF_PIN_MOVED    := vout_valid
 
 # $(call handoff_pin_test,NAME)
-handoff_pin_test = $(call handoff_pins,$(HANDOFF_PIN_TEST_LEF),$(HANDOFF_PIN_TEST_DIR)/$(1).lef,wmr,\
+handoff_pin_test = $(call handoff_pins,$(1),$(HANDOFF_PIN_TEST_LEF),$(HANDOFF_PIN_TEST_DIR)/$(1).lef,wmr,\
   $(HANDOFF_PIN_TEST_DIR)/$(1).txt)
 
 handoff-pins-selftest: $(HANDOFF_PIN_TEST_LEF) scripts/handoff_pins.py

@@ -327,6 +327,7 @@ def main():
     parser.add_argument("--reference", required=True, type=pathlib.Path, help="abstract whose pins must be kept")
     parser.add_argument("--lef", required=True, type=pathlib.Path, help="abstract under check")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--level", required=True, help="level under check, which names the verdict")
     parser.add_argument("--output", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -358,9 +359,9 @@ def main():
     if len(faults) > SHOWN_FAULTS:
         lines.append(f"  and {len(faults) - SHOWN_FAULTS} more faults")
     if faults:
-        lines.append(f"handoff pins {args.macro}: FAIL ({len(faults)} faults)")
+        lines.append(f"handoff pins {args.level}: FAIL ({len(faults)} faults)")
     else:
-        lines.append(f"handoff pins {args.macro}: pass ({counts['pins']} pins and the macro's size unchanged)")
+        lines.append(f"handoff pins {args.level}: pass ({counts['pins']} pins and the macro's size unchanged)")
 
     text = "\n".join(lines) + "\n"
     args.output.parent.mkdir(parents=True, exist_ok=True)
