@@ -167,7 +167,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
 # ----------------------------------------------------------------------------
 # Each level is timed from its hand-off views alone, in a new timer session
 # for each mode and corner, and its worst setup and hold slack must lie
-# within 1 ps of the sign-off run's figures.
+# within 1 ps of the sign-off run's figures.  That run must have judged the
+# routed DEF that the views come from, by its hash in the report.
 HANDOFF_CHECK_DIR     ?= $(BUILD)/checks/handoff
 HANDOFF_CHECK_CORNERS := SS FF
 HANDOFF_TOLERANCE_PS  := 1
@@ -198,8 +199,8 @@ define handoff_check
 ( status=0; mkdir -p $(3); rm -f $(call handoff_results,$(1),$(3)); \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
     echo "handoff check: $(1) $(mode) $(corner)"; $(call handoff_session,$(1),$(2),$(3),$(mode),$(corner),$(5)))) \
-  python3 scripts/handoff_compare.py --level $(1) --signoff $(4) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-    --output $(3)/$(1).txt \
+  python3 scripts/handoff_compare.py --level $(1) --signoff $(4) --layout $(BUILD)/$(1)/final.def \
+    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --output $(3)/$(1).txt \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(3)/$(1)_$(mode)_$(corner).txt)) \
     || status=1; \
   exit $$status )
@@ -254,7 +255,8 @@ handoff-check: handoff $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_
 # The check runs on the tile's functional mode at SS, on its hand-off views
 # and on cases made from them.  Each bad case must fail for the reason put
 # in: a clock 10 ps short, a SPEF cut after 2,000 nets, a missing SPEF, a
-# sign-off report without the figure and one cut short.
+# sign-off report without the figure, one cut short and one of another
+# layout.
 HANDOFF_TEST_DIR    := $(BUILD)/checks/handoff_selftest
 HANDOFF_TEST_VIEWS  := $(HANDOFF_DIR)/wmr_tile
 HANDOFF_TEST_REPORT := $(HANDOFF_SIGNOFF_DIR)/wmr_tile/report.json
@@ -304,6 +306,13 @@ handoff-check-selftest: $(HANDOFF_DIR)/wmr_tile/MANIFEST $(call handoff_cell_lib
 	  $(HANDOFF_TEST_DIR)/unparsed.out,\
 	  grep -q "fault: sign-off report .* unread" $(HANDOFF_TEST_DIR)/unparsed/wmr_tile.txt,\
 	  an unread sign-off report)
+	@$(call handoff_case,layout) && python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"]["build/wmr_tile/final.def"] = "0" * 64; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(HANDOFF_TEST_REPORT) $(HANDOFF_TEST_DIR)/layout/report.json
+	@$(call expect_failure,handoff other layout      ,$(call handoff_test,layout,$(HANDOFF_TEST_DIR)/layout/report.json),\
+	  $(HANDOFF_TEST_DIR)/layout.out,\
+	  grep -q "fault: sign-off judged another layout" $(HANDOFF_TEST_DIR)/layout/wmr_tile.txt,\
+	  a sign-off report of another layout)
 
 .PHONY: handoff-check-selftest
 

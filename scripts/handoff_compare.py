@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import json
 import pathlib
 import re
@@ -32,10 +33,28 @@ def read_figures(path):
     return values, None
 
 
+def layout_fault(report, level, layout):
+    """Why the sign-off run did not judge this layout, or None."""
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict):
+        return "sign-off report lists no inputs"
+    keys = [key for key in inputs if key == f"{level}/final.def" or key.endswith(f"/{level}/final.def")]
+    if len(keys) != 1:
+        return f"sign-off report names {len(keys)} layouts of {level}"
+    try:
+        digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    except OSError as error:
+        return f"layout {layout} unread ({type(error).__name__})"
+    if inputs[keys[0]] != digest:
+        return f"sign-off judged another layout ({keys[0]} sha256 {inputs[keys[0]][:12]}, {layout} {digest[:12]})"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--signoff", required=True, type=pathlib.Path, help="sign-off report.json")
+    parser.add_argument("--layout", type=pathlib.Path, help="routed DEF that the views were written from")
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--output", required=True, type=pathlib.Path)
     parser.add_argument("figures", nargs="+", type=pathlib.Path)
@@ -53,6 +72,11 @@ def main():
             raise TypeError("figures is not a table")
     except (OSError, ValueError, KeyError, TypeError) as error:
         failures.append(f"sign-off report {args.signoff} unread ({type(error).__name__}: {error})")
+    else:
+        if args.layout:
+            reason = layout_fault(report, args.level, args.layout)
+            if reason:
+                failures.append(reason)
 
     # Hand-off figures, one session each
     rows = []
