@@ -80,7 +80,7 @@ $(BUILD)/wmr/place.def: $(BUILD)/wmr/place.odb
 # $(call wmr_stage,STAGE,PREVIOUS)
 define wmr_stage
 $(BUILD)/wmr/$(1).sig: $(BUILD)/wmr/$(2).odb FORCE
-	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl flow/wmr/clock_report.tcl $(wildcard tools/hooks/*.tcl) \
+	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl flow/wmr/clock_report.tcl tools/hooks/clock_balance.tcl tools/hooks/routed_repair.tcl \
 	  $(TILE_VIEWS)/wmr_tile_SS.lib $(TILE_VIEWS)/wmr_tile_FF.lib)
 
 $(BUILD)/wmr/$(1).odb: $(BUILD)/wmr/$(1).sig
