@@ -1,5 +1,5 @@
 # Malindi-WMR release 1.1: window invert as an ECO on the release 1.0 top
-include = ["signoff/wmr.limits.toml", "signoff/wmr.power.toml", "signoff/wmr_eco1.frozen.toml"]
+include = ["signoff/wmr.limits.toml", "signoff/wmr.power.toml", "signoff/wmr_eco1.frozen.toml", "signoff/wmr_eco1.faults.toml"]
 design = "designs/wmr_eco1.json"
 
 # The tile is release 1.0's, with its own views.
