@@ -79,24 +79,12 @@ add floorplan_check  1  1 "top_flow"                 - 'make floorplan-check'
 add flat_timing      4  3 "top_flow"                 flat_timing       'make flat-timing'
 add level_skew       4  3 "flat_timing"              clock_skew_levels 'make level-skew'
 
-# Release 1.1's flow, once its own make file defines the targets
-eco1_targets="wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv"
-add eco1_flow        8  4 "top_early eco1_function"  - "make $eco1_targets"
-add eco1_layout      6 22 "eco1_flow"                - 'signoff run signoff/wmr_eco1.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_eco1_layout -j $cores'
+# Release 1.1's ECO stage on the routed top, with its equivalence proof.  The
+# ECO's whole sign-off, layout checks included, runs in make signoff: a layout
+# run here would follow the ECO stage and end past CI's 30 minutes.
+add eco1_flow        8  4 "top_early eco1_function"  - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
 
-# ----------------------------------------------------------------------------
-# Release 1.1's flow steps
-# ----------------------------------------------------------------------------
-# They run only when make knows every target, and are reported as skipped
-# otherwise.
 declare -A skipped=()
-rules=$(make -pq help 2>/dev/null)
-for target in $eco1_targets; do
-    if ! grep -q "^$target:" <<<"$rules"; then
-        skipped[eco1_flow]="make has no rule for one of $eco1_targets (flow/wmr_eco1/wmr_eco1.mk)"
-        skipped[eco1_layout]="its layout comes from eco1_flow, which is skipped"
-    fi
-done
 
 # ----------------------------------------------------------------------------
 # Verdicts
