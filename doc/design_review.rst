@@ -204,3 +204,78 @@ and S10) gave rows F-1 to F-4, in the same form as section 1.
      - The hand-off SDCs are written by the timer from the routed design, one
        for each mode and corner, with the figures resolved, and name no file.
      - make handoff-check, within 1 ps of the sign-off runs
+
+3. Release 1.1 review and findings from reading release 1.0
+================================================================================
+
+The plan of release 1.1, a window invert added as a functional ECO on the
+routed top of release 1.0, was reviewed by working cases through the
+scheduler, the tiles' spine handling, the falloff and the output stages. It
+gave rows E-1 to E-3. Reading release 1.0's records and checks gave rows V-1
+to V-3. Both are listed in the following table, in the same form as section
+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The invert was to be sent once, with the first line prepared from a
+       new table. A start of frame 250 cycles into the last line abandons
+       line 0's preparation before its loads, so the beat is never sent and
+       the frame is drawn with the new enables and the old invert.
+     - medium
+     - The scheduler keeps the active INVERT with the table settings and
+       sends a settings beat with the loads of every prepared line. A line
+       is never prepared before its beat has left.
+     - invert (early start of frame during line 0's preparation after an
+       INVERT change), sched unit testbench (one beat per prepared line)
+   * - E-2
+     - "4095 minus alpha for an enabled window" gives 4095 on every off
+       line, so lines past a shortened frame height would be fully keyed.
+     - medium
+     - Inversion only where the lane is active (valid, enabled in the line's
+       settings, line on). Every off line gives 0 for every window.
+     - frames (extra lines, early start of frame, an unprepared line),
+       reset_core (the lines after a core reset), invert (window 3 over off
+       lines), model tests
+   * - E-3
+     - The lane output register ``alpha`` has no stage name, so the stage
+       slack check skipped it, and an inversion placed there would not have
+       been judged.
+     - medium
+     - Inversion in the output alignment stage s50 of the video output,
+       gated by each lane's active bit at stage 49. The stage slack check
+       judges or fails every register of the evaluator, chain and falloff
+       units (V-2).
+     - stage slack on the ECO layout, and the check's self-test case of a
+       falloff register without a stage
+   * - V-1
+     - The README named release 1.0 by a tag ``v1.0`` that the repository
+       as it landed does not hold.
+     - low
+     - The README's release table names each release by its revision, with
+       what changed and its sign-off runs.
+     - README, section 1
+   * - V-2
+     - The stage slack check passed over registers of the evaluator, chain
+       and falloff units that have no ``sN_`` name (the 48 ``alpha``
+       registers of the falloff lanes among them) without reporting them.
+     - medium
+     - Such registers take their stage from a rule of the pipeline, or the
+       check fails and names them. Release 1.0's corrected figure is 0 of 64
+       stages below 35 ps (flat check), with no stage missing.
+     - stage slack and flat timing self-tests (a falloff register without a
+       stage), make signoff on both tops
+   * - V-3
+     - The README's picture was a floorplan and cell density sketch with
+       the tiles drawn as boxes.
+     - low
+     - The picture is drawn from the routed GDS of the released top, with
+       the tiles' own layout, cells and the upper metal.
+     - make wmr-readme-picture
