@@ -252,8 +252,8 @@ ci-flow: $(foreach level,$(LEVELS),$(level)-place $(level)-early)
 ci:
 	bash scripts/ci.sh
 
-# Both levels from the RTL to GDS, the whole sign-off of each and the own
-# checks.  The sign-off command's verdicts stand in build/signoff/.
+# Both levels of release 1.0 from the RTL to GDS, release 1.1's ECO from
+# release 1.0's routed top, the whole sign-off of each and the own checks.  The sign-off command's verdicts stand in build/signoff/.
 signoff:
 	bash scripts/signoff.sh
 
@@ -262,6 +262,7 @@ signoff:
 release:
 	signoff run signoff/wmr_tile.toml --release --out $(BUILD)/signoff/release/wmr_tile
 	signoff run signoff/wmr.toml --release --out $(BUILD)/signoff/release/wmr
+	signoff run signoff/wmr_eco1.toml --release --out $(BUILD)/signoff/release/wmr_eco1
 
 .PHONY: wmr_tile-ci ci signoff release
 
@@ -273,10 +274,11 @@ help:
 	@echo "make tile-STAGE, STAGE one of cts grt route final picture gds views equiv"
 	@echo "make tile-ci       the tile through detailed routing, with the proof of its routed netlist"
 	@echo "make ci-flow       every level through placement and the early sign-off run"
-	@echo "make signoff       both levels to GDS, the whole sign-off of each and the own checks"
-	@echo "make release       the release runs of both levels, after make signoff"
+	@echo "make signoff       both levels and the ECO to GDS, the whole sign-off of each and the own checks"
+	@echo "make release       the release runs of both levels and the ECO, after make signoff"
+	@echo "make eco1-src      release 1.1's patched copy of the sources (wmr_eco1-final: the ECO stage)"
 	@echo "make tile-spef     parasitics of a routed level for the hand-off (also top-spef)"
-	@echo "make handoff       hand-off views of both levels in BUILD/handoff (handoff-check, handoff-check-selftest)"
+	@echo "make handoff       hand-off views of both levels and the ECO in BUILD/handoff (handoff-check, handoff-pins)"
 	@echo "make flat-timing   setup at SS and hold at FF across both levels, with stage slack"
 	@echo "make level-skew    clock skew across tile and top registers"
 	@echo "make latency-tile  video latency on a routed netlist by simulation (also latency-top)"
