@@ -253,7 +253,8 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels of release 1.0 from the RTL to GDS, release 1.1's ECO from
-# release 1.0's routed top, the whole sign-off of each and the own checks.  The sign-off command's verdicts stand in build/signoff/.
+# release 1.0's routed top, the whole sign-off of each and the own checks.
+# The sign-off command's verdicts stand in build/signoff/.
 signoff:
 	bash scripts/signoff.sh
 
