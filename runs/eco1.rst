@@ -145,3 +145,57 @@ Coverage, mutants, gatesim, faults and record were not run on the ECO, and
 no run with --record was made. The bench is release 1.0's on the patched
 copy, since no testbench patch was in place. Round 1 ran the stage with 4
 threads, so its layout is not yet the one that the pinned 8 threads give.
+
+2. Round 1 at the pinned thread count, and its whole sign-off
+================================================================================
+
+The ECO stage was run again in the project's build at revision 88c6b88,
+with 8 threads, from the release 1.0 top of ``make signoff`` (S26). The patch
+report, the frozen table and the figures came out equal to round 1's: 123
+changed endpoints, 26 new registers, 388 cells added, 186 removed, none moved
+and 871 nets with a changed pin. The equivalence proof of the routed netlist
+against the patched RTL passed (EQUIVALENT, exit 0).
+
+The whole sign-off S27 (``signoff run signoff/wmr_eco1.toml --record``)
+gave SIGNOFF PASS in both modes, with 31 checks passed and its figures
+written to runs/signoff.csv. Its main lines are quoted below::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        11 of 11 items passed
+    SIGNOFF PASS wmr_eco1: 31 passed; not applicable: antenna, faults, record
+
+The own checks of release 1.0 were run on the same ECO layout with
+``TOP_LEVEL=wmr_eco1`` and all passed, as listed in the following table.
+
+==============================  ==========================  ======================
+Check                           Release 1.0 (S26's build)   ECO (S27's build)
+==============================  ==========================  ======================
+Setup at SS, sign-off           +22.5 ps                    +22.5 ps
+Hold at FF, sign-off            +9.5 ps                     +9.5 ps
+Cells added, removed, moved     --                          388, 186, 0
+Nets rerouted (sign-off)        --                          1,900 (goal 2,000)
+Flat setup SS, hold FF          +16.4 ps, +10.2 ps          +8.7 ps, +10.2 ps
+Stages below 35 ps (flat)       0 of 64                     0 of 64
+Stage s50 (level check)         --                          197.2 ps
+Level skew SS                   104.4 ps                    104.4 ps
+SLVT share                      11.5%                       11.5%
+Utilization (routed)            62.0%                       62.2%
+Longest top chain               471 flops                   471 flops
+Scan shift                      157 chains                  157 chains
+Latency, routed netlist         51 cycles                   51 cycles
+Four-state simulation           pass                        pass
+Drop, worst rail (estimate)     1.822%                      1.822%
+Mutants caught                  29 of 30, 15 of 20          29 of 30, 15 of 20
+==============================  ==========================  ======================
+
+The flat setup figure reads the router's SPEF, which leaves out the cut
+layers' resistance, so it lies below the sign-off figure. On the ECO its
+worst path is a register port path in ``u_regs`` whose start nets gained the
+ECO's new loads (8.7 ps against 16.4 ps), still met. The rerouted-net
+count of sign-off includes the start's nets that the router moved aside,
+which the stage does not count. One wire ring on
+``scan_en_west_tree_0_237_net`` (M2) stays, as in round 1, and the sign-off
+routing check passed with it.

@@ -136,6 +136,13 @@ S23  wmr_tile, run    PASS       none (release run on S21's build; faults 5 of
      13                             5)
 S24  wmr, run 16      PASS       none (release run on S22's build; faults 9 of
                                  9)
+S25  wmr_tile, run    PASS       none (make signoff of release 1.0 at 65b926d
+     13                             from an empty build folder on a new machine;
+                                 record 18 of 18)
+S26  wmr, run 16      PASS       none (the same make signoff, on S25's GDS;
+                                 record 21 of 21)
+S27  wmr_eco1, ECO    PASS       none (release 1.1, recording run on the ECO
+     round 1                        of main's build at 88c6b88; 31 checks)
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -169,6 +176,18 @@ v1.0 (revision f93f918), from a new clone and an empty build folder: every
 step passed again, the sign-off figures of S21 and S22 equal those of S17
 and S18 line for line, and S23 and S24 passed with every fault planted.
 
+Runs S25 and S26 are ``make signoff`` of release 1.0 from an empty build
+folder on a new machine, started at revision 65b926d. The flow rebuilt both
+levels with the figures of runs 13 and 16, and both sign-off figures lines
+equal those of S17 and S18. The runs shared the machine with other work, so
+S25 took 942 s and S26 4,751 s. The own checks of the same run used the
+stage slack check as corrected for finding V-2 (design review, section 3),
+which judges every register of the evaluator, chain and falloff pipelines:
+0 of 64 stages lie below 35 ps in the flat check, the worst being the chain
+stage s10 at 47.5 ps, where the check before the correction judged 35
+stages. Every other own check and the hand-off check gave release 1.0's
+figures.
+
 3. Records
 ================================================================================
 
@@ -186,3 +205,5 @@ The runs that decided something have a record each:
 * fixed_outline.rst: both levels on the fixed outline, the scan enable
   timed in the shift mode and the port hold margin (runs 13 to 16, S11
   onwards).
+* eco1.rst: release 1.1's ECO on release 1.0's routed top, its rounds and
+  its sign-off (S27 onwards).

@@ -18,6 +18,25 @@ wmr,setup_slack_ns,0.022546
 wmr,synth_cells,40964
 wmr,timed_endpoints,72073
 wmr,wire_length_um,282770
+wmr_eco1,bench_latency_cycles,51
+wmr_eco1,bench_pixel_rate_mpps,1485.9
+wmr_eco1,bench_video_end_ns,43781
+wmr_eco1,bench_video_start_ns,33445
+wmr_eco1,cell_area_um2,8867.1
+wmr_eco1,core_area_um2,103575
+wmr_eco1,die_area_um2,108528
+wmr_eco1,die_aspect_ratio,2.1149
+wmr_eco1,excepted_endpoints,340
+wmr_eco1,exceptions,17
+wmr_eco1,hold_slack_ns,0.009474
+wmr_eco1,latency_spread_cycles,0
+wmr_eco1,max_delays_ns,0.673
+wmr_eco1,period_ns,0.673
+wmr_eco1,power_mw,139.738
+wmr_eco1,setup_slack_ns,0.022546
+wmr_eco1,synth_cells,41464
+wmr_eco1,timed_endpoints,72203
+wmr_eco1,wire_length_um,289274
 wmr_tile,bench_latency_cycles,51
 wmr_tile,bench_pixel_rate_mpps,1485.9
 wmr_tile,bench_video_end_ns,43781
