@@ -70,7 +70,7 @@ add latency_top      4  3 "top_flow"                 - 'make latency-top'
 
 # Early sign-off and floorplan targets.  The early runs are started by make,
 # so they take every core that they can use.
-add tile_early       6  4 "top_flow"                 - 'make tile-early'
+add tile_early       6  4 "eco1_flow"                - 'make tile-early'
 add top_early        6  4 "tile_early"               - 'make top-early'
 add floorplan_check  1  1 "top_flow"                 - 'make floorplan-check'
 
@@ -82,7 +82,11 @@ add level_skew       4  3 "flat_timing"              clock_skew_levels 'make lev
 # Release 1.1's ECO stage on the routed top, with its equivalence proof.  The
 # ECO's whole sign-off, layout checks included, runs in make signoff: a layout
 # run here would follow the ECO stage and end past CI's 30 minutes.
-add eco1_flow        8  4 "top_early eco1_function"  - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
+# It follows the checks across levels, whose make visits the top's stages
+# too, and states three cores, so that it starts beside the two layout runs:
+# its router session is short and its proof runs on one core for most of its
+# time.
+add eco1_flow        3  4 "level_skew eco1_function" - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
 
 declare -A skipped=()
 
