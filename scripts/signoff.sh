@@ -56,10 +56,12 @@ group "tile_signoff signoff run signoff/wmr_tile.toml" \
       "top_build make top-gds top-views top-equiv top-spef eco1-src wmr_eco1-gds wmr_eco1-views wmr_eco1-equiv wmr_eco1-spef"
 
 # ----------------------------------------------------------------------------
-# Release 1.0's top and release 1.1's ECO
+# Release 1.0's top, then release 1.1's ECO
 # ----------------------------------------------------------------------------
-group "top_signoff signoff run signoff/wmr.toml" \
-      "eco_signoff signoff run signoff/wmr_eco1.toml"
+# One top-level run at a time: two side by side, with other work on the
+# machine, ran out of memory in their mutant checks.
+step top_signoff signoff run signoff/wmr.toml
+step eco_signoff signoff run signoff/wmr_eco1.toml
 
 # ----------------------------------------------------------------------------
 # Own checks of both tops
