@@ -143,6 +143,17 @@ S26  wmr, run 16      PASS       none (the same make signoff, on S25's GDS;
                                  record 21 of 21)
 S27  wmr_eco1, ECO    PASS       none (release 1.1, recording run on the ECO
      round 1                        of main's build at 88c6b88; 31 checks)
+S28  wmr_tile, run    PASS       none (make signoff of both releases at 88c6b88
+     13                             from an empty build folder)
+S29  wmr, run 16      FAIL       mutants only: the machine ran out of memory
+                                 and killed its Yosys (29 checks passed)
+S30  wmr_eco1, ECO    stopped    killed by the same lack of memory after 8
+     round 1                        checks had passed (mutants as in S29)
+S31  wmr_eco1         stopped    release run on S27's build, killed by the same
+                                 lack of memory
+S32  wmr_eco1, ECO    running    not finished when this table was written
+     round 1
+S33  wmr_eco1         running    not finished when this table was written
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -187,6 +198,25 @@ which judges every register of the evaluator, chain and falloff pipelines:
 stage s10 at 47.5 ps, where the check before the correction judged 35
 stages. Every other own check and the hand-off check gave release 1.0's
 figures.
+
+Runs S28 to S30 are ``make signoff`` of both releases together at revision
+88c6b88, in a new clone with an empty build folder, which took 103 minutes.
+The flow rebuilt release 1.0's levels and the ECO with DEFs equal byte for
+byte to those of S25, S26 and S27, and the ECO's frozen table equal to the
+committed one. The tile passed (S28). The top's run S29 passed 29 checks and
+failed only its mutant check, and the ECO's run S30 was ended after 8
+checks: both were started side by side while the release run S31 of the
+ECO and other work ran on the machine, which ran out of memory and killed
+their Yosys and the ECO's run itself (``Out of memory: Killed process`` in
+the kernel log, ``Yosys cannot read the RTL`` in the mutant check). Every
+own check of both tops passed in the same run, and the hand-off check passed
+for the tile and for release 1.0's top (16 figures within 1 ps) and for
+release 1.1's LEF pins (530 pins and the size unchanged). Release 1.1's
+hand-off timing failed for want of the killed run's figures, although its
+views gave S27's (setup +22.5 ps, hold +9.5 ps). ``make signoff`` now runs
+the two tops' sign-off one after the other. S32 is the ECO's sign-off run
+again in that clone, and S33 the ECO's release run again in the project's
+build.
 
 3. Records
 ================================================================================
