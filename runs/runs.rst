@@ -142,7 +142,7 @@ S25  wmr_tile, run    PASS       none (make signoff of release 1.0 at 65b926d
 S26  wmr, run 16      PASS       none (the same make signoff, on S25's GDS;
                                  record 21 of 21)
 S27  wmr_eco1, ECO    PASS       none (release 1.1, recording run on the ECO
-     round 1                        of main's build at 88c6b88; 31 checks)
+     round 1                        project's build at 88c6b88; 31 checks)
 S28  wmr_tile, run    PASS       none (make signoff of both releases at 88c6b88
      13                             from an empty build folder)
 S29  wmr, run 16      FAIL       mutants only: the machine ran out of memory
