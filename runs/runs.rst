@@ -137,7 +137,7 @@ S23  wmr_tile, run    PASS       none (release run on S21's build; faults 5 of
 S24  wmr, run 16      PASS       none (release run on S22's build; faults 9 of
                                  9)
 S25  wmr_tile, run    PASS       none (make signoff of release 1.0 at 65b926d
-     13                             from an empty build folder on a new machine;
+     13                          from an empty build folder on a new machine;
                                  record 18 of 18)
 S26  wmr, run 16      PASS       none (the same make signoff, on S25's GDS;
                                  record 21 of 21)
