@@ -151,9 +151,11 @@ S30  wmr_eco1, ECO    stopped    killed by the same lack of memory after 8
      round 1                        checks had passed (mutants as in S29)
 S31  wmr_eco1         stopped    release run on S27's build, killed by the same
                                  lack of memory
-S32  wmr_eco1, ECO    running    not finished when this table was written
-     round 1
-S33  wmr_eco1         running    not finished when this table was written
+S32  wmr_eco1, ECO    open       27 checks passed, none failed, when it was
+     round 1                        ended at the stop (mutants, drc, ir running)
+S33  wmr_eco1         open       release run: 26 checks passed, none failed,
+                                 when it was ended at the stop (faults not yet
+                                 planted)
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
