@@ -199,3 +199,25 @@ count of sign-off includes the start's nets that the router moved aside,
 which the stage does not count. One wire ring on
 ``scan_en_west_tree_0_237_net`` (M2) stays, as in round 1, and the sign-off
 routing check passed with it.
+
+3. Round 1 rebuilt by make signoff, and the release run
+================================================================================
+
+``make signoff`` at revision 9a1b265, in a new clone with an empty build
+folder, rebuilt release 1.0 and then the ECO stage from release 1.0's routed
+top. The ECO's DEF and its generated frozen table came out equal byte for
+byte to those of S27, and the sign-off S36, run after the top's S35, gave
+SIGNOFF PASS in both modes with 32 checks: S27's figures (setup +22.5 ps
+at SS, hold +9.5 ps at FF, 388 cells added, 186 removed, none moved, 1,900
+nets rerouted, mutants 29 of 30 and 15 of 20), and a record check that
+compared 21 of 21 items with S27's row. Every own check of release 1.0
+passed again on the ECO layout in the same run, with the figures of the
+table in section 2 (flat setup +8.7 ps at SS and hold +10.2 ps at FF, 0
+of 64 stages below 35 ps, skew 104.4 ps, SLVT 11.5%, 157 chains shifted,
+longest 486 with the tile, latency 51 cycles, four-state simulation
+passed).
+
+The release run S37 (``signoff run signoff/wmr_eco1.toml --release``), in
+the project's build of S27, passed 33 checks, among them the 9 faults of
+the ECO's own checks, each failing its check when planted, and the record
+check against S27's row.

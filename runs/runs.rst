@@ -156,6 +156,14 @@ S32  wmr_eco1, ECO    open       27 checks passed, none failed, when it was
 S33  wmr_eco1         open       release run: 26 checks passed, none failed,
                                  when it was ended at the stop (faults not yet
                                  planted)
+S34  wmr_tile, run    PASS       none (make signoff of both releases at 9a1b265
+     13                             from an empty build folder; record 18 of 18)
+S35  wmr, run 16      PASS       none (the same make signoff, on S34's GDS;
+                                 record 21 of 21)
+S36  wmr_eco1, ECO    PASS       none (the same make signoff, after S35, on
+     round 1                        the ECO rebuilt there; record 21 of 21)
+S37  wmr_eco1         PASS       none (release run on S27's build at 9a1b265;
+                                 faults 9 of 9, record 21 of 21)
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -219,6 +227,22 @@ views gave S27's (setup +22.5 ps, hold +9.5 ps). ``make signoff`` now runs
 the two tops' sign-off one after the other. S32 is the ECO's sign-off run
 again in that clone, and S33 the ECO's release run again in the project's
 build.
+
+Runs S34 to S36 are ``make signoff`` of both releases at revision 9a1b265,
+whose build inputs are those of 88c6b88, in a new clone with an empty build
+folder, with the two tops signed off one after the other. Every step passed
+in 157 minutes. The DEFs of the tile, the top and the ECO, and the ECO's
+frozen table, came out equal byte for byte to those of S25 to S27. The tile
+(S34, 28 checks) and the top (S35, 30 checks) gave the figures of S17 and
+S18 again, with their record checks passing 18 of 18 and 21 of 21. The
+ECO (S36, 32 checks) gave S27's figures, and its record check compared 21
+of 21 items with S27's row. The own checks of both tops and the hand-off
+check followed on the same build. S37 is the ECO's release run, started
+beside that ``make signoff`` in the project's build (S27's, at revision
+9a1b265): it passed 33 checks in 89 minutes, its 9 planted faults among
+them. S32 and S33 are superseded by S36 and S37. The machine's memory
+peaked at 40 of 47 GB while S37 and the tile's sign-off ran beside the
+top's build.
 
 3. Records
 ================================================================================

@@ -221,3 +221,42 @@ S18's items::
     PASS  faults       9 of 9 items passed, 800 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS wmr: 31 passed; not applicable: frozen, antenna, rebuilt
+
+7. Both releases, make signoff S34 to S36 and release run S37 (at 9a1b265)
+================================================================================
+
+The main verdict lines of the tile (S34), the top (S35) and the ECO (S36)
+from one ``make signoff`` in an empty build folder, with the run times
+left out::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS wmr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  rebuilt      1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        11 of 11 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS wmr_eco1: 32 passed; not applicable: antenna, faults
+
+S36's items::
+
+    setup/func/SS: 0.022546 ns (at least 0), u_flatten.u_segment.u_divider_x.checking$_SDFFE_PP0P_/QN to u_flatten.u_segment.u_divider_x.remainder[27]$_DFFE_PP_/D
+    hold/func/FF: 0.009474 ns (at least 0), u_sched.request_address[1][1]$_DFF_P_/QN to u_sched.g_bank[1].g_word[1].u_sram.u_macro/addr_in[1]
+    drop/VSS: 1.8219 % (at most 2.5), 12.8 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
+    cells_added: 388 (at most 450)
+    cells_removed: 186 (at most 250)
+    cells_moved: 0 (at most 0)
+    nets_rerouted: 1900 (at most 2000)
+    mutants/all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    mutants/control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The ECO's release run S37 (``signoff run signoff/wmr_eco1.toml
+--release``)::
+
+    PASS  faults       9 of 9 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS wmr_eco1: 33 passed; not applicable: antenna
