@@ -140,8 +140,10 @@ $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place:     $(BUILD)/$(1)/place.odb
 
+# EARLY_JOBS, when set, is the cores that the early run may use; unset, the
+# sign-off command chooses.
 $(1)-early: $(BUILD)/$(1)/place.odb
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-early
 endef

@@ -52,7 +52,32 @@ add() {
 # here unless signoff/pending lists it.
 add tile_flow        8  3 ""                         - 'make tile-ci tile-gds tile-views'
 add top_flow         8  4 "tile_flow"                - 'make top-ci top-gds'
-add top_layout       8 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
+
+# The make steps after the top's flow form one chain, each after the one
+# before, since each make visits stages that the one before visits.  The
+# chain holds at most four cores, beside the two layout runs (7 and 4
+# cores), and is listed ahead of them, so that it starts as soon as the top's
+# flow ends.  Listed after them, with 6 cores stated for the early runs, its
+# steps waited for cores until the layout runs ended, and a clean-clone run
+# took 31 minutes.
+
+# Own checks across the levels.  The first makes both levels' parasitics,
+# which the second reads.
+add flat_timing      4  3 "top_flow"                 flat_timing       'make flat-timing'
+add level_skew       4  3 "flat_timing"              clock_skew_levels 'make level-skew'
+
+# Release 1.1's ECO stage on the routed top, with its equivalence proof.  The
+# ECO's whole sign-off, layout checks included, runs in make signoff: a layout
+# run here would follow the ECO stage and end past CI's 30 minutes.  Its
+# router session is short and its proof runs on one core for most of its
+# time.
+add eco1_flow        3  4 "level_skew eco1_function" - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
+
+# Early sign-off runs, given the chain's four cores.
+add tile_early       4  4 "eco1_flow"                - 'make tile-early EARLY_JOBS=$cores'
+add top_early        4  4 "tile_early"               - 'make top-early EARLY_JOBS=$cores'
+
+add top_layout       7 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
 add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
 
 # Model and function, which need only the sources
@@ -68,25 +93,8 @@ add latency_tile     4  2 "tile_flow"                - 'make latency-tile'
 add scan_shift_top   2  3 "top_flow"                 - 'make scan-shift-top'
 add latency_top      4  3 "top_flow"                 - 'make latency-top'
 
-# Early sign-off and floorplan targets.  The early runs are started by make,
-# so they take every core that they can use.
-add tile_early       6  4 "eco1_flow"                - 'make tile-early'
-add top_early        6  4 "tile_early"               - 'make top-early'
+# Floorplan targets
 add floorplan_check  1  1 "top_flow"                 - 'make floorplan-check'
-
-# Own checks across the levels.  The first makes both levels' parasitics,
-# which the second reads.
-add flat_timing      4  3 "top_flow"                 flat_timing       'make flat-timing'
-add level_skew       4  3 "flat_timing"              clock_skew_levels 'make level-skew'
-
-# Release 1.1's ECO stage on the routed top, with its equivalence proof.  The
-# ECO's whole sign-off, layout checks included, runs in make signoff: a layout
-# run here would follow the ECO stage and end past CI's 30 minutes.
-# It follows the checks across levels, whose make visits the top's stages
-# too, and states three cores, so that it starts beside the two layout runs:
-# its router session is short and its proof runs on one core for most of its
-# time.
-add eco1_flow        3  4 "level_skew eco1_function" - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
 
 declare -A skipped=()
 
