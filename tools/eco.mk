@@ -29,7 +29,7 @@ TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 LIBS_SS='$(LIBS_SS)' LIBS_TT='$(LIBS_TT)' LIBS_FF='$(LIBS_FF)' \
 SDC_FILE='$($(1)_SDC)' \
 ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl CLOCK_BALANCE_HOOK=tools/hooks/clock_balance.tcl \
-FINISH_ROUTE_HOOK=tools/hooks/finish_route.tcl \
+FINISH_ROUTE_HOOK=tools/hooks/finish_route.tcl ECO_REPAIR_HOOK=tools/hooks/eco_repair.tcl ECO_SETTINGS_HOOK=tools/hooks/eco_settings.tcl \
 $(LAYPNR) -threads $(THREADS) -no_splash -exit $(3) \
   > $(BUILD)/$(1)/logs/$(4).log 2>&1
 endef
