@@ -43,7 +43,13 @@ if {$netlist} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 } else {
+  # The timer sees an extraction only once it is written and read back.
+  # Without that, the routed check of releases 1.0 and 1.1 timed no wires.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set extracted [file rootname $report].spef
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   set parasitics "extracted from the routed wires"
 }
 
