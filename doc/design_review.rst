@@ -279,3 +279,104 @@ to V-3. Both are listed in the following table, in the same form as section
      - The picture is drawn from the routed GDS of the released top, with
        the tiles' own layout, cells and the upper metal.
      - make wmr-readme-picture
+
+4. Release 1.2 review and findings from reading release 1.1
+================================================================================
+
+The plan of release 1.2, a 1.6 GHz grade made by ECO on the released
+layouts, was reviewed by recomputing the period, the stage slack, the SLVT
+and area budgets, the drop and the pixel rate, and by working the rules of
+the frozen start, the tile boundary and the frame and line deadlines through
+the ECO and its fallback. It gave rows G-1 to G-5. Reading release 1.1's
+sign-off configuration and run records gave rows W-1 and W-2. Both are listed
+in the following table, in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - A level that misses a bar by ECO is placed and routed again from
+       release 1.1's RTL. Every cell then moves and is renamed, every net is
+       routed again and the clock tree is rebuilt, so the ECO's
+       configuration, with its frozen placement and clock tree and goals
+       sized for about 2,600 failing endpoints a tile, cannot pass it.
+     - high
+     - A fallback attempt has a [frozen] table of its own. It keeps ports,
+       pins, pin order and outline, and in the top also the SRAM and tile
+       placement and the power grid, but not the cell placement or the
+       clock tree. Its goals bound area.
+     - the fallback's own sign-off run if a fallback is taken, otherwise
+       the ECOs' sign-off (wmr_tile_1600 and wmr_1600, each with its frozen
+       table)
+   * - G-2
+     - The stage bar is judged flat, and a tile stage's flat slack lies at
+       least 8 ps below the tile's own (evaluator s2 +48.0 flat against
+       +56.0 or more in the tile's run at 673 ps). A tile ECO closed to
+       +35 ps in its own run leaves s2 near +27 ps flat, which shows only
+       after the top's ECO has been closed on those tile views. An SLVT
+       boundary register also has a shorter clock-to-output, which only
+       the flat hold check sees.
+     - medium
+     - The tile ECO aims each stage group at 35 ps plus its measured gap
+       between flat and own slack. The tile's minimum port budgets are
+       derived again from the swapped cells, and the top ECO starts only
+       after the tile passes the flat stage slack and boundary hold checks.
+     - flat stage slack check and flat hold at FF on the tile ECO before the
+       top ECO starts, and the same on the final layouts
+   * - G-3
+     - The released tile is routed at 67.7% on a fixed outline, so sizing,
+       buffering and hold cells that add more than about 1.3 points of area
+       take it out of the floorplan check's range.
+     - medium
+     - Added area is paid back by downsizing cells with large slack, and
+       the area headroom is a goal of each ECO.
+     - floorplan check on both ECO layouts, and the ECOs' area goals
+   * - G-4
+     - A fallback patch that adds a register to the homography path
+       lengthens the flattener pass. A homography committed just in time
+       for the boundary at a frame's last line then reaches the table a
+       frame late, and the tracked window lags the picture by a frame. An
+       added scheduler stage changes which lines are unprepared.
+     - medium
+     - The RTL behaves cycle for cycle as release 1.1's at every port. A
+       patch may only restructure logic between the same registers or
+       duplicate a register, and is proved equal to release 1.1's RTL.
+     - equivalence of any RTL patch with release 1.1's RTL, and the locked
+       testbench unchanged
+   * - G-5
+     - Swapping the launch flops of failing cones to SLVT also speeds their
+       short paths at FF (accumulator feedback, scan links timed only in
+       shift), and goals taken from setup endpoints leave no room for the
+       hold buffers.
+     - low
+     - The ECO goals carry an allowance for hold buffers, and hold is
+       repaired at FF in both func and shift.
+     - hold at FF in func and shift in the ECOs' sign-off runs
+   * - W-1
+     - Release 1.1's ECO goals were written after the round that they
+       judge. Nets rerouted were bounded at 2,000 after round 1 measured
+       1,900, and cells added at 450 after 388, so the goals bound a
+       regression rather than set a target.
+     - medium
+     - The grade's goals are derived from the first timing run at 625 ps,
+       before the first ECO round, and written down with their derivation.
+     - the goals in the sign-off configurations wmr_tile_1600 and wmr_1600,
+       and their derivation in runs/grade_first_run.rst
+   * - W-2
+     - A wire ring on ``scan_en_west_tree_0_237_net`` (M2) stays in release
+       1.1's routed top. The routing check passes it, but it is a routing
+       fault that a reader of the hand-off will ask about.
+     - low
+     - The grade's top ECO removes it.
+     - the top ECO's wire ring check (scripts/wire_rings.py) on the grade's
+       routed top
+
+The plan's latency budget sums to 50 cycles while the design measures 51
+(Malindi-WMR Block Specification, section 5.1), and the grade keeps release
+1.1's measured 51 cycles, within the limit of at most 56 cycles and constant.

@@ -40,7 +40,8 @@ This specification describes release 1.1, which adds a per-window invert
 its outline without rewriting its curve, which would tear the picture
 because curves are not double-buffered. Release 1.1 changes only the top. The
 tile, the latency and the ports are those of release 1.0. Section 12 lists
-what release 1.0 lacks.
+what release 1.0 lacks. Release 1.2 is a 1.6 GHz grade of release 1.1 with
+the same function, and section 13 gives its targets.
 
 2. Number formats
 ================================================================================
@@ -658,6 +659,9 @@ In the shift mode the scan enable is an input like the scan data, with
 paths to every scan flop and clock gate test enable are timed, and shift and
 capture paths are timed together.
 
+The 1.6 GHz grade runs the func mode with clk_core at 625 ps and keeps every
+other figure of the table (section 13).
+
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. Every register
 stage of the evaluator, chain and falloff pipelines keeps 35 ps of setup
 slack after routing at SS.
@@ -688,7 +692,8 @@ chain port, which leaves each port path inside a tile 673 - 20 - 380 =
 10 ps for the channel (at most 10 um of M4 or M6), and the remaining 97 ps
 cover the difference in clock arrival between two tiles. For hold, each side
 keeps at least 20 ps from the other. Flat timing across both levels checks
-the joined paths.
+the joined paths. Section 13.4 derives the tile port budgets for the 625 ps
+cycle of the 1.6 GHz grade.
 
 9.4 Register port crossings
 --------------------------------------------------------------------------------
@@ -846,3 +851,136 @@ Stage 50                    output alignment            output alignment and
 Latency                     51 cycles                   51 cycles
 Ports and tile              as built                    unchanged
 ==========================  ==========================  ==========================
+
+Release 1.2 differs from release 1.1 only in its clock, as section 13
+describes.
+
+13. 1.6 GHz grade (release 1.2)
+================================================================================
+
+Release 1.2 is a faster grade of release 1.1 for a processor variant whose
+raster runs at up to 1.28 Gpixel/s. Its function, register map, latency and
+ports are those of release 1.1, and clk_core runs at 1.6 GHz (625 ps) in
+place of 1.485 GHz (673 ps). The grade is made from the released layouts by
+ECO, so the outline, the pins, the SRAMs, the tile placement and the power
+grid stay those of release 1.0.
+
+13.1 Targets
+--------------------------------------------------------------------------------
+
+The targets of the grade are listed in the following table beside those of
+release 1.1. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, as
+in section 9.1.
+
+==============================  ========================  ========================
+Target                          Release 1.1               Release 1.2
+==============================  ========================  ========================
+clk_core period at SS           673 ps (1.485 GHz)        625 ps (1.6 GHz)
+Uncertainty, setup and hold     20 ps and 8 ps            20 ps and 8 ps
+Derates (OCV)                   5%                        5%
+clk_cfg                         5 ns (200 MHz)            5 ns (200 MHz)
+Scan shift, both clocks         10 ns (100 MHz)           10 ns (100 MHz)
+vin_* input delay               270 ps                    270 ps
+vout_* output delay             300 ps                    300 ps
+cfg_* delay, each way           2.5 ns                    2.5 ns
+Stage slack after routing at    35 ps                     35 ps
+SS, flat across both levels
+Latency                         51 cycles, constant,      51 cycles, constant,
+                                at most 56                at most 56
+Pixel rate of the sustained     at least 1,188 Mpixel/s   at least 1,280 Mpixel/s
+workload
+Skew, tile and top registers    at most 120 ps            at most 120 ps
+SLVT share of the block's       at most 28%               at most 28%
+cells
+Static drop per rail, top and   2.5% and 0.5%             2.5% and 0.5%, at the
+tile                                                      grade's power
+SRAM power for the drop,        2.5, 1.8 and 1.5 mW       2.7, 1.94 and 1.62 mW
+256x64, 128x64 and 256x32
+Outline and pins                fixed outline (11.3)      those of release 1.0
+Utilization, tile and top       68% and 62%, within       68% and 62%, within
+                                one point                 one point
+Scan chains                     at most 500 flops, each   at most 500 flops, each
+                                within one tile or the    within one tile or the
+                                top                       top
+==============================  ========================  ========================
+
+The port budgets keep their absolute values, because the delays of the
+block's neighbours do not shrink with its clock. The stage slack is judged
+on the flat timing of both levels, which sees the top's clock to each tile,
+for every register stage of the evaluator, chain and falloff pipelines. The
+SLVT share counts the cells of the whole block, with a tile's cells counted
+eight times. The SRAM power estimates of release 1.1 are scaled with the
+clock frequency, and the drop is analysed at the grade's power, which rises
+with the clock and with the SLVT cells. The outline and pins hold at both
+levels, so the abstract view of the tile and of the top equals that of
+release 1.0 in size and pins.
+
+13.2 Pixel rate
+--------------------------------------------------------------------------------
+
+clk_core runs at 5/4 of the raster's pixel rate at both grades, and the
+surplus cycles reach the block as input cycles without valid, in which
+curve writes travel (5.4). The block accepts one pixel a cycle and never
+stalls, so its clock bounds its pixel rate. At 625 ps the clock is
+1,600 MHz and the raster's pixel rate is 4/5 of it, 1,280 Mpixel/s, against
+1,188 Mpixel/s at 1.485 GHz. The sustained workload of the testbench sends
+full lines without gaps and must show at least 1,280 Mpixel/s at 625 ps.
+
+13.3 Frame and line deadlines
+--------------------------------------------------------------------------------
+
+Every frame and line deadline of sections 4 and 5 is counted in cycles of
+clk_core, or in pixels and lines, and none is given in time:
+
+* A line starts at the first valid pixel after one with end of line, at a
+  valid pixel with start of frame and at the first valid pixel after a core
+  reset (4.1). The rule counts pixels only.
+* A preparation takes at most 2 x 256 + SLOTS + 32 cycles and one more for
+  each curve write during it, and a line must last at least
+  2 x 256 + 2 SLOTS + 32 cycles (4.2).
+* The frame boundary for the tables is the start of the last line of a
+  frame (4.3).
+* A flattener pass takes at most 20,000 cycles, and its table is taken at
+  the first frame boundary after it ends (4.4).
+* A pixel leaves 51 cycles after it enters (5.1), and each group takes two
+  cycles a tile (5.2). A load sent before a line start reaches every tile
+  before it (5.3), and the curve write delay (5.4) and the bounds on the
+  settings beat (5.5) are fixed numbers of cycles.
+
+The grade keeps the logic of release 1.1 cycle for cycle at every port, so
+each deadline keeps its number of cycles. A raster line of N pixel periods
+lasts 5N/4 cycles of clk_core at both grades, because the ratio of clock to
+pixel rate is the same, so a raster that meets the deadlines at 1.485 GHz
+meets them at 1.6 GHz. In time, every deadline shrinks by 625/673 (0.929).
+The figures at SLOTS = 80 are given in the following table, with the
+minimum core reset (section 7), which is counted the same way. The
+preparation is taken without curve writes.
+
+==============================  ========  ===========  ===========
+Deadline                        Cycles    At 673 ps    At 625 ps
+==============================  ========  ===========  ===========
+Preparation, at most            624       420.0 ns     390.0 ns
+Line, at least                  704       473.8 ns     440.0 ns
+Flattener pass, at most         20,000    13.46 us     12.50 us
+Latency                         51        34.3 ns      31.9 ns
+rst_core_n low, at least        32        21.5 ns      20.0 ns
+==============================  ========  ===========  ===========
+
+A per-frame homography commit must therefore start its pass at least
+12.50 us ahead of the frame boundary at 625 ps, in place of 13.46 us, for its
+table to be taken at that boundary.
+
+13.4 Tile ports
+--------------------------------------------------------------------------------
+
+The tile's chain port budgets are derived as in section 9.3, with the
+shorter cycle. Of the 625 ps cycle, 20 ps are setup uncertainty. The grade's
+tile constraints give 332 ps to the outside of each chain port, so each port
+path inside a tile keeps 625 - 20 - 332 = 273 ps, as at 673 ps. The joined
+path between two tiles then takes at most 273 + 273 + 10 = 556 ps, with
+10 ps for the channel, and the remaining 49 ps cover the difference in clock
+arrival between two tiles, against 97 ps at 673 ps. Flat timing across both
+levels judges the joined paths. The hold budgets are unchanged. Each side
+keeps at least 20 ps from the other, given as an input minimum delay of
+20 ps and an output minimum delay of -12 ps, which with the 8 ps hold
+uncertainty asks 20 ps of the path inside the tile.
