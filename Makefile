@@ -78,6 +78,7 @@ eco1-src: $(ECO1_SRC)/.applied
 
 -include flow/wmr_eco1/wmr_eco1.mk
 -include flow/wmr_tile_1600/wmr_tile_1600.mk
+-include flow/wmr_1600/wmr_1600.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk
 -include tests/latency/latency.mk

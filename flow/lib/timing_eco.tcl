@@ -46,8 +46,9 @@ proc hold_clock_tree {} {
 # Stage targets
 # ----------------------------------------------------------------------------
 # Repair aims every register at its stage's target by a setup uncertainty
-# on its clock pin of the SDC's 20 ps plus that target.  TARGETS holds unit,
-# stage number and target in ps; any other register gets DEFAULT.
+# on its clock pin of the SDC's 20 ps plus that target.  TARGETS holds unit
+# and stage number patterns and a target in ps; any other register gets
+# DEFAULT.
 proc target_pins {targets default} {
   set groups {}
   foreach pin [all_registers -clock_pins] {
@@ -55,7 +56,7 @@ proc target_pins {targets default} {
     lassign [limited_stage $inst] unit stage
     set target $default
     foreach {target_unit target_stage value} $targets {
-      if {$unit eq $target_unit && $stage eq $target_stage} {
+      if {[string match $target_unit $unit] && [string match $target_stage $stage]} {
         set target $value
       }
     }
