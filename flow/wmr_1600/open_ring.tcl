@@ -3,9 +3,8 @@
 # ============================================================================
 
 # Called between global_route -start_incremental and -end_incremental.  Each
-# net loses its detailed wire, so that detailed_route wires it again from the
-# new global route.  The scan enable trees are dont_touch, which odb keeps
-# from losing a wire, so the mark is lifted for the change alone.
+# net loses its detailed wire, so that the end of the incremental global
+# route gives it new guides and detailed_route wires it again from them.
 proc open_rings {names} {
   set block [ord::get_db_block]
   set opened {}
@@ -21,10 +20,7 @@ proc open_rings {names} {
     if {$wire eq "NULL"} {
       error "open rings: $name has no wire"
     }
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
     odb::dbWire_destroy $wire
-    $net setDoNotTouch $held
     lappend opened $net
   }
   puts "open rings: wires of [llength $opened] nets removed"
