@@ -9,6 +9,13 @@ import sys
 
 import pya
 
+
+# klayout ends a script that exits with a message as a success and prints
+# nothing, so a failure is printed here and ends with status 1.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
 
@@ -33,7 +40,7 @@ layout = pya.Layout()
 layout.read(globals()["def"], options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"gds merge: expected one top cell, found {[cell.name for cell in top]}")
+    fail(f"gds merge: expected one top cell, found {[cell.name for cell in top]}")
 top = top[0]
 
 # Cells without a layout of their own stand empty in the stream, which the
@@ -41,7 +48,7 @@ top = top[0]
 empty = [cell.name for cell in layout.each_cell()
          if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.child_cells() == 0]
 if empty:
-    sys.exit(f"gds merge: no layout for {len(empty)} cells, such as {sorted(empty)[:5]}")
+    fail(f"gds merge: no layout for {len(empty)} cells, such as {sorted(empty)[:5]}")
 
 # Pin shapes are copied onto the drawn metal of their layer, so that a wire
 # of the level above that stops at a pin's edge is joined in metal.

@@ -9,6 +9,13 @@ import sys
 
 import pya
 
+
+# klayout ends a script that exits with a message as a success and prints
+# nothing, so a failure is printed here and ends with status 1.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0
 
@@ -35,7 +42,7 @@ layout = pya.Layout()
 layout.read(globals()["def"], options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"gds merge: expected one top cell, found {[cell.name for cell in top]}")
+    fail(f"gds merge: expected one top cell, found {[cell.name for cell in top]}")
 top = top[0]
 
 # The SRAMs have no layout in the platform and stand as empty cells, which
@@ -45,7 +52,7 @@ missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.cell_index() != top.cell_index() and cell.is_empty()
                  and cell.child_cells() == 0 and cell.name not in allowed)
 if missing:
-    sys.exit(f"gds merge: no layout for {len(missing)} cells, such as {missing[:5]}")
+    fail(f"gds merge: no layout for {len(missing)} cells, such as {missing[:5]}")
 
 # Pin shapes are copied onto the drawn metal of their layer, so that a wire
 # of the top that stops at a pin's edge is joined in metal.

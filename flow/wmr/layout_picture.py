@@ -8,10 +8,18 @@
 import hashlib
 import os
 import struct
+import sys
 import zlib
 
 import numpy
 import pya
+
+
+# klayout ends a script that exits with a message as a success and prints
+# nothing, so a failure is printed here and ends with status 1.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
 
 # ----------------------------------------------------------------------------
 # Colors
@@ -38,7 +46,7 @@ layout = pya.Layout()
 layout.read(gds)
 cell = layout.cell(top_name)
 if cell is None:
-    raise SystemExit(f"layout picture: no cell {top_name} in {gds}")
+    fail(f"layout picture: no cell {top_name} in {gds}")
 
 frame = cell.bbox()
 pitch = (frame.width() + pixels - 1) // pixels
@@ -50,7 +58,7 @@ image[:] = numpy.array([int(BACKGROUND[i:i + 2], 16) for i in (0, 2, 4)]) / 255.
 def drawn(number):
     index = layout.find_layer(number, 0)
     if index is None:
-        raise SystemExit(f"layout picture: no layer {number}/0 in {gds}")
+        fail(f"layout picture: no layer {number}/0 in {gds}")
     return pya.Region(cell.begin_shapes_rec(index))
 
 
