@@ -78,6 +78,38 @@ proc clear_stage_targets {groups} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold swaps by path
+# ----------------------------------------------------------------------------
+# Each cell on the worst path of every end below its target, registers
+# included, takes the SLVT flavour of its own footprint.  The clock tree
+# and cells whose SLVT flavour is dont_use stay as they are.
+proc swap_late_paths {dont_use} {
+  set block [ord::get_db_block]
+  set swapped {}
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} continue
+      if {![regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL faster]} continue
+      set usable 1
+      foreach pattern $dont_use {
+        if {[string match $pattern $faster]} {
+          set usable 0
+        }
+      }
+      if {!$usable} continue
+      replace_cell $name $faster
+      dict set swapped $name 1
+    }
+  }
+  puts "threshold swaps by path: [llength $paths] ends, [dict size $swapped] cells"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # Worst own setup slack of every unit and stage, with the targets cleared,

@@ -49,6 +49,14 @@ report_groups start $groups $groups_report
 # changes
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin 0
 report_groups vt_swap $groups $groups_report
+
+# Repair's own swaps end once the worst end gains no more, and the routed
+# repair then made the rest along with sizing, routing every net of each
+# swapped cell again.  Ends still below their targets take SLVT along their
+# worst paths here instead.
+swap_late_paths $layout_dont_use
+extract_routed
+report_groups path_swap $groups $groups_report
 save_stage eco_vt
 
 # ----------------------------------------------------------------------------
@@ -58,6 +66,10 @@ save_stage eco_vt
 # changed nets, and hold at FF last.  The scan enable stays free, so shift
 # paths get hold repair too.
 set setup_margin 0
+
+# Sign-off's extraction reads hold at FF up to 2.1 ps below the flow's own
+# on scan links behind SLVT launch flops, so hold aims 2.5 ps higher here.
+set hold_margin 12.5
 source $::env(ECO_REPAIR_HOOK)
 report_groups routed $groups $groups_report
 
