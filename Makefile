@@ -80,6 +80,7 @@ eco1-src: $(ECO1_SRC)/.applied
 -include flow/wmr_tile_1600/wmr_tile_1600.mk
 -include flow/wmr_1600/wmr_1600.mk
 -include scripts/checks.mk
+-include scripts/wire_rings.mk
 -include tests/scan/scan.mk
 -include tests/latency/latency.mk
 

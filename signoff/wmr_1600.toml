@@ -1,20 +1,42 @@
-# Malindi-WMR release 1.2: the top of the 1.6 GHz grade, an ECO on release
-# 1.1's routed top with the grade's tile
+# Malindi-WMR release 1.2: the top of the 1.6 GHz grade, placed and routed
+# again at 625 ps from release 1.1's RTL, with the grade's tile
 include = ["signoff/wmr_1600.limits.toml", "signoff/wmr.power.toml"]
 design = "designs/wmr_1600.json"
 
-# The grade's layouts are the ECOs'; -D top_dir=build/wmr_eco1
-# -D tile_dir=build/wmr_tile times release 1.1 under these constraints (the
-# first run at 625 ps).
+# The grade's layouts; -D top_dir=build/wmr_eco1 -D tile_dir=build/wmr_tile
+# times release 1.1 under these constraints (the first run at 625 ps).
 [vars]
 top_dir = "build/wmr_1600"
 tile_dir = "build/wmr_tile_1600"
 tile_views = "$tile_dir/views"
 
 [files]
-synth = "build/wmr_eco1/synth.v"
+synth = "$top_dir/synth.v"
 def = "$top_dir/final.def"
 gds = "$top_dir/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------------
+# The timing ECO on release 1.1's routed top missed setup in the flattener,
+# so the top is placed and routed again (runs/grade_top.rst).  Release 1.1's
+# routed top is the start: its ports, pin shapes, pin order, outline, and the
+# places of the twelve SRAMs and eight tiles stay; its standard cells, which
+# the new placement replaces, are excepted by the families of names that
+# synthesis and the flow give them.  The grid above the signal layers (V7 to
+# M9) stays as well, and its feed points equal release 1.0's.
+[frozen]
+start = "build/wmr_eco1/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the top is placed and routed again at 625 ps with release 1.0's floorplan, grid and placement scripts, so only its standard cells move"
+except = ["FILLER_*", "_*_", "hold*", "remap*", "load_slew*", "fanout*", "rebuffer*",
+          "input*", "output*", "eco1_*", "clkbuf_*", "clk_core_*", "scan_en_*",
+          "PHY_EDGE_ROW_*", "TAP_TAPCELL_ROW_*", "u_tile?_*", "*.u_icg", "*$_*"]
+
+[[rebuilt]]
+committed = "signoff/wmr.power.toml"
+built = "$top_dir/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -126,3 +148,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in before the floorplan and stitched by location after global placement, and its scan outputs are tied low until then"
+
+# ----------------------------------------------------------------------------
+# Size of the layout
+# ----------------------------------------------------------------------------
+# Derived from the floorplan target before the layout was built: the top's
+# rows outside macros hold 14,479 um2, and the utilization point's upper
+# edge, 63.0%, allows 9,122 um2 by the floorplan check's measure, 102 um2
+# above release 1.1's 9,020 um2.  On the 8,867 um2 of release 1.1's
+# cell_area_um2 that gives 8,969 um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 8969
