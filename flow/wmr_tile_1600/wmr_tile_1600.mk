@@ -16,6 +16,11 @@ TILE16_START_DEF := $(BUILD)/wmr_tile/final.def
 wmr_tile_1600_SDC := flow/wmr_tile/wmr_tile_1600.func.sdc
 wmr_tile_1600_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wmr_tile_RTL))
 
+# The ECO keeps release 1.0's scan chains, so the chain lengths that the
+# scan check compares are those of release 1.0's placement log.
+wmr_tile_1600_CHAIN_REPORT  := $(BUILD)/wmr_tile/logs/place.log
+wmr_tile_1600_CHAIN_NETLIST := $(BUILD)/wmr_tile/place.v
+
 TILE16_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl \
   scripts/stage_names.tcl flow/wmr_tile/setup.tcl flow/wmr_tile_1600/eco.tcl \
   tools/hooks/eco_repair.tcl tools/hooks/eco_settings.tcl tools/hooks/finish_route.tcl

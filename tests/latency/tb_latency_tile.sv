@@ -413,7 +413,9 @@ module tb_latency_tile;
   // Run
   // --------------------------------------------------------------------------
   initial begin
-    int failures;
+    int  failures;
+    int  period_ps;
+    real period_ns;
 
     // The stage table counts registers and LATENCY edges, so they differ
     // by one, and the tile row must cover every tile.
@@ -422,6 +424,11 @@ module tb_latency_tile;
              LEVEL, SPEC_STAGE_CYCLES, SPEC_TILES, LATENCY, TILES);
       $finish;
     end
+
+    // Core clock, release 1.0's period unless +period_ns gives another
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.673;
+    period_ps = int'(period_ns * 1000.0);
+    $display("latency: clk_core period %0d ps", period_ps);
 
     build_plan();
     if (edges > MAX_EDGES) $fatal(1, "latency: plan of %0d edges exceeds %0d", edges, MAX_EDGES);
@@ -440,8 +447,8 @@ module tb_latency_tile;
       west_lead  = plan_lead[n];
       west_spine = plan_spine[n];
       west_lag   = plan_lag[n];
-      #336 clk_core = 1'b1;
-      #337 clk_core = 1'b0;
+      #(period_ps / 2) clk_core = 1'b1;
+      #(period_ps - period_ps / 2) clk_core = 1'b0;
       check(n);
     end
 

@@ -207,8 +207,15 @@ module tb_latency_top;
   // Run
   // --------------------------------------------------------------------------
   initial begin
-    int failures;
-    int pixels;
+    int  failures;
+    int  pixels;
+    int  period_ps;
+    real period_ns;
+
+    // Core clock, release 1.0's period unless +period_ns gives another
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.673;
+    period_ps = int'(period_ns * 1000.0);
+    $display("latency: clk_core period %0d ps", period_ps);
 
     build_plan();
     pixels = sent_queue.size();
@@ -222,8 +229,8 @@ module tb_latency_top;
       rst_core_n = n >= RESET_CYCLES;
       rst_cfg_n  = n >= RESET_CYCLES;
       {vin_valid, vin_sof, vin_eol, vin_data} = plan[n];
-      #336 clk_core = 1'b1;
-      #337 clk_core = 1'b0;
+      #(period_ps / 2) clk_core = 1'b1;
+      #(period_ps - period_ps / 2) clk_core = 1'b0;
       check(n);
     end
 

@@ -18,14 +18,24 @@ SCAN_SOURCES := tests/scan/scan_prepare.py tests/scan/liberty.py tests/scan/netl
 # compared when that log wrote the placed netlist now on disk.
 scan_netlist = $(firstword $(shell ls -t $(BUILD)/$(1)/final.v $(BUILD)/$(1)/place.v 2>/dev/null))
 
-# The top is release 1.0's (wmr) or release 1.1's ECO of it
-# (TOP_LEVEL=wmr_eco1), whose netlist keeps the module name wmr.  The ECO's
-# flow may name the log that holds its stitched chain lengths.
-TOP_LEVEL           ?= wmr
-scan_module_wmr_eco1 := wmr
-scan_module          = $(or $(scan_module_$(1)),$(1))
-scan_chain_report    = $(or $($(1)_CHAIN_REPORT),$(BUILD)/$(1)/logs/place.log)
-scan_report_netlist  = $(or $($(1)_CHAIN_NETLIST),$(BUILD)/$(1)/place.v)
+# The top is release 1.0's (wmr), release 1.1's ECO of it
+# (TOP_LEVEL=wmr_eco1) or release 1.2's timing ECO (TOP_LEVEL=wmr_1600),
+# whose netlists keep the module name wmr.  The tile is release 1.0's
+# (wmr_tile) or release 1.2's (TILE_LEVEL=wmr_tile_1600), module wmr_tile.
+# An ECO's flow may name the log that holds its stitched chain lengths.
+TOP_LEVEL                 ?= wmr
+TILE_LEVEL                ?= wmr_tile
+scan_module_wmr_eco1      := wmr
+scan_module_wmr_1600      := wmr
+scan_module_wmr_tile_1600 := wmr_tile
+scan_module                = $(or $(scan_module_$(1)),$(1))
+scan_chain_report          = $(or $($(1)_CHAIN_REPORT),$(BUILD)/$(1)/logs/place.log)
+scan_report_netlist        = $(or $($(1)_CHAIN_NETLIST),$(BUILD)/$(1)/place.v)
+
+# A top links the netlist of the tile level whose views it was built with,
+# and refuses any other.
+scan_tile_wmr_1600 := wmr_tile_1600
+scan_tile           = $(or $(scan_tile_$(1)),wmr_tile)
 
 SCAN_CLOCKS := clk_core clk_cfg
 SCAN_LIBS   := $(LIBS_TT) \
@@ -52,16 +62,18 @@ endef
 # The top links the tile's netlist, so its tile chains are shifted through
 # the tiles' own flip-flops.
 scan-shift-tile: $(SCAN_SOURCES)
-	@netlist='$(call scan_netlist,wmr_tile)'; \
-	  test -n "$$netlist" || { echo "scan: FAIL, wmr_tile has no placed or routed netlist"; exit 1; }; \
-	  mkdir -p $(SCAN_DIR)/wmr_tile; \
-	  $(call scan_prepare,wmr_tile,$$netlist,$(SCAN_DIR)/wmr_tile) && \
-	  $(call scan_run,$(SCAN_DIR)/wmr_tile)
+	@netlist='$(call scan_netlist,$(TILE_LEVEL))'; \
+	  test -n "$$netlist" || { echo "scan: FAIL, $(TILE_LEVEL) has no placed or routed netlist"; exit 1; }; \
+	  mkdir -p $(SCAN_DIR)/$(TILE_LEVEL); \
+	  $(call scan_prepare,$(TILE_LEVEL),$$netlist,$(SCAN_DIR)/$(TILE_LEVEL)) && \
+	  $(call scan_run,$(SCAN_DIR)/$(TILE_LEVEL))
 
 scan-shift-top: $(SCAN_SOURCES)
-	@netlist='$(call scan_netlist,$(TOP_LEVEL))'; tile='$(call scan_netlist,wmr_tile)'; \
+	@netlist='$(call scan_netlist,$(TOP_LEVEL))'; tile='$(call scan_netlist,$(TILE_LEVEL))'; \
+	  test '$(TILE_LEVEL)' = '$(call scan_tile,$(TOP_LEVEL))' || \
+	    { echo "scan: FAIL, $(TOP_LEVEL) is built on $(call scan_tile,$(TOP_LEVEL)), not TILE_LEVEL=$(TILE_LEVEL)"; exit 1; }; \
 	  test -n "$$netlist" || { echo "scan: FAIL, $(TOP_LEVEL) has no placed or routed netlist"; exit 1; }; \
-	  test -n "$$tile" || { echo "scan: FAIL, wmr_tile has no placed or routed netlist"; exit 1; }; \
+	  test -n "$$tile" || { echo "scan: FAIL, $(TILE_LEVEL) has no placed or routed netlist"; exit 1; }; \
 	  mkdir -p $(SCAN_DIR)/$(TOP_LEVEL); \
 	  $(call scan_prepare,$(TOP_LEVEL),$$netlist,$(SCAN_DIR)/$(TOP_LEVEL),--block-netlist $$tile) && \
 	  $(call scan_run,$(SCAN_DIR)/$(TOP_LEVEL))
@@ -77,9 +89,11 @@ scan-shift-top: $(SCAN_SOURCES)
 # whole, so only the simulation can fail it.
 SCAN_MUTANTS := open skip gate
 
-scan_block_wmr_tile :=
-scan_block_wmr       = --block-netlist $(call scan_netlist,wmr_tile)
-scan_block_wmr_eco1  = $(scan_block_wmr)
+scan_block_wmr_tile      :=
+scan_block_wmr_tile_1600 :=
+scan_block_wmr            = --block-netlist $(call scan_netlist,$(TILE_LEVEL))
+scan_block_wmr_eco1       = $(scan_block_wmr)
+scan_block_wmr_1600       = $(scan_block_wmr)
 
 # $(call scan_mutants,LEVEL)
 define scan_mutants
@@ -111,10 +125,12 @@ set -e; netlist='$(call scan_netlist,$(1))'; \
   done
 endef
 
-SCAN_SELFTEST_LEVELS ?= wmr_tile $(TOP_LEVEL)
-scan_target_wmr_tile := scan-shift-tile
-scan_target_wmr      := scan-shift-top
-scan_target_wmr_eco1 := scan-shift-top
+SCAN_SELFTEST_LEVELS      ?= $(TILE_LEVEL) $(TOP_LEVEL)
+scan_target_wmr_tile      := scan-shift-tile
+scan_target_wmr_tile_1600 := scan-shift-tile
+scan_target_wmr           := scan-shift-top
+scan_target_wmr_eco1      := scan-shift-top
+scan_target_wmr_1600      := scan-shift-top
 
 scan-shift-selftest: $(foreach level,$(SCAN_SELFTEST_LEVELS),$(scan_target_$(level))) tests/scan/break_chain.py
 	@$(foreach level,$(SCAN_SELFTEST_LEVELS),$(call scan_mutants,$(level)) && ) true
