@@ -4,9 +4,9 @@
 
 # The simulator is four-state by default, so an unknown that reaches an output
 # stays unknown.  The harness exits 1 on an $error.
-# $(call xprop_sim,FILE_LIST,TOP,LOG)
+# $(call xprop_sim,FILE_LIST,TOP,LOG[,PLUSARGS])
 define xprop_sim
-$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) > $(3) 2>&1
+$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) $(4) > $(3) 2>&1
 endef
 
 # Timing sessions of the checks across both levels, one corner each.  The
