@@ -9,12 +9,22 @@ CHECK_PYTHON  ?= python3
 CHECK_CASES   := tests/cases/checks
 CHECK_STAGE   ?= place
 
-# The top's checks run on release 1.0's top (wmr) or on release 1.1's ECO of
-# it (TOP_LEVEL=wmr_eco1), whose netlists keep the module name wmr.
+# The top's checks run on release 1.0's top (wmr), on release 1.1's ECO of
+# it (TOP_LEVEL=wmr_eco1) or on the 1.6 GHz grade's ECO (TOP_LEVEL=wmr_1600),
+# whose netlists keep the module name wmr.  Each top is checked with its own
+# tile level: release 1.0's tile (wmr_tile) under releases 1.0 and 1.1, the
+# grade's tile ECO (wmr_tile_1600) under the grade.  The tile's netlists
+# keep the module name wmr_tile.
 TOP_LEVEL    ?= wmr
 TOP_MODULE   := wmr
-CHECK_LEVELS ?= wmr_tile $(TOP_LEVEL)
-top_suffix    = $(if $(filter wmr,$(TOP_LEVEL)),,_$(TOP_LEVEL))
+TILE_MODULE  := wmr_tile
+
+wmr_1600_TILE_LEVEL := wmr_tile_1600
+top_tile_level       = $(or $($(TOP_LEVEL)_TILE_LEVEL),wmr_tile)
+
+TILE_LEVEL   ?= $(top_tile_level)
+CHECK_LEVELS ?= $(TILE_LEVEL) $(TOP_LEVEL)
+top_suffix    = $(if $(filter wmr,$(TOP_LEVEL)),,_$(TOP_LEVEL))$(if $(filter $(TILE_LEVEL),$(top_tile_level)),,_$(TILE_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Views of each level
@@ -46,20 +56,43 @@ wmr_eco1_SDC          ?= $(wmr_SDC)
 wmr_eco1_CHECK_DEF    ?= $(BUILD)/wmr_eco1/final.def
 wmr_eco1_DESIGN       := wmr
 
+# The grade's tile ECO is checked against the tile's settings, and the
+# grade's top ECO against the top's, with the grade's tile views.  Both are
+# held to the grade's limits and to release 1.0's outline.
+GRADE_TILE_VIEWS := $(BUILD)/wmr_tile_1600/views
+
+wmr_tile_1600_CHECK_LEFS   ?= $(wmr_tile_CHECK_LEFS)
+wmr_tile_1600_STAGE_LIBS   ?= $(wmr_tile_STAGE_LIBS)
+wmr_tile_1600_STAGE_UNITS  := $(wmr_tile_STAGE_UNITS)
+wmr_tile_1600_DESIGN       := wmr_tile
+wmr_tile_1600_OUTLINE_DEF  ?= $(BUILD)/wmr_tile/final.def
+
+wmr_1600_CHECK_LEFS   ?= $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(GRADE_TILE_VIEWS)/wmr_tile.lef
+wmr_1600_STAGE_LIBS   ?= $(SRAM_LIBS) $(GRADE_TILE_VIEWS)/wmr_tile_SS.lib
+wmr_1600_STAGE_UNITS  := $(wmr_STAGE_UNITS)
+wmr_1600_CHECK_DEF    ?= $(BUILD)/wmr_1600/final.def
+wmr_1600_DESIGN       := wmr
+wmr_1600_OUTLINE_DEF  ?= $(BUILD)/wmr/final.def
+
 # DEF of a level at the checked stage, unless LEVEL_CHECK_DEF names another
 check_def = $(or $($(1)_CHECK_DEF),$(BUILD)/$(1)/$(CHECK_STAGE).def)
 
 # Design that a level's layout holds
 check_design = $(or $($(1)_DESIGN),$(1))
 
+# Limits of a level: its own file where it has one, else its design's
+check_limits = $(or $(wildcard signoff/$(1).limits.toml),signoff/$(call check_design,$(1)).limits.toml)
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-# Every level is checked, and the target fails if any level fails.
+# Every level is checked, and the target fails if any level fails.  A level
+# with an outline to keep (LEVEL_OUTLINE_DEF) is also held to that DEF's die.
 floorplan-check:
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(CHECK_PYTHON) scripts/floorplan_check.py --level $(call check_design,$(level)) \
-	  --def $(call check_def,$(level)) --stage $(CHECK_STAGE) --limits signoff/$(call check_design,$(level)).limits.toml \
+	  --def $(call check_def,$(level)) --stage $(CHECK_STAGE) --limits $(call check_limits,$(level)) \
+	  $(if $($(level)_OUTLINE_DEF),--outline $($(level)_OUTLINE_DEF)) \
 	  --lef $($(level)_CHECK_LEFS) || status=1; echo;) \
 	exit $$status
 
@@ -71,19 +104,25 @@ STAGE        ?= $(CHECK_STAGE)
 STAGE_DB     ?= $(BUILD)/$(LEVEL)/$(STAGE).odb
 STAGE_MARGIN ?= 35
 STAGE_REPORT ?= $(BUILD)/$(LEVEL)/reports/stage_slack.txt
+STAGE_SDC    ?= $($(LEVEL)_SDC)
 
-# $(call stage_slack,LEVEL,DATABASE,STAGE,REPORT)
+# $(call stage_slack,LEVEL,DATABASE,STAGE,REPORT[,SDC]), with the level's own
+# functional constraints unless SDC names others.  The log takes the
+# report's name (stage_slack_final.log for stage_slack.txt at final).
+stage_log = $(basename $(notdir $(2)))_$(1)
+
 define stage_slack
 ( mkdir -p $(BUILD)/$(1)/logs $(dir $(4)) && \
   { test -f $(2) || { echo "stage slack: FAIL ($(2) missing)"; exit 1; }; } && \
-  { STAGE=$(3) STAGE_DB=$(2) STAGE_MARGIN_PS=$(STAGE_MARGIN) STAGE_REPORT=$(4) \
-    STAGE_LIBS='$($(1)_STAGE_LIBS)' STAGE_UNITS='$($(1)_STAGE_UNITS)' $(call layout,$(1),scripts/stage_slack.tcl,stage_slack_$(3)); \
-    status=$$?; cat $(4) 2>/dev/null || tail -n 20 $(BUILD)/$(1)/logs/stage_slack_$(3).log; exit $$status; } )
+  { STAGE=$(3) STAGE_DB=$(2) STAGE_MARGIN_PS=$(STAGE_MARGIN) STAGE_REPORT=$(4) STAGE_SDC='$(or $(strip $(5)),$($(1)_SDC))' \
+    STAGE_LIBS='$($(1)_STAGE_LIBS)' STAGE_UNITS='$($(1)_STAGE_UNITS)' \
+    $(call layout,$(1),scripts/stage_slack.tcl,$(call stage_log,$(3),$(4))); \
+    status=$$?; cat $(4) 2>/dev/null || tail -n 20 $(BUILD)/$(1)/logs/$(call stage_log,$(3),$(4)).log; exit $$status; } )
 endef
 
 stage-slack: THREADS = $(CHECK_THREADS)
 stage-slack:
-	@$(call stage_slack,$(LEVEL),$(STAGE_DB),$(STAGE),$(STAGE_REPORT))
+	@$(call stage_slack,$(LEVEL),$(STAGE_DB),$(STAGE),$(STAGE_REPORT),$(STAGE_SDC))
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -158,24 +197,34 @@ stage-slack-selftest:
 # ----------------------------------------------------------------------------
 # The files are the top's design description with the cell models and the
 # harness.  A missing file fails the compile, which fails the check.  The
-# ECO's description and cell models are those of the patched copy.
+# ECOs' descriptions and cell models are those of the patched copy.  The
+# harness runs clk_core at the period of the description's first clock
+# (625 ps for the grade).
 xprop_design_wmr      := design.json
 xprop_design_wmr_eco1 := designs/wmr_eco1.json
+xprop_design_wmr_1600 := designs/wmr_1600.json
 xprop_cells_wmr       := $(wildcard tb/cells/*.v)
 xprop_cells_wmr_eco1  := $(patsubst tb/%,$(ECO1_SRC)/tb/%,$(xprop_cells_wmr))
+xprop_cells_wmr_1600  := $(xprop_cells_wmr_eco1)
 xprop_source_wmr_eco1 := $(ECO1_SRC)/.applied
+xprop_source_wmr_1600 := $(ECO1_SRC)/.applied
 
-XPROP_DESIGN  ?= $(xprop_design_$(TOP_LEVEL))
-XPROP_HARNESS := tests/xprop/tb_xprop.sv
-XPROP_DIR     ?= $(BUILD)/checks/xprop$(top_suffix)
-XPROP_FILES   ?= $(if $(wildcard $(XPROP_DESIGN)),$(shell $(CHECK_PYTHON) -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XPROP_DESIGN)),\
-  $(XPROP_DESIGN)) $(xprop_cells_$(TOP_LEVEL))
+# $(call design_field,EXPRESSION): a field of the design description, such as
+# ["files"], printed with spaces between list entries
+design_field = $(shell $(CHECK_PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))$(1); \
+  print(" ".join(map(str, value)) if isinstance(value, list) else value)' $(XPROP_DESIGN))
+
+XPROP_DESIGN   ?= $(xprop_design_$(TOP_LEVEL))
+XPROP_HARNESS  := tests/xprop/tb_xprop.sv
+XPROP_DIR      ?= $(BUILD)/checks/xprop$(top_suffix)
+XPROP_FILES    ?= $(if $(wildcard $(XPROP_DESIGN)),$(call design_field,["files"]),$(XPROP_DESIGN)) \
+  $(xprop_cells_$(TOP_LEVEL))
+XPROP_PLUSARGS ?= $(if $(wildcard $(XPROP_DESIGN)),+period_ns=$(call design_field,["clocks"][0]["period_ns"]))
 
 xprop: $(xprop_source_$(TOP_LEVEL))
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_FILES) $(XPROP_HARNESS) > $(XPROP_DIR)/files.f
-	@$(call xprop_sim,$(XPROP_DIR)/files.f,tb_xprop,$(XPROP_DIR)/sim.log); status=$$?; \
+	@$(call xprop_sim,$(XPROP_DIR)/files.f,tb_xprop,$(XPROP_DIR)/sim.log,$(XPROP_PLUSARGS)); status=$$?; \
 	  grep -E "xprop:|rror" $(XPROP_DIR)/sim.log | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -q "xprop: 0 of .* control outputs unknown" $(XPROP_DIR)/sim.log; then \
 	    echo "xprop: FAIL (log $(XPROP_DIR)/sim.log)"; exit 1; fi; \
@@ -234,10 +283,12 @@ endef
 
 $(foreach level,wmr_tile wmr,$(eval $(call spef_rules,$(level))))
 
-# The top's parasitics and netlist carry the module's name, also those that
-# the ECO's flow extracts into its own folder.
-top_spef         = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).spef
-top_spef_netlist = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).v
+# The parasitics and netlists carry the module's name, also those that the
+# ECOs' flows extract into their own folders.
+top_spef          = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).spef
+top_spef_netlist  = $(BUILD)/$(TOP_LEVEL)/spef/$(TOP_MODULE).v
+tile_spef         = $(BUILD)/$(TILE_LEVEL)/spef/$(TILE_MODULE).spef
+tile_spef_netlist = $(BUILD)/$(TILE_LEVEL)/spef/$(TILE_MODULE).v
 
 tile-spef: wmr_tile-spef
 top-spef: wmr-spef
@@ -250,18 +301,22 @@ top-spef: wmr-spef
 # Both levels' netlists are linked flat, with the top's SPEF and the tile's
 # read once for each copy, under the top's functional constraints.  Each
 # corner runs in a session of its own, because with several corners loaded
-# the timer mixes their clock latencies.
+# the timer mixes their clock latencies.  The self-tests' constraints take
+# the checked constraints (FLAT_BASE_SDC) and change one thing in them.
 FLAT_THREADS    := 4
 FLAT_CORNERS    ?= SS FF
 FLAT_SDC        ?= $($(TOP_LEVEL)_SDC)
 FLAT_DIR        ?= $(BUILD)/checks/flat_timing$(top_suffix)
 FLAT_PATH_COUNT ?= 10
 
-FLAT_INPUTS = FLAT_TOP=$(TOP_MODULE) FLAT_TILE=wmr_tile FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
-  FLAT_TOP_NETLIST=$(top_spef_netlist) FLAT_TOP_SPEF=$(top_spef) \
-  FLAT_TOP_SOURCE=$(BUILD)/$(TOP_LEVEL)/spef.sig \
-  FLAT_TILE_NETLIST=$(BUILD)/wmr_tile/spef/wmr_tile.v FLAT_TILE_SPEF=$(call spef_out,wmr_tile) \
-  FLAT_TILE_SOURCE=$(BUILD)/wmr_tile/spef.sig
+# $(call flat_levels,TOP_LEVEL,TILE_LEVEL): netlists, SPEF and signatures
+flat_levels = FLAT_TOP_NETLIST=$(BUILD)/$(1)/spef/$(TOP_MODULE).v FLAT_TOP_SPEF=$(BUILD)/$(1)/spef/$(TOP_MODULE).spef \
+  FLAT_TOP_SOURCE=$(BUILD)/$(1)/spef.sig \
+  FLAT_TILE_NETLIST=$(BUILD)/$(2)/spef/$(TILE_MODULE).v FLAT_TILE_SPEF=$(BUILD)/$(2)/spef/$(TILE_MODULE).spef \
+  FLAT_TILE_SOURCE=$(BUILD)/$(2)/spef.sig
+
+FLAT_INPUTS = FLAT_TOP=$(TOP_MODULE) FLAT_TILE=$(TILE_MODULE) FLAT_TOP_UNITS='$(wmr_STAGE_UNITS)' \
+  $(call flat_levels,$(TOP_LEVEL),$(TILE_LEVEL))
 
 # $(call flat_check,CHECK,DIR,SDC,CORNERS[,SETTINGS]), CHECK one of
 # flat_timing and level_skew.  Every corner runs, and a corner fails when its
@@ -286,7 +341,7 @@ define flat_check
 done; exit $$status )
 endef
 
-flat-timing: $(top_spef) $(call spef_out,wmr_tile)
+flat-timing: $(top_spef) $(tile_spef)
 	@$(call flat_check,flat_timing,$(FLAT_DIR),$(FLAT_SDC),$(FLAT_CORNERS))
 
 .PHONY: flat-timing
@@ -301,7 +356,7 @@ SKEW_CORNERS ?= SS FF
 SKEW_SDC     ?= $($(TOP_LEVEL)_SDC)
 SKEW_DIR     ?= $(BUILD)/checks/level_skew$(top_suffix)
 
-level-skew: $(top_spef) $(call spef_out,wmr_tile)
+level-skew: $(top_spef) $(tile_spef)
 	@$(call flat_check,level_skew,$(SKEW_DIR),$(SKEW_SDC),$(SKEW_CORNERS))
 
 .PHONY: level-skew
@@ -330,7 +385,7 @@ if $(4); then echo "ok    $(1) expected $(strip $(5)); got it"; \
 else echo "WRONG $(1) expected $(strip $(5)); failed otherwise"; cat $(3); exit 1; fi
 endef
 
-flat-timing-selftest: $(top_spef) $(call spef_out,wmr_tile)
+flat-timing-selftest: $(top_spef) $(tile_spef)
 	@mkdir -p $(FLAT_TEST_DIR)
 	@$(call flat_check,flat_timing,$(FLAT_TEST_DIR)/design,$(FLAT_SDC),SS FF) > $(FLAT_TEST_DIR)/design.out 2>&1; \
 	  grep -q "^flat timing SS: " $(FLAT_TEST_DIR)/design/flat_timing_SS.txt \
@@ -338,20 +393,22 @@ flat-timing-selftest: $(top_spef) $(call spef_out,wmr_tile)
 	  && echo "ok    flat timing design         expected reports at SS and FF; got them" \
 	  || { echo "WRONG flat timing design         expected reports at SS and FF"; cat $(FLAT_TEST_DIR)/design.out; exit 1; }
 	@$(call expect_failure,flat timing period        ,\
-	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/period,$(CHECK_CASES)/flat_timing_period.sdc,SS),\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/period,$(CHECK_CASES)/flat_timing_period.sdc,SS,\
+	    FLAT_BASE_SDC=$(FLAT_SDC)),\
 	  $(FLAT_TEST_DIR)/period.out,\
 	  grep -q "^setup SS: FAIL" $(FLAT_TEST_DIR)/period/flat_timing_SS.txt && \
 	  $(call at_least,$(call figure,$(FLAT_TEST_DIR)/period/flat_timing_SS.txt,setup SS),\
 	    $(call figure,$(FLAT_TEST_DIR)/design/flat_timing_SS.txt,setup SS),190),\
 	  setup SS to fail 190 ps or more below the design)
 	@$(call expect_failure,flat timing hold          ,\
-	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/hold,$(CHECK_CASES)/flat_timing_hold.sdc,FF),\
+	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/hold,$(CHECK_CASES)/flat_timing_hold.sdc,FF,\
+	    FLAT_BASE_SDC=$(FLAT_SDC)),\
 	  $(FLAT_TEST_DIR)/hold.out,\
 	  grep -q "^hold FF: FAIL" $(FLAT_TEST_DIR)/hold/flat_timing_FF.txt && \
 	  $(call at_least,$(call figure,$(FLAT_TEST_DIR)/hold/flat_timing_FF.txt,hold FF),\
 	    $(call figure,$(FLAT_TEST_DIR)/design/flat_timing_FF.txt,hold FF),135),\
 	  hold FF to fail 135 ps or more below the design)
-	@awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(call spef_out,wmr_tile) \
+	@awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(tile_spef) \
 	  > $(FLAT_TEST_DIR)/wmr_tile_part.spef
 	@$(call expect_failure,flat timing part of a SPEF,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/part,$(FLAT_SDC),SS,FLAT_TILE_SPEF=$(FLAT_TEST_DIR)/wmr_tile_part.spef),\
@@ -367,23 +424,25 @@ flat-timing-selftest: $(top_spef) $(call spef_out,wmr_tile)
 	    FLAT_TOP_NETLIST=$(FLAT_TEST_DIR)/unplaced.v FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/unplaced.spef),\
 	  $(FLAT_TEST_DIR)/unplaced.out,\
 	  grep -q "^not placed in a stage: u_falloff.g_lane.0..u_lane.held.0." $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt && \
-	    grep -q "^flat timing SS: FAIL .1 registers of the limited pipelines not placed in a stage" \
-	      $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt,\
-	  a lane output register renamed out of its stage to fail alone)
+	    grep -q "^flat timing SS: FAIL .*[^0-9]1 registers of the limited pipelines not placed in a stage" \
+	      $(FLAT_TEST_DIR)/unplaced/flat_timing_SS.txt && \
+	    ! grep -q "not placed in a stage" $(FLAT_TEST_DIR)/design/flat_timing_SS.txt,\
+	  a lane output register renamed out of its stage to be the one register not placed)
 	@$(call expect_failure,flat timing missing SPEF  ,\
 	  $(call flat_check,flat_timing,$(FLAT_TEST_DIR)/missing,$(FLAT_SDC),SS,FLAT_TOP_SPEF=$(FLAT_TEST_DIR)/missing/$(TOP_MODULE).spef),\
 	  $(FLAT_TEST_DIR)/missing.out,\
 	  grep -q "no verdict" $(FLAT_TEST_DIR)/missing.out && grep -q "top_spef .* is missing" $(FLAT_TEST_DIR)/missing/flat_timing_SS.log,\
 	  a failure on the missing top SPEF)
 
-level-skew-selftest: $(top_spef) $(call spef_out,wmr_tile)
+level-skew-selftest: $(top_spef) $(tile_spef)
 	@mkdir -p $(SKEW_TEST_DIR)
 	@$(call flat_check,level_skew,$(SKEW_TEST_DIR)/design,$(SKEW_SDC),SS,SKEW_LIMIT_PS=1000) \
 	  > $(SKEW_TEST_DIR)/design.out 2>&1 \
 	  && echo "ok    level skew design          expected pass under a 1000 ps limit; got pass" \
 	  || { echo "WRONG level skew design          expected pass under a 1000 ps limit"; cat $(SKEW_TEST_DIR)/design.out; exit 1; }
 	@$(call expect_failure,level skew slow tile      ,\
-	  $(call flat_check,level_skew,$(SKEW_TEST_DIR)/tile,$(CHECK_CASES)/level_skew_tile.sdc,SS),\
+	  $(call flat_check,level_skew,$(SKEW_TEST_DIR)/tile,$(CHECK_CASES)/level_skew_tile.sdc,SS,\
+	    FLAT_BASE_SDC=$(SKEW_SDC)),\
 	  $(SKEW_TEST_DIR)/tile.out,\
 	  grep -q "^skew SS: FAIL .* to [0-9.]* at u_tile3/" $(SKEW_TEST_DIR)/tile/level_skew_SS.txt && \
 	  $(call at_least,$(call figure,$(SKEW_TEST_DIR)/design/level_skew_SS.txt,skew SS),\
@@ -396,6 +455,52 @@ level-skew-selftest: $(top_spef) $(call spef_out,wmr_tile)
 	  a failure on the missing tile netlist)
 
 .PHONY: flat-timing-selftest level-skew-selftest
+
+# ----------------------------------------------------------------------------
+# Self-test at the 1.6 GHz grade's period
+# ----------------------------------------------------------------------------
+# Release 1.1's layouts (release 1.0's tile, release 1.1's top) timed under
+# the grade's functional constraints miss the stage margin at 625 ps, so the
+# stage check of each level and the flat check must fail on them, naming a
+# stage of the evaluator, or of the falloff in the top, below the margin.
+# The flat run reads the parasitics that release 1.1's checks extracted, and
+# builds nothing.
+GRADE_TEST_DIR = $(BUILD)/checks/grade_selftest
+
+# $(call below_margin,REPORT,FIELD,UNIT,STAGE): a stage line flagged below
+# the margin, with the unit in field FIELD and the stage in the next ("" for
+# any stage)
+below_margin = awk '$$$(2) ~ /^$(3)$$/ && ($(4) == "" || $$($(2) + 1) == $(4)) && /below $(STAGE_MARGIN)$$/ \
+  { found = 1 } END { exit !found }' $(1)
+
+grade-selftest: THREADS = $(CHECK_THREADS)
+grade-selftest:
+	@mkdir -p $(GRADE_TEST_DIR)
+	@$(call expect_failure,grade stage slack tile    ,\
+	  $(call stage_slack,wmr_tile,$(BUILD)/wmr_tile/final.odb,final,$(GRADE_TEST_DIR)/stage_slack_tile.txt,\
+	    $(wmr_tile_1600_SDC)),\
+	  $(GRADE_TEST_DIR)/stage_slack_tile.out,\
+	  grep -q "^stage slack: FAIL" $(GRADE_TEST_DIR)/stage_slack_tile.txt && \
+	    grep -q "constraints $(wmr_tile_1600_SDC)$$" $(GRADE_TEST_DIR)/stage_slack_tile.txt && \
+	    $(call below_margin,$(GRADE_TEST_DIR)/stage_slack_tile.txt,1,u_eval,"s2"),\
+	  release 1.0's tile at 625 ps with u_eval s2 below $(STAGE_MARGIN) ps)
+	@$(call expect_failure,grade stage slack top     ,\
+	  $(call stage_slack,wmr_eco1,$(BUILD)/wmr_eco1/final.odb,final,$(GRADE_TEST_DIR)/stage_slack_top.txt,\
+	    $(wmr_1600_SDC)),\
+	  $(GRADE_TEST_DIR)/stage_slack_top.out,\
+	  grep -q "^stage slack: FAIL" $(GRADE_TEST_DIR)/stage_slack_top.txt && \
+	    grep -q "constraints $(wmr_1600_SDC)$$" $(GRADE_TEST_DIR)/stage_slack_top.txt && \
+	    $(call below_margin,$(GRADE_TEST_DIR)/stage_slack_top.txt,1,u_falloff.*,""),\
+	  release 1.1's top at 625 ps with a falloff stage below $(STAGE_MARGIN) ps)
+	@$(call expect_failure,grade flat timing         ,\
+	  $(call flat_check,flat_timing,$(GRADE_TEST_DIR)/flat,$(wmr_1600_SDC),SS,$(call flat_levels,wmr_eco1,wmr_tile)),\
+	  $(GRADE_TEST_DIR)/flat.out,\
+	  grep -q "^stage slack SS: FAIL" $(GRADE_TEST_DIR)/flat/flat_timing_SS.txt && \
+	    grep -q "^database  wmr  *$(BUILD)/wmr_eco1/final.odb" $(GRADE_TEST_DIR)/flat/flat_timing_SS.txt && \
+	    $(call below_margin,$(GRADE_TEST_DIR)/flat/flat_timing_SS.txt,2,u_eval,"s2"),\
+	  release 1.1's layouts at 625 ps with evaluator s2 below $(STAGE_MARGIN) ps)
+
+.PHONY: grade-selftest
 
 # ----------------------------------------------------------------------------
 # Results datasheet and integration tables

@@ -50,8 +50,11 @@ def main():
         command = [sys.executable, "scripts/floorplan_check.py", "--level", case["level"],
                    "--def", str(CASES / f"{case['case']}.def"), "--stage", case.get("stage", "place"),
                    "--limits", f"signoff/{case['level']}.limits.toml",
-                   "--flow-dir", str(CASES / case.get("flow", "flow")), "--lef", *lefs]
-        results.append(run(f"floorplan {case['case']}", command, case["fail"]))
+                   "--flow-dir", str(CASES / case.get("flow", "flow"))]
+        if "outline" in case:
+            command += ["--outline", str(CASES / f"{case['outline']}.def")]
+        command += ["--lef", *lefs]
+        results.append(run(f"floorplan {case.get('name', case['case'])}", command, case["fail"]))
 
     for case in table.get("slvt", []) if args.only in (None, "slvt") else []:
         command = [sys.executable, "scripts/slvt_share.py", *[str(CASES / f) for f in case["files"]]]

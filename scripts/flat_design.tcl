@@ -27,8 +27,9 @@ foreach level [list $top $tile_module] signature [list $::env(FLAT_TOP_SOURCE) $
   if {![file isfile $signature]} {
     error "flat design: signature $signature of the $level database is missing"
   }
+  # The first line holds the settings, empty in the ECOs' signatures.
   set stream [open $signature]
-  set lines [split [string trim [read $stream]] \n]
+  set lines [split [string trimright [read $stream]] \n]
   close $stream
   lassign [lindex $lines 1] hash database
   lappend sources [format "%-9s %s (sha256 %s)" $level $database [string range $hash 0 11]]

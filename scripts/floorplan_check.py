@@ -10,8 +10,8 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_db import (ReadError, component_box, inside, overlap, read_def,   # noqa: E402
-                       read_lefs, subtract_intervals)
+from layout_db import (ReadError, component_box, inside, open_text, overlap,   # noqa: E402
+                       read_def, read_lefs, subtract_intervals)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -239,6 +239,46 @@ def _bit(name):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+def read_outline(path):
+    """Database units and die box of a DEF, from its header."""
+    dbu = None
+    with open_text(path) as stream:
+        for line in stream:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["UNITS"] and len(words) > 3:
+                dbu = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                xs, ys = numbers[0::2], numbers[1::2]
+                if dbu is None or len(numbers) < 4:
+                    break
+                return dbu, (min(xs), min(ys), max(xs), max(ys))
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    raise ReadError(f"{path}: no UNITS and DIEAREA ahead of its components")
+
+
+def check_outline(report, design, reference, limits):
+    """The die of a layout that must keep another's outline."""
+    def microns(dbu, box):
+        return tuple(value / dbu for value in box)
+
+    dbu, die = read_outline(reference)
+    kept = microns(dbu, die)
+    seen = microns(design.dbu, design.die)
+    width, height = seen[2] - seen[0], seen[3] - seen[1]
+    same = all(abs(a - b) < 0.5 / design.dbu for a, b in zip(seen, kept))
+    report.item("outline", same,
+                f"{width:.3f} x {height:.3f} um from ({seen[0]:.3f}, {seen[1]:.3f})"
+                + (f", as {reference}" if same else
+                   f"; {reference} has {kept[2] - kept[0]:.3f} x {kept[3] - kept[1]:.3f} um "
+                   f"from ({kept[0]:.3f}, {kept[1]:.3f})"))
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    for goal in goals:
+        report.note("die area", f"{width * height:.1f} um2; the limits' die_area_um2 goal is "
+                    f"{goal.get('min', '-')} to {goal.get('max', '-')} um2, judged by the sign-off run")
+
+
 def check_utilization(report, design, library, level, stage, halos):
     dbu = design.dbu
     if not design.rows:
@@ -635,6 +675,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--outline", metavar="DEF", help="a DEF whose die the layout must keep")
     args = parser.parse_args()
     FLOW_DIR = Path(args.flow_dir)
 
@@ -651,6 +692,8 @@ def main():
         if args.level == "wmr" and not {"halo_x", "halo_y"} <= halos.keys():
             raise ReadError(f"flow/{args.level} sets no halo_x and halo_y for the SRAM halos")
 
+        if args.outline:
+            check_outline(report, design, args.outline, limits)
         check_utilization(report, design, library, args.level, args.stage, halos)
         if args.level == "wmr_tile":
             check_tile_level(report, design, library)

@@ -8,6 +8,7 @@ set level   $::env(LEVEL)
 set stage   $::env(STAGE)
 set margin  $::env(STAGE_MARGIN_PS)
 set report  $::env(STAGE_REPORT)
+set sdc     $::env(STAGE_SDC)
 
 # ----------------------------------------------------------------------------
 # Slow corner
@@ -27,7 +28,7 @@ if {$netlist} {
 } else {
   read_db $::env(STAGE_DB)
 }
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -62,7 +63,7 @@ if {$netlist} {
 set clocks ideal
 if {!$netlist && $stage ne "place"} {
   set clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   set clocks propagated
 }
@@ -167,7 +168,7 @@ set keys [lsort -command {apply {{a b} {
 
 set out [open $report w]
 puts $out "stage slack $level at $stage, SS libraries, 5% derates, parasitics $parasitics, $clocks clocks"
-puts $out "database $::env(STAGE_DB), constraints $::env(SDC_FILE)"
+puts $out "database $::env(STAGE_DB), constraints $sdc"
 if {$stage eq "place"} {
   puts $out "rule: at placement a report only; after routing every stage keeps $margin ps"
 } else {

@@ -1,6 +1,6 @@
 # Malindi-WMR release 1.2: the top of the 1.6 GHz grade, placed and routed
 # again at 625 ps from release 1.1's RTL, with the grade's tile
-include = ["signoff/wmr_1600.limits.toml", "signoff/wmr.power.toml"]
+include = ["signoff/wmr_1600.limits.toml", "signoff/wmr.power.toml", "signoff/wmr_1600.faults.toml"]
 design = "designs/wmr_1600.json"
 
 # The grade's layouts; -D top_dir=build/wmr_eco1 -D tile_dir=build/wmr_tile

@@ -1,6 +1,6 @@
 # Malindi-WMR release 1.2: the evaluator tile of the 1.6 GHz grade, an ECO on
 # release 1.0's routed tile
-include = ["signoff/wmr_tile_1600.limits.toml", "signoff/wmr_tile_1600.frozen.toml"]
+include = ["signoff/wmr_tile_1600.limits.toml", "signoff/wmr_tile_1600.frozen.toml", "signoff/wmr_tile_1600.faults.toml"]
 design = "designs/wmr_tile_1600.json"
 
 # The grade's layout is the ECO's; -D tile_dir=build/wmr_tile times the

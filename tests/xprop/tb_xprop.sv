@@ -15,12 +15,22 @@ module tb_xprop;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  logic clk_core = 1'b0;
-  logic clk_cfg  = 1'b0;
+  // clk_core period in ps from +period_ns, 673 ps without it
+  function automatic int core_period_ps();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.673;
+    end
+    return int'(period_ns * 1000.0);
+  endfunction
+
+  int   core_period = core_period_ps();
+  logic clk_core    = 1'b0;
+  logic clk_cfg     = 1'b0;
 
   always begin
-    #337 clk_core = 1'b1;
-    #336 clk_core = 1'b0;
+    #(core_period - core_period / 2) clk_core = 1'b1;
+    #(core_period / 2) clk_core = 1'b0;
   end
 
   always begin
@@ -170,8 +180,8 @@ module tb_xprop;
     $display("xprop: tile 7 to 0 at the end: rst_n %b lead_valid %b lead_start %b spine_valid %b lag_valid %b lag_sof %b lag_eol %b",
              tile_rst_n, tile_lead_valid, tile_lead_start, tile_spine_valid, tile_lag_valid, tile_lag_sof,
              tile_lag_eol);
-    $display("xprop: %0d of %0d control outputs unknown after reset (core reset %0d cycles, cfg reset %0d cycles)",
-             failures, OUTPUTS, CORE_RESET_CYCLES, CFG_RESET_CYCLES);
+    $display("xprop: %0d of %0d control outputs unknown after reset (core reset %0d cycles, cfg reset %0d cycles, clk_core %0d ps)",
+             failures, OUTPUTS, CORE_RESET_CYCLES, CFG_RESET_CYCLES, core_period);
     $finish;
   end
 

@@ -1,0 +1,103 @@
+# ============================================================================
+# wmr_1600.faults.toml : faults planted for the grade top's own checks
+# ============================================================================
+# Each fault is planted in a copy of the project and its build, and its
+# command must pass on a clean copy and fail on the planted one.  Every
+# command checks the 1.6 GHz grade's top (TOP_LEVEL=wmr_1600) with the
+# grade's tile (wmr_tile_1600) at 625 ps.  The built files that a command
+# reads are listed under needs, because a large build folder is copied only
+# in part.  The routed databases are listed for the checks across both
+# levels because make hashes them to decide whether the parasitics are
+# current.
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The grade tile's SPEF is cut after its first 2,000 nets, as an extraction
+# that stopped partway would leave it, so most tile nets lose their
+# parasitics.
+[[fault]]
+name    = "grade_tile_spef_cut"
+build   = "awk '/^\\*D_NET/ { nets++ } nets > 2000 { exit } { print }' build/wmr_tile_1600/spef/wmr_tile.spef > build/wmr_tile_1600/spef/wmr_tile.cut && mv build/wmr_tile_1600/spef/wmr_tile.cut build/wmr_tile_1600/spef/wmr_tile.spef"
+command = "make flat-timing TOP_LEVEL=wmr_1600"
+says    = "drivers of loaded nets without full parasitics"
+needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+release = true
+
+# The first lane output register loses its name in the grade top's netlist
+# and SPEF, so the flat check meets a falloff register that it cannot place
+# in a stage, and must fail on it rather than pass over it.
+[[fault]]
+name    = "grade_alpha_unplaced"
+build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_1600/spef/wmr.v build/wmr_1600/spef/wmr.v --spef build/wmr_1600/spef/wmr.spef build/wmr_1600/spef/wmr.spef"
+command = "make flat-timing TOP_LEVEL=wmr_1600"
+says    = "not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]"
+needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Clock skew across tile and top registers
+# ----------------------------------------------------------------------------
+[[fault]]
+name    = "grade_tile3_clock_slow"
+patch   = "tests/faults/grade_tile3_clock_slow.patch"
+command = "make level-skew TOP_LEVEL=wmr_1600"
+says    = "level skew SS: FAIL"
+needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Stage slack
+# ----------------------------------------------------------------------------
+[[fault]]
+name    = "grade_top_period_short"
+patch   = "tests/faults/grade_top_period_short.patch"
+command = "make stage-slack LEVEL=wmr_1600 STAGE=final"
+says    = "stage slack: FAIL"
+needs   = ["build/wmr_1600/final.odb", "build/wmr_tile_1600/views/wmr_tile_SS.lib"]
+release = true
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# Every RVT cell of the grade's routed tile becomes SLVT.  The top counts the
+# eight tiles' cells in, so it goes over 28% with the tile.
+[[fault]]
+name    = "grade_tile_cells_slvt"
+build   = "python3 tests/faults/damage_def.py build/wmr_tile_1600/route.def --threshold R SL"
+command = "make slvt-share CHECK_STAGE=route TOP_LEVEL=wmr_1600"
+says    = "wmr: SLVT share"
+needs   = ["build/wmr_tile_1600/route.def", "build/wmr_1600/final.def"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# One falloff curve SRAM of the grade's layout is turned by 180 degrees.
+[[fault]]
+name    = "grade_sram_turned"
+build   = "python3 tests/faults/damage_def.py build/wmr_1600/final.def --turn 'u_falloff.g_lane[0].u_lane.u_curve.u_macro' S"
+command = "make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_1600 CHECK_LEVELS=wmr_1600"
+says    = "FAIL  macro orientation"
+needs   = ["build/wmr_1600/final.def", "build/wmr/final.def"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+# The patched copy's start of frame at stage 50 loses its valid qualifier,
+# so vout_sof follows the unreset video delay line.  The copy is damaged
+# after make writes it, and the build fails if the line it damages is not
+# there.  The grade's description runs the harness at 625 ps.
+[[fault]]
+name    = "grade_sof_unqualified"
+build   = "make eco1-src && grep -q 's50_sof   <= s49_valid & ' build/eco1/src/rtl/wmr_video_out.sv && sed -i 's/s50_sof   <= s49_valid & /s50_sof   <= /' build/eco1/src/rtl/wmr_video_out.sv"
+command = "make xprop TOP_LEVEL=wmr_1600"
+says    = "vout_sof unknown"
+release = true
