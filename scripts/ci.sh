@@ -73,9 +73,18 @@ add level_skew       4  3 "flat_timing"              clock_skew_levels 'make lev
 # time.
 add eco1_flow        3  4 "level_skew eco1_function" - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
 
+# Release 1.2: the tile's timing ECO on release 1.0's routed tile, then the
+# grade's top, placed and routed again at 625 ps on the grade's tile views,
+# each with the proof of its routed netlist.  The tile's ECO session takes
+# about a minute, the top about six.
+add grade_tile_flow  8  3 "eco1_flow"                - 'make wmr_tile_1600-final wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv'
+add grade_top_flow   8  4 "grade_tile_flow"          - 'make wmr_1600-final wmr_1600-gds wmr_1600-equiv'
+
 # Early sign-off runs, given the chain's four cores.
-add tile_early       4  4 "eco1_flow"                - 'make tile-early EARLY_JOBS=$cores'
+add tile_early       4  4 "grade_top_flow"           - 'make tile-early EARLY_JOBS=$cores'
 add top_early        4  4 "tile_early"               - 'make top-early EARLY_JOBS=$cores'
+add grade_tile_early 4  4 "top_early"                - 'make wmr_tile_1600-early EARLY_JOBS=$cores'
+add grade_top_early  4  4 "grade_tile_early"         - 'make wmr_1600-early EARLY_JOBS=$cores'
 
 add top_layout       7 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
 add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
@@ -84,6 +93,8 @@ add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_
 add tile_function    4  4 ""                         - 'signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function -j $cores'
 add top_function     3  3 ""                         - 'signoff run signoff/wmr.toml --only lock,design,bench --out build/signoff/ci_top_function -j $cores'
 add eco1_function    3  3 ""                         - 'make eco1-src && signoff run signoff/wmr_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function -j $cores'
+add grade_tile_function 3 3 "eco1_function"         - 'signoff run signoff/wmr_tile_1600.toml --only lock,design,bench --out build/signoff/ci_tile_1600_function -j $cores'
+add grade_top_function  3 3 "eco1_function"         - 'signoff run signoff/wmr_1600.toml --only lock,design,bench --out build/signoff/ci_1600_function -j $cores'
 add model_tests      1  1 ""                         - 'python3 -m pytest -q model/tests'
 add xprop            2  1 ""                         - 'make xprop'
 

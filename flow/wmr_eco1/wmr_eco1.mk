@@ -65,6 +65,13 @@ $(ECO1_PATCH): $(ECO1_DIR)/patch.sig
 # as they are made.  It saves edit.odb, place.odb and route.odb on the way.
 # Fill, the checks, the netlist and the drop analysis are the top's own
 # final step, run on the ECO's folder.
+# The stages run at a thread count of their own, so that a later target
+# with fewer threads, such as the parasitics, does not build them again.
+ECO1_THREADS := 8
+
+$(ECO1_DIR)/route.sig $(ECO1_DIR)/route.odb $(ECO1_DIR)/final.sig $(ECO1_DIR)/final.odb: \
+  THREADS = $(ECO1_THREADS)
+
 ECO1_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl flow/wmr/setup.tcl flow/wmr/query.tcl \
   flow/wmr/clock_report.tcl flow/wmr_eco1/edit.tcl flow/wmr_eco1/edit_procs.tcl \
   tools/hooks/routed_repair.tcl tools/hooks/finish_route.tcl

@@ -57,7 +57,14 @@ $(TILE16_DIR)/final.def $(TILE16_DIR)/final.v: $(TILE16_DIR)/final.odb
 wmr_tile_1600-eco:   $(TILE16_DIR)/route.odb
 wmr_tile_1600-final: $(TILE16_DIR)/final.odb
 
-.PHONY: wmr_tile_1600-eco wmr_tile_1600-final
+# The early run reads the database after the threshold swaps, the first
+# that the ECO writes, with release 1.0's taps.
+$(TILE16_DIR)/eco_vt.def: $(TILE16_DIR)/route.odb
+
+wmr_tile_1600-early: $(TILE16_DIR)/eco_vt.def
+	signoff run signoff/wmr_tile_1600.toml --early $(TILE16_DIR)/eco_vt.def $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+
+.PHONY: wmr_tile_1600-eco wmr_tile_1600-final wmr_tile_1600-early
 
 # ----------------------------------------------------------------------------
 # Stream, views, parasitics and equivalence
