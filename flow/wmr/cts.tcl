@@ -12,7 +12,7 @@ load_top place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_max_fanout $max_fanout [current_design]
-set_opt_config -keep_port_buffers 1 -close_reachable 1
+set_opt_config -keep_port_buffers 1 -close_reachable 1 {*}$level_opt_config
 
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ set timing_corners   $closing_corners
 set clock_tree_built 1
 load_top cts
 set_max_fanout $max_fanout [current_design]
-set_opt_config -keep_port_buffers 1 -close_reachable 1
+set_opt_config -keep_port_buffers 1 -close_reachable 1 {*}$level_opt_config
 
 # The trunk keeps its cells, sizes and wires: the strip's rows are exactly as
 # wide as their buffers, and repair would otherwise buffer the trunk's long

@@ -31,6 +31,9 @@ buffer_ports
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -skip_io
 estimate_parasitics -placement
+if {[llength $level_opt_config]} {
+  set_opt_config {*}$level_opt_config
+}
 repair_design
 detailed_placement
 report_stage global_place

@@ -180,9 +180,19 @@ proc port_hold_groups {} {
        $::cfg_side [concat $cfg_scan_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]]
 }
 
+# Outputs on clk_core may take a hold margin of their own
+set port_output_hold_margin 0
+
+proc port_output_hold_ports {} {
+  concat [get_ports {vout_*}] $::core_scan_out
+}
+
 proc tighten_port_hold {} {
   foreach {side ports} [port_hold_groups] {
     set_input_delay {*}$side -min [expr {-$::port_hold_margin}] $ports
+  }
+  if {$::port_output_hold_margin > 0} {
+    set_output_delay {*}$::core_side -min $::port_output_hold_margin [port_output_hold_ports]
   }
 }
 
@@ -190,7 +200,13 @@ proc relax_port_hold {} {
   foreach {side ports} [port_hold_groups] {
     set_input_delay {*}$side -min 0 $ports
   }
+  if {$::port_output_hold_margin > 0} {
+    set_output_delay {*}$::core_side -min 0 [port_output_hold_ports]
+  }
 }
+
+# Settings that the repairs of every stage add to set_opt_config
+set level_opt_config {}
 
 # ----------------------------------------------------------------------------
 # Routing and fill
@@ -198,3 +214,12 @@ proc relax_port_hold {} {
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Settings of a level
+# ----------------------------------------------------------------------------
+# A level built on these scripts with other constraints names its own
+# settings in LEVEL_SETTINGS.
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}

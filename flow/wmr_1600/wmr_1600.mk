@@ -20,7 +20,7 @@ wmr_1600_SDC := flow/wmr/wmr_1600.func.sdc
 wmr_1600_RTL  = $(wmr_eco1_RTL)
 
 TOP16_SCRIPTS := $(WMR_SCRIPTS) flow/wmr/clock_report.tcl tools/hooks/clock_balance.tcl \
-  tools/hooks/routed_repair.tcl
+  tools/hooks/routed_repair.tcl flow/wmr_1600/settings.tcl
 TOP16_VIEW_LIBS := $(TOP16_TILE_VIEWS)/wmr_tile_SS.lib $(TOP16_TILE_VIEWS)/wmr_tile_FF.lib
 
 # ----------------------------------------------------------------------------
@@ -55,9 +55,10 @@ $(TOP16_DIR)/$(1).sig: $(TOP16_DIR)/$(2) $(if $(4),$(TOP16_PINS_DEF)) FORCE
 
 $(TOP16_DIR)/$(1).odb: $(TOP16_DIR)/$(1).sig
 	@echo "layout: wmr_1600 $(1)"
-	@TILE_VIEWS=$(TOP16_TILE_VIEWS) $$(call eco_layout,wmr_1600,wmr,flow/wmr/$(1).tcl,$(1)) \
+	@LEVEL_SETTINGS=flow/wmr_1600/settings.tcl TILE_VIEWS=$(TOP16_TILE_VIEWS) \
+	  $$(call eco_layout,wmr_1600,wmr,flow/wmr/$(1).tcl,$(1)) \
 	  || { tail -n 30 $(TOP16_DIR)/logs/$(1).log; exit 1; }
-$(if $(4),	@PINS_DEF=$(TOP16_PINS_DEF) TILE_VIEWS=$(TOP16_TILE_VIEWS) $$(call eco_layout,wmr_1600,wmr,$(4),$(1)_after) \
+$(if $(4),	@LEVEL_SETTINGS=flow/wmr_1600/settings.tcl PINS_DEF=$(TOP16_PINS_DEF) TILE_VIEWS=$(TOP16_TILE_VIEWS) $$(call eco_layout,wmr_1600,wmr,$(4),$(1)_after) \
 	  || { tail -n 30 $(TOP16_DIR)/logs/$(1)_after.log; exit 1; }
 	@grep '^pins:' $(TOP16_DIR)/logs/$(1)_after.log)
 
