@@ -258,7 +258,8 @@ ci:
 	bash scripts/ci.sh
 
 # Both levels of release 1.0 from the RTL to GDS, release 1.1's ECO from
-# release 1.0's routed top, the whole sign-off of each and the own checks.
+# release 1.0's routed top, release 1.2's tile ECO and top, the whole
+# sign-off of each and the own checks.
 # The sign-off command's verdicts stand in build/signoff/.
 signoff:
 	bash scripts/signoff.sh
@@ -269,6 +270,8 @@ release:
 	signoff run signoff/wmr_tile.toml --release --out $(BUILD)/signoff/release/wmr_tile
 	signoff run signoff/wmr.toml --release --out $(BUILD)/signoff/release/wmr
 	signoff run signoff/wmr_eco1.toml --release --out $(BUILD)/signoff/release/wmr_eco1
+	signoff run signoff/wmr_tile_1600.toml --release --out $(BUILD)/signoff/release/wmr_tile_1600
+	signoff run signoff/wmr_1600.toml --release --out $(BUILD)/signoff/release/wmr_1600
 
 .PHONY: wmr_tile-ci ci signoff release
 
@@ -280,8 +283,9 @@ help:
 	@echo "make tile-STAGE, STAGE one of cts grt route final picture gds views equiv"
 	@echo "make tile-ci       the tile through detailed routing, with the proof of its routed netlist"
 	@echo "make ci-flow       every level through placement and the early sign-off run"
-	@echo "make signoff       both levels and the ECO to GDS, the whole sign-off of each and the own checks"
-	@echo "make release       the release runs of both levels and the ECO, after make signoff"
+	@echo "make signoff       releases 1.0, 1.1 and 1.2 to GDS, the whole sign-off of each and the own checks"
+	@echo "make release       the release runs of all five configurations, after make signoff"
+	@echo "make wmr_tile_1600-final, wmr_1600-final   release 1.2's tile ECO and top (also -gds -views -spef -equiv -early)"
 	@echo "make eco1-src      release 1.1's patched copy of the sources (wmr_eco1-final: the ECO stage)"
 	@echo "make tile-spef     parasitics of a routed level for the hand-off (also top-spef)"
 	@echo "make handoff       hand-off views of both levels and the ECO in BUILD/handoff (handoff-check, handoff-pins)"

@@ -82,6 +82,59 @@ nets_rerouted: 10,248 against the derived 9,000.  The derivation counted
 only the nets of changed cells and left out the nets that the router moves
 aside around them.  The goal stands unchanged and the miss is open.
 
+2.1 Round 5: threshold swaps along late paths
+--------------------------------------------------------------------------------
+
+The tile's sign-off run after round 4 (``signoff run
+signoff/wmr_tile_1600.toml --record``) failed its goal nets_rerouted with
+10,248 nets against 9,000.  Comparing the wiring of the start and final DEFs
+as the frozen check does split them as follows.
+
+==============================================  =======
+Nets with changed wiring                        Count
+==============================================  =======
+Added cell, or a changed pin list               1,397
+Resized cell of another footprint (2,017)       4,444
+Moved cell (2,044 moved)                        2,924
+Threshold swap only, cell not moved             1,153
+Neighbours with no changed cell                 330
+==============================================  =======
+
+Repair's own threshold swaps stopped after 123 cells, once the worst end
+gained no more, and the routed repair then made 4,432 swaps together with
+sizing.  Its incremental route dropped the wires of every net of a changed
+cell, swaps included.  Round 5 gives each cell on the worst path of every
+end still below its target the SLVT flavour of its own footprint before the
+routed repair (swap_late_paths in flow/lib/timing_eco.tcl), which swapped
+2,154 cells, kept their wires and left 15 of 465 ends below target.  A try
+of this alone read hold at FF 10.0 ps in the flow and 8.0 ps at sign-off,
+on scan links behind SLVT launch flops, so hold now aims at 12.5 ps.
+
+The following table compares round 4 with round 5.  The sign-off figures
+come from the tile's recording run on round 5 (runs/runs.rst, S38).
+
+=========================  ===========  ===========
+Figure                     Round 4      Round 5
+=========================  ===========  ===========
+Nets rerouted              10,248       938
+Cells moved                2,044        28
+Cells resized              6,026        2,301
+Cells added                568          273
+Worst group (ps)           40.8 (s7)    40.5 (s3, s7)
+Hold at FF, sign-off (ps)  +9.9         +11.9
+Setup, sign-off (ps)       +43.8        +43.4
+SLVT share of the tile     20.4%        16.9%
+Utilization, sign-off      68.6%        67.9%
+=========================  ===========  ===========
+
+The LEF written from round 5 is byte-identical to release 1.0's, and the
+routed netlist was proved equal to the patched RTL (eqcheck, exit 0).  With
+their SLVT registers the east outputs keep 12.6 ps of hold slack at FF
+against the 20 ps that the neighbour's west inputs assume (eco.east_min.txt),
+5 ps less than in round 4, and the west inputs 13.6 ps, so the chain port
+budgets stand.  The round met every goal, and the tile's
+sign-off run passed (S38).
+
 3. Stage slack check
 ================================================================================
 
@@ -95,8 +148,8 @@ fix, release 1.0's tile at 673 ps still passes (lowest stage s2 at 48.0 ps).
 ================================================================================
 
 Round 1 of the top ECO (flow/wmr_1600/eco.tcl) on release 1.1's top with the
-grade's tile views did not close: setup went from -39.3 ps to -29.0 ps by
-threshold swaps and to -18.8 ps after routed repair, with 41 cells added,
-579 resized and 726 moved, and hold at +10.0 ps.  Its cause was not read
-yet.  The wire rings on three scan enable nets were routed afresh in the
-round, and the result was not checked.
+grade's tile views of round 4 did not close: setup went from -39.3 ps to
+-29.0 ps by threshold swaps and to -18.8 ps after routed repair, with 41
+cells added, 579 resized and 726 moved, and hold at +10.0 ps.  The failing
+paths, the repair probes and the fallback that followed are recorded in
+runs/grade_top.rst.

@@ -98,3 +98,51 @@ upper edge of the utilization point (derived in that file before the
 layout was built).  A trial of the same flow in a scratch build, before
 the pins step and on the tile of section 3 of the first run's record,
 routed at +10.2 ps.
+
+5. Own checks on the first layout, and the settings of the top
+================================================================================
+
+The own checks on that layout (revision 97934b8) passed the SLVT share, the
+four-state simulation, the scan shift, the latency on the routed netlist and
+the level skew, and failed three.
+
+* Floorplan: 63.9% utilization (9,255 um2) against 61.0% to 63.0%.
+* Stage slack by level: the video input stage s0 at 26.6 ps, behind the
+  270 ps input budget and the hold buffers of its ports.
+* Flat timing: setup -22.6 ps at SS on 138 paths from scan_in ports to the
+  tiles' chain heads and the scheduler's scan inputs, each behind five or
+  six hold buffers (release 1.1's top had three on scan_in[24]), and hold
+  -9.9 ps at FF on video and scan outputs, whose registers the new clock
+  tree clocks 60 ps before the flat check's reference register.
+
+Against release 1.1's top the standard cells grew by 249 um2: hold buffers
+by 89, logic by 93 and repair buffers by 58.  A probe found no area to win
+back on the routed layout (repair_timing -recover_power changed nothing).
+The settings of the grade's top (flow/wmr_1600/settings.tcl, read by
+flow/wmr/setup.tcl through LEVEL_SETTINGS) were then tried in scratch
+builds of the same flow, one change a build.  Each row below is a whole
+build from synthesis to the final stage, judged by the floorplan, stage
+slack and flat checks.
+
+=====  ==============================================  ======  =========  ==========  ==========
+Build  Settings against the released top's             Util.   Stages     Flat setup  Flat hold
+                                                                by level   SS (ps)     FF (ps)
+=====  ==============================================  ======  =========  ==========  ==========
+1      none (revision 97934b8)                         63.9%   s0 26.6    -22.6       -9.9
+2      setup margin 0, input hold margin 0, output     64.0%   pass       -0.3        -5.0
+       hold margin 25 ps
+3      2 and spend_slack                               63.0%   pass       +5.9        +5.4
+4      2 with a hold margin of 8 ps                    63.7%   s0 20.3    -12.7       -10.2
+5      3 with a setup margin of 5 ps                   63.4%   pass       +8.7        +9.1
+6      3 with an output hold margin of 35 ps           62.6%   pass       +6.2        -5.9
+7      3 with an area price of 0.6                     63.6%   s0 24.8    -24.1       -9.2
+8      3 with an area price of 0.3                     62.5%   pass       +1.7        +6.9
+=====  ==============================================  ======  =========  ==========  ==========
+
+The builds scatter by about 100 um2 and 20 ps for small changes, so a
+single setting is not judged by one build.  In build 6 the hold repair at
+FF could not reach the 35 ps output margin within the outputs' setup at SS,
+and the top's own timing read -6.2 ps there too.  Build 8 passed every own
+check with the most area in hand and is the grade's setting: setup margin
+0, no extra input hold margin, 25 ps of output hold margin, and repairs
+that give spare slack back to area at a price of 0.3.

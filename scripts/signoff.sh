@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuilds both releases to GDS and signs them off
+# signoff.sh : rebuilds every release to GDS and signs it off
 # ============================================================================
 set -uo pipefail
 
@@ -82,6 +82,31 @@ for top in wmr wmr_eco1; do
 done
 step floorplan_check_wmr_eco1 make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_eco1 CHECK_LEVELS=wmr_eco1
 step slvt_share_wmr_eco1 make slvt-share CHECK_STAGE=route TOP_LEVEL=wmr_eco1
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the grade's tile ECO, then its top, placed and routed again
+# ----------------------------------------------------------------------------
+# The top's levels check needs the grade tile's whole run, so the top is
+# signed off after it, and its layout is built meanwhile.
+step grade_tile_build make wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv wmr_tile_1600-spef
+group "grade_tile_signoff signoff run signoff/wmr_tile_1600.toml" \
+      "grade_top_build make wmr_1600-gds wmr_1600-views wmr_1600-equiv wmr_1600-spef"
+step grade_top_signoff signoff run signoff/wmr_1600.toml
+
+# Own checks of the grade at 625 ps
+step floorplan_check_wmr_1600 make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_1600
+step slvt_share_wmr_1600 make slvt-share CHECK_STAGE=route TOP_LEVEL=wmr_1600
+step stage_slack_wmr_tile_1600 make stage-slack LEVEL=wmr_tile_1600 STAGE=final
+step stage_slack_wmr_1600 make stage-slack LEVEL=wmr_1600 STAGE=final
+step xprop_wmr_1600 make xprop TOP_LEVEL=wmr_1600
+step scan_shift_tile_1600 make scan-shift-tile TILE_LEVEL=wmr_tile_1600
+step scan_shift_wmr_1600 make scan-shift-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600
+step flat_timing_wmr_1600 make flat-timing TOP_LEVEL=wmr_1600
+step level_skew_wmr_1600 make level-skew TOP_LEVEL=wmr_1600
+step latency_tile_1600 make latency-tile TILE_LEVEL=wmr_tile_1600
+step latency_wmr_1600 make latency-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600
+step wire_rings_wmr_1600 make wire-rings WIRE_RINGS_DEF=build/wmr_1600/final.def \
+  TILE_VIEWS=build/wmr_tile_1600/views WIRE_RINGS_REPORT=build/checks/wire_rings_wmr_1600.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views and their timing against the sign-off runs above
