@@ -23,16 +23,17 @@ gds = "$top_dir/final.gds"
 # routed top is the start: its ports, pin shapes, pin order, outline, and the
 # places of the twelve SRAMs and eight tiles stay; its standard cells, which
 # the new placement replaces, are excepted by the families of names that
-# synthesis and the flow give them.  The grid above the signal layers (V7 to
+# synthesis and the flow give them (taps and fill, which the check leaves
+# out, need no entry).  The grid above the signal layers (V7 to
 # M9) stays as well, and its feed points equal release 1.0's.
 [frozen]
 start = "build/wmr_eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the top is placed and routed again at 625 ps with release 1.0's floorplan, grid and placement scripts, so only its standard cells move"
-except = ["FILLER_*", "_*_", "hold*", "remap*", "load_slew*", "fanout*", "rebuffer*",
+except = ["_*_", "hold*", "remap*", "load_slew*", "fanout*", "rebuffer*",
           "input*", "output*", "eco1_*", "clkbuf_*", "clk_core_*", "scan_en_*",
-          "PHY_EDGE_ROW_*", "TAP_TAPCELL_ROW_*", "u_tile?_*", "*.u_icg", "*$_*"]
+          "u_tile*_*", "*.u_icg", "*$_*"]
 
 [[rebuilt]]
 committed = "signoff/wmr.power.toml"
