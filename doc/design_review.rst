@@ -313,7 +313,9 @@ in the following table, in the same form as section 1.
        clock tree. Its goals bound area.
      - the fallback's own sign-off run if a fallback is taken, otherwise
        the ECOs' sign-off (wmr_tile_1600 and wmr_1600, each with its frozen
-       table)
+       table). The top took the fallback, and its configuration freezes
+       ports, pins, pin order, outline, macro places and the grid above
+       M7, and bounds cell area (runs/grade_top.rst).
    * - G-2
      - The stage bar is judged flat, and a tile stage's flat slack lies at
        least 8 ps below the tile's own (evaluator s2 +48.0 flat against
@@ -367,15 +369,18 @@ in the following table, in the same form as section 1.
      - The grade's goals are derived from the first timing run at 625 ps,
        before the first ECO round, and written down with their derivation.
      - the goals in the sign-off configurations wmr_tile_1600 and wmr_1600,
-       and their derivation in runs/grade_first_run.rst
+       with their derivations in those files. The top's ECO ran its first
+       round before goals were written, and the top's fallback bounds cell
+       area from the utilization point.
    * - W-2
      - A wire ring on ``scan_en_west_tree_0_237_net`` (M2) stays in release
        1.1's routed top. The routing check passes it, but it is a routing
        fault that a reader of the hand-off will ask about.
      - low
-     - The grade's top ECO removes it.
-     - the top ECO's wire ring check (scripts/wire_rings.py) on the grade's
-       routed top
+     - The grade's top removes it. The top was placed and routed again,
+       so the net was routed afresh.
+     - the wire ring check (``make wire-rings``, scripts/wire_rings.py) on
+       the grade's routed top, run by ``make signoff``
 
 The plan's latency budget sums to 50 cycles while the design measures 51
 (Malindi-WMR Block Specification, section 5.1), and the grade keeps release

@@ -861,9 +861,11 @@ describes.
 Release 1.2 is a faster grade of release 1.1 for a processor variant whose
 raster runs at up to 1.28 Gpixel/s. Its function, register map, latency and
 ports are those of release 1.1, and clk_core runs at 1.6 GHz (625 ps) in
-place of 1.485 GHz (673 ps). The grade is made from the released layouts by
-ECO, so the outline, the pins, the SRAMs, the tile placement and the power
-grid stay those of release 1.0.
+place of 1.485 GHz (673 ps). The tile is made from release 1.0's routed
+tile by ECO. The top, which an ECO could not close at 625 ps, is placed and
+routed again from release 1.1's RTL on release 1.0's floorplan. The
+outline, the pins, the SRAMs, the tile placement and the power grid stay
+those of release 1.0.
 
 13.1 Targets
 --------------------------------------------------------------------------------

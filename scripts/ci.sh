@@ -97,6 +97,7 @@ add grade_tile_function 3 3 "eco1_function"         - 'signoff run signoff/wmr_t
 add grade_top_function  3 3 "eco1_function"         - 'signoff run signoff/wmr_1600.toml --only lock,design,bench --out build/signoff/ci_1600_function -j $cores'
 add model_tests      1  1 ""                         - 'python3 -m pytest -q model/tests'
 add xprop            2  1 ""                         - 'make xprop'
+add wire_rings_selftest 1 1 ""                       - 'make wire-rings-selftest'
 
 # Own simulations of the netlists
 add scan_shift_tile  2  2 "tile_flow"                - 'make scan-shift-tile'
