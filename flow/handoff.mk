@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF_DIR      ?= $(BUILD)/handoff
-HANDOFF_ALL      := wmr_tile wmr wmr_eco1
+HANDOFF_ALL      := wmr_tile wmr wmr_eco1 wmr_tile_1600 wmr_1600
 HANDOFF_LEVELS   ?= $(HANDOFF_ALL)
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := $(VIEW_CORNERS)
@@ -33,36 +33,63 @@ $(HANDOFF_KIT_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/icg_clock_arcs.awk
 # ----------------------------------------------------------------------------
 # Release 1.1 (wmr_eco1) is an ECO of the top, so its design, views and
 # constraints keep the top's name and folder.  Its views stand in a folder
-# of their own, beside release 1.0's.
-wmr_tile_HANDOFF_DESIGN  := wmr_tile
-wmr_HANDOFF_DESIGN       := wmr
-wmr_eco1_HANDOFF_DESIGN  := wmr
+# of their own, beside release 1.0's.  Release 1.2's levels (wmr_tile_1600
+# and wmr_1600) keep the tile's and the top's names in the same way.
+wmr_tile_HANDOFF_DESIGN      := wmr_tile
+wmr_HANDOFF_DESIGN           := wmr
+wmr_eco1_HANDOFF_DESIGN      := wmr
+wmr_tile_1600_HANDOFF_DESIGN := wmr_tile
+wmr_1600_HANDOFF_DESIGN      := wmr
 
 wmr_tile_HANDOFF_SDC_DIR := flow/wmr_tile
 wmr_HANDOFF_SDC_DIR      := flow/wmr
 wmr_eco1_HANDOFF_SDC_DIR := flow/wmr
 
-wmr_tile_HANDOFF_RELEASE := release 1.0
-wmr_HANDOFF_RELEASE      := release 1.0
-wmr_eco1_HANDOFF_RELEASE := release 1.1, a functional ECO of the routed release 1.0 top
+# The grade's functional SDC is its own, at 625 ps, and its shift SDC is
+# release 1.0's.
+wmr_tile_1600_HANDOFF_SDC_func  = $(wmr_tile_1600_SDC)
+wmr_tile_1600_HANDOFF_SDC_shift = flow/wmr_tile/wmr_tile.shift.sdc
+wmr_1600_HANDOFF_SDC_func       = $(wmr_1600_SDC)
+wmr_1600_HANDOFF_SDC_shift      = flow/wmr/wmr.shift.sdc
+
+# $(call handoff_mode_sdc,LEVEL,MODE): the SDC of a mode
+handoff_mode_sdc = $(or $($(1)_HANDOFF_SDC_$(2)),$($(1)_HANDOFF_SDC_DIR)/$($(1)_HANDOFF_DESIGN).$(2).sdc)
+
+wmr_tile_HANDOFF_RELEASE      := release 1.0
+wmr_HANDOFF_RELEASE           := release 1.0
+wmr_eco1_HANDOFF_RELEASE      := release 1.1, a functional ECO of the routed release 1.0 top
+wmr_tile_1600_HANDOFF_RELEASE := release 1.2, the 1.6 GHz grade, a timing ECO of the routed release 1.0 tile
+wmr_1600_HANDOFF_RELEASE      := release 1.2, the 1.6 GHz grade, placed and routed again at 625 ps from the RTL of release 1.1
 
 # The top reads the SRAMs by their typical view and the tiles by the tile's
 # hand-off Liberty of the same corner, as an integrator does.
-wmr_tile_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
-wmr_HANDOFF_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(WMR_SRAM_LEFS) $(TILE_VIEWS)/wmr_tile.lef
-wmr_eco1_HANDOFF_LEFS = $(wmr_HANDOFF_LEFS)
+wmr_tile_HANDOFF_LEFS      = $(TECH_LEF) $(CELL_LEFS)
+wmr_HANDOFF_LEFS           = $(TECH_LEF) $(CELL_LEFS) $(WMR_SRAM_LEFS) $(TILE_VIEWS)/wmr_tile.lef
+wmr_eco1_HANDOFF_LEFS      = $(wmr_HANDOFF_LEFS)
+wmr_tile_1600_HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
+wmr_1600_HANDOFF_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(WMR_SRAM_LEFS) $(TOP16_TILE_VIEWS)/wmr_tile.lef
 
 # $(call LEVEL_handoff_macro_libs,CORNER)
-wmr_tile_handoff_macro_libs =
-wmr_handoff_macro_libs      = $(WMR_SRAM_LIBS) $(HANDOFF_DIR)/wmr_tile/wmr_tile_$(1).lib
-wmr_eco1_handoff_macro_libs = $(call wmr_handoff_macro_libs,$(1))
+wmr_tile_handoff_macro_libs      =
+wmr_handoff_macro_libs           = $(WMR_SRAM_LIBS) $(HANDOFF_DIR)/wmr_tile/wmr_tile_$(1).lib
+wmr_eco1_handoff_macro_libs      = $(call wmr_handoff_macro_libs,$(1))
+wmr_tile_1600_handoff_macro_libs =
+wmr_1600_handoff_macro_libs      = $(WMR_SRAM_LIBS) $(HANDOFF_DIR)/wmr_tile_1600/wmr_tile_$(1).lib
 
-wmr_tile_HANDOFF_MACROS =
-wmr_HANDOFF_MACROS      = the tile layout and the SRAMs as empty cells
-wmr_eco1_HANDOFF_MACROS = the tile layout of release 1.0 and the SRAMs as empty cells
+wmr_tile_HANDOFF_MACROS      =
+wmr_HANDOFF_MACROS           = the tile layout and the SRAMs as empty cells
+wmr_eco1_HANDOFF_MACROS      = the tile layout of release 1.0 and the SRAMs as empty cells
+wmr_tile_1600_HANDOFF_MACROS =
+wmr_1600_HANDOFF_MACROS      = the tile layout of release 1.2 and the SRAMs as empty cells
 
-# The ECO must keep every pin of the release 1.0 top.
-wmr_eco1_HANDOFF_PINS_OF := wmr
+# The ECO must keep every pin of the release 1.0 top.  The grade is a
+# drop-in replacement, so its tile and top keep release 1.0's pins, size
+# and obstructions.
+wmr_eco1_HANDOFF_PINS_OF      := wmr
+wmr_tile_1600_HANDOFF_PINS_OF := wmr_tile
+wmr_1600_HANDOFF_PINS_OF      := wmr
+wmr_tile_1600_HANDOFF_KEEPS   := obstructions
+wmr_1600_HANDOFF_KEEPS        := obstructions
 
 # $(call handoff_base,LEVEL): the hand-off folder and file name stem
 handoff_base = $(HANDOFF_DIR)/$(1)/$($(1)_HANDOFF_DESIGN)
@@ -132,7 +159,7 @@ endef
 # hand-off netlist and SPEF, and must name no file.
 # $(call handoff_sdc_rule,LEVEL,DESIGN,MODE,CORNER)
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(2).$(3)_$(4).sdc: $($(1)_HANDOFF_SDC_DIR)/$(2).$(3).sdc scripts/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(2).$(3)_$(4).sdc: $(call handoff_mode_sdc,$(1),$(3)) scripts/handoff_sdc.tcl \
   $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)_$(4).spef $(call $(1)_handoff_macro_libs,$(4)) \
   $(call handoff_cell_libs,$(4))
 	@echo "timer: $(1) $(3) constraints at $(4)"
@@ -153,9 +180,10 @@ $(foreach level,$(HANDOFF_ALL),$(eval $(call handoff_rules,$(level),$($(level)_H
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_sdc_rule,$(level),$($(level)_HANDOFF_DESIGN),$(mode),$(corner))))))
 
-# Both tops' constraints are resolved against the tile's hand-off views.
+# Each top's constraints are resolved against its tile's hand-off views.
 $(HANDOFF_DIR)/wmr/MANIFEST: $(HANDOFF_DIR)/wmr_tile/MANIFEST
 $(HANDOFF_DIR)/wmr_eco1/MANIFEST: $(HANDOFF_DIR)/wmr_tile/MANIFEST
+$(HANDOFF_DIR)/wmr_1600/MANIFEST: $(HANDOFF_DIR)/wmr_tile_1600/MANIFEST
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
 	@cat $^
@@ -187,6 +215,18 @@ HANDOFF_LEVEL=$(1) HANDOFF_DESIGN=$($(1)_HANDOFF_DESIGN) HANDOFF_MODE=$(4) HANDO
        grep -m 1 -E '^Error' $(3)/$(1)_$(4)_$(5).log; status=1; };
 endef
 
+# Release 1.2's levels also hold each Liberty view to the operating point
+# of its corner, as the kit's cells give it, and the top's tile Liberty to
+# the file that the top's sign-off run read.  Releases 1.0 and 1.1 keep the
+# check that they were handed off with.
+HANDOFF_LIBERTY_LEVELS := wmr_tile_1600 wmr_1600
+
+# $(call handoff_liberty,LEVEL,VIEWS): the Liberty arguments of the comparison
+handoff_liberty = $(if $(filter $(1),$(HANDOFF_LIBERTY_LEVELS)),\
+  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(2)/$($(1)_HANDOFF_DESIGN)_$(corner).lib \
+    --kit-liberty $(corner)=$(filter %_SEQ_RVT_$(corner)_nldm_220123.lib,$(LIBS_$(corner))) \
+    $(addprefix --macro-liberty ,$(filter $(HANDOFF_DIR)/%,$(call $(1)_handoff_macro_libs,$(corner))))))
+
 # $(call handoff_check,LEVEL,VIEWS,DIR,REPORT[,SETTINGS]): every session
 # runs, and the level fails when a session fails or a figure is missing or
 # off.  SETTINGS come last, so that they can replace the inputs.  Only the
@@ -200,7 +240,7 @@ define handoff_check
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
     echo "handoff check: $(1) $(mode) $(corner)"; $(call handoff_session,$(1),$(2),$(3),$(mode),$(corner),$(5)))) \
   python3 scripts/handoff_compare.py --level $(1) --signoff $(4) --layout $(BUILD)/$(1)/final.def \
-    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --output $(3)/$(1).txt \
+    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --output $(3)/$(1).txt $(call handoff_liberty,$(1),$(2)) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(3)/$(1)_$(mode)_$(corner).txt)) \
     || status=1; \
   exit $$status )
@@ -212,15 +252,16 @@ endef
 # An ECO level names the level whose abstract it must keep in
 # LEVEL_HANDOFF_PINS_OF.  Every pin (name, direction, use, layers and
 # shapes) and the macro's size and origin are compared, and any difference
-# fails.
+# fails.  LEVEL_HANDOFF_KEEPS adds the obstructions.
 HANDOFF_PIN_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_HANDOFF_PINS_OF),$(level)))
 
-# $(call handoff_pins,LEVEL,REFERENCE_LEF,LEF,MACRO,REPORT)
-handoff_pins = python3 scripts/handoff_pins.py --level $(1) --reference $(2) --lef $(3) --macro $(4) --output $(5)
+# $(call handoff_pins,LEVEL,REFERENCE_LEF,LEF,MACRO,REPORT[,KEEPS])
+handoff_pins = python3 scripts/handoff_pins.py --level $(1) --reference $(2) --lef $(3) --macro $(4) \
+  --output $(5)$(foreach part,$(6), --keep $(part))
 
 # $(call handoff_pin_check,LEVEL)
 handoff_pin_check = $(call handoff_pins,$(1),$(call handoff_base,$($(1)_HANDOFF_PINS_OF)).lef,\
-  $(call handoff_base,$(1)).lef,$($(1)_HANDOFF_DESIGN),$(HANDOFF_CHECK_DIR)/$(1)_pins.txt)
+  $(call handoff_base,$(1)).lef,$($(1)_HANDOFF_DESIGN),$(HANDOFF_CHECK_DIR)/$(1)_pins.txt,$($(1)_HANDOFF_KEEPS))
 
 handoff_pin_lefs = $(foreach level,$(HANDOFF_PIN_LEVELS),\
   $(call handoff_base,$(level)).lef $(call handoff_base,$($(level)_HANDOFF_PINS_OF)).lef)
@@ -357,3 +398,81 @@ handoff-pins-selftest: $(HANDOFF_PIN_TEST_LEF) scripts/handoff_pins.py
 	  an abstract that ends inside a pin)
 
 .PHONY: handoff-pins-selftest
+
+# ----------------------------------------------------------------------------
+# Release 1.2 self-test
+# ----------------------------------------------------------------------------
+# The grade tile's check runs on its functional mode at SS, on its hand-off
+# views and on cases made from them.  Each bad case must fail for the reason
+# put in: the SS Liberty view replaced by the FF one, the same file taken
+# as a top's tile view against a report that lists the signed-off view,
+# one pin shape moved 48 nm north and one obstruction cut 0.216 um short.
+HANDOFF_GRADE_TEST_DIR    := $(BUILD)/checks/handoff_grade_selftest
+HANDOFF_GRADE_TEST_VIEWS  := $(HANDOFF_DIR)/wmr_tile_1600
+HANDOFF_GRADE_TEST_REPORT := $(HANDOFF_SIGNOFF_DIR)/wmr_tile_1600/report.json
+HANDOFF_GRADE_TEST_LEF    := $(call handoff_base,wmr_tile_1600).lef
+HANDOFF_GRADE_REFERENCE   := $(call handoff_base,wmr_tile).lef
+HANDOFF_GRADE_PIN_MOVED   := east_lag_valid
+HANDOFF_GRADE_OBS_LAYER   := M6
+
+# $(call handoff_grade_case,NAME): a case folder with links to the views
+handoff_grade_case = rm -rf $(HANDOFF_GRADE_TEST_DIR)/$(1) && mkdir -p $(HANDOFF_GRADE_TEST_DIR)/$(1)/views && \
+  ln -s $(abspath $(HANDOFF_GRADE_TEST_VIEWS))/* $(HANDOFF_GRADE_TEST_DIR)/$(1)/views/
+
+# $(call handoff_grade_test,NAME)
+handoff_grade_dir  = $(HANDOFF_GRADE_TEST_DIR)/$(1)
+handoff_grade_test = $(call handoff_check,wmr_tile_1600,$(handoff_grade_dir)/views,$(handoff_grade_dir),$(HANDOFF_GRADE_TEST_REPORT))
+
+# $(call handoff_grade_pins,NAME)
+handoff_grade_pins = $(call handoff_pins,wmr_tile_1600,$(HANDOFF_GRADE_REFERENCE),$(HANDOFF_GRADE_TEST_DIR)/$(1).lef,\
+  wmr_tile,$(HANDOFF_GRADE_TEST_DIR)/$(1).txt,$(wmr_tile_1600_HANDOFF_KEEPS))
+
+handoff-grade-selftest: HANDOFF_MODES := func
+handoff-grade-selftest: HANDOFF_CHECK_CORNERS := SS
+handoff-grade-selftest: $(HANDOFF_DIR)/wmr_tile_1600/MANIFEST $(HANDOFF_GRADE_REFERENCE) $(call handoff_cell_libs,SS)
+	@mkdir -p $(HANDOFF_GRADE_TEST_DIR)
+	@$(call handoff_grade_case,design)
+	@$(call handoff_grade_test,design) > $(HANDOFF_GRADE_TEST_DIR)/design.out 2>&1 \
+	  && grep -q "^wmr_tile_SS.lib .* pass$$" $(HANDOFF_GRADE_TEST_DIR)/design/wmr_tile_1600.txt \
+	  && echo "ok    handoff grade design       expected pass; got pass" \
+	  || { echo "WRONG handoff grade design       expected pass"; cat $(HANDOFF_GRADE_TEST_DIR)/design.out; exit 1; }
+	@$(call handoff_grade_case,corner) && rm $(HANDOFF_GRADE_TEST_DIR)/corner/views/wmr_tile_SS.lib && \
+	  cp $(HANDOFF_GRADE_TEST_VIEWS)/wmr_tile_FF.lib $(HANDOFF_GRADE_TEST_DIR)/corner/views/wmr_tile_SS.lib
+	@$(call expect_failure,handoff grade corner      ,$(call handoff_grade_test,corner),$(HANDOFF_GRADE_TEST_DIR)/corner.out,\
+	  grep -q "fault: wmr_tile_SS.lib is not of corner SS .library wmr_tile_FF" $(HANDOFF_GRADE_TEST_DIR)/corner/wmr_tile_1600.txt,\
+	  an FF view in place of the SS one)
+	@mkdir -p $(HANDOFF_GRADE_TEST_DIR)/macro && python3 -c 'import hashlib, json, sys; \
+	  report = json.load(open(sys.argv[1])); \
+	  report["inputs"]["build/wmr_tile_1600/views/wmr_tile_SS.lib"] = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	  json.dump(report, open(sys.argv[3], "w"))' \
+	  $(HANDOFF_GRADE_TEST_REPORT) $(HANDOFF_GRADE_TEST_VIEWS)/wmr_tile_SS.lib $(HANDOFF_GRADE_TEST_DIR)/macro/report.json
+	@$(call expect_failure,handoff grade macro view  ,\
+	  python3 scripts/handoff_compare.py --level wmr_tile_1600 --signoff $(HANDOFF_GRADE_TEST_DIR)/macro/report.json \
+	    --output $(HANDOFF_GRADE_TEST_DIR)/macro/wmr_tile_1600.txt \
+	    --macro-liberty $(HANDOFF_GRADE_TEST_DIR)/corner/views/wmr_tile_SS.lib \
+	    $(HANDOFF_GRADE_TEST_DIR)/design/wmr_tile_1600_func_SS.txt,\
+	  $(HANDOFF_GRADE_TEST_DIR)/macro.out,\
+	  grep -q "fault: wmr_tile_SS.lib is not the view that sign-off read" $(HANDOFF_GRADE_TEST_DIR)/macro/wmr_tile_1600.txt,\
+	  a tile view other than the signed-off one)
+	@cp $(HANDOFF_GRADE_TEST_LEF) $(HANDOFF_GRADE_TEST_DIR)/same.lef
+	@$(call handoff_grade_pins,same) > $(HANDOFF_GRADE_TEST_DIR)/same.out 2>&1 \
+	  && echo "ok    handoff grade pins same    expected pass; got pass" \
+	  || { echo "WRONG handoff grade pins same    expected pass"; cat $(HANDOFF_GRADE_TEST_DIR)/same.out; exit 1; }
+	@awk -v pin=$(HANDOFF_GRADE_PIN_MOVED) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1 } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
+	  $(HANDOFF_GRADE_TEST_LEF) > $(HANDOFF_GRADE_TEST_DIR)/moved.lef
+	@test "$$(diff $(HANDOFF_GRADE_TEST_LEF) $(HANDOFF_GRADE_TEST_DIR)/moved.lef | grep -c '^>')" = 1
+	@$(call expect_failure,handoff grade pin moved   ,$(call handoff_grade_pins,moved),$(HANDOFF_GRADE_TEST_DIR)/moved.out,\
+	  grep -q "fault: pin $(HANDOFF_GRADE_PIN_MOVED): shapes differ" $(HANDOFF_GRADE_TEST_DIR)/moved.txt,\
+	  a moved shape of $(HANDOFF_GRADE_PIN_MOVED))
+	@awk -v layer=$(HANDOFF_GRADE_OBS_LAYER) '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { chosen = ($$2 == layer) } \
+	  chosen && $$1 == "RECT" && !cut { $$5 = sprintf("%.3f", $$5 - 0.216); cut = 1 } { print }' \
+	  $(HANDOFF_GRADE_TEST_LEF) > $(HANDOFF_GRADE_TEST_DIR)/obstruction.lef
+	@test "$$(diff $(HANDOFF_GRADE_TEST_LEF) $(HANDOFF_GRADE_TEST_DIR)/obstruction.lef | grep -c '^>')" = 1
+	@$(call expect_failure,handoff grade obstruction ,$(call handoff_grade_pins,obstruction),\
+	  $(HANDOFF_GRADE_TEST_DIR)/obstruction.out,\
+	  grep -q "fault: obstructions differ .*first lost RECT $(HANDOFF_GRADE_OBS_LAYER) " $(HANDOFF_GRADE_TEST_DIR)/obstruction.txt,\
+	  an obstruction cut short)
+
+.PHONY: handoff-grade-selftest

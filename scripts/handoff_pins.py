@@ -238,7 +238,20 @@ def pair_text(values, dbu):
     return f"{values[0] / dbu:g} x {values[1] / dbu:g} um" if values else "none"
 
 
-def compare(reference, candidate, macro_name):
+def shape_difference(before, after, dbu_before, dbu_after):
+    """Counts of two shape sets and their first lost and new shapes, as text."""
+    lost = sorted(before - after, key=repr)
+    added = sorted(after - before, key=repr)
+    text = (f"{sum(before.values())} in the reference, {sum(after.values())} here, "
+            f"{sum((before - after).values())} lost, {sum((after - before).values())} new")
+    if lost:
+        text += f"; first lost {shape_text(lost[0], dbu_before)}"
+    if added:
+        text += f"; first new {shape_text(added[0], dbu_after)}"
+    return text
+
+
+def compare(reference, candidate, macro_name, keep=()):
     faults = []
     notes = []
     counts = Counter()
@@ -316,9 +329,20 @@ def compare(reference, candidate, macro_name):
             where = reference.path if defined[0] else candidate.path
             faults.append(f"via {via}: defined only in {where}")
 
+    # Obstructions, where the level must keep them
+    if "obstructions" in keep:
+        before = old["obstructions"] or Counter()
+        after = new["obstructions"] or Counter()
+        counts["obstructions"] += sum(before.values())
+        if old["obstructions"] is None:
+            faults.append(f"{reference.path} gives no OBS for {macro_name}")
+        elif before != after:
+            faults.append("obstructions differ (" + shape_difference(before, after, reference.dbu, candidate.dbu) + ")")
+
     # Information only
     notes.append("pin order: " + ("same" if old["order"] == new["order"] else "differs (not judged)"))
-    notes.append("obstructions: " + ("same" if old["obstructions"] == new["obstructions"] else "differ (not judged)"))
+    if "obstructions" not in keep:
+        notes.append("obstructions: " + ("same" if old["obstructions"] == new["obstructions"] else "differ (not judged)"))
     return faults, notes, counts
 
 
@@ -329,6 +353,8 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--level", required=True, help="level under check, which names the verdict")
     parser.add_argument("--output", required=True, type=pathlib.Path)
+    parser.add_argument("--keep", action="append", default=[], choices=["obstructions"],
+                        help="a further part of the abstract that must not change")
     args = parser.parse_args()
 
     faults = []
@@ -341,7 +367,7 @@ def main():
         except Unread as error:
             faults.append(str(error))
     if len(abstracts) == 2:
-        faults, notes, counts = compare(*abstracts, args.macro)
+        faults, notes, counts = compare(*abstracts, args.macro, args.keep)
         if not counts["pins"] and not faults:
             faults.append("no pin compared")
 
@@ -353,6 +379,8 @@ def main():
     lines.append(f"pins compared    {counts['pins']}")
     lines.append(f"shapes compared  {counts['shapes']}")
     lines.append(f"vias compared    {counts['vias']}")
+    if "obstructions" in args.keep:
+        lines.append(f"obstructions     {counts['obstructions']} shapes compared")
     lines += notes
     for reason in faults[:SHOWN_FAULTS]:
         lines.append(f"  fault: {reason}")
@@ -361,7 +389,8 @@ def main():
     if faults:
         lines.append(f"handoff pins {args.level}: FAIL ({len(faults)} faults)")
     else:
-        lines.append(f"handoff pins {args.level}: pass ({counts['pins']} pins and the macro's size unchanged)")
+        kept = ", the macro's size and its obstructions" if "obstructions" in args.keep else " and the macro's size"
+        lines.append(f"handoff pins {args.level}: pass ({counts['pins']} pins{kept} unchanged)")
 
     text = "\n".join(lines) + "\n"
     args.output.parent.mkdir(parents=True, exist_ok=True)
