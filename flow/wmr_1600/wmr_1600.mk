@@ -44,7 +44,8 @@ $(TOP16_DIR)/synth.v: $(TOP16_DIR)/synth.sig
 # scripts or the tile's timing views change.  A stage may run a script of
 # the grade's own after the top's: the floorplan puts the pins back where
 # release 1.0's top has them (flow/wmr_1600/pins.tcl), since the pin placer
-# follows the netlist.
+# follows the netlist, and the route brings late port registers nearer the
+# mean clock arrival (flow/wmr_1600/clock_ports.tcl).
 TOP16_PINS_DEF := $(BUILD)/wmr/final.def
 
 # $(call top16_stage,STAGE,PREVIOUS,SCRIPTS[,AFTER])
@@ -60,7 +61,7 @@ $(TOP16_DIR)/$(1).odb: $(TOP16_DIR)/$(1).sig
 	  || { tail -n 30 $(TOP16_DIR)/logs/$(1).log; exit 1; }
 $(if $(4),	@LEVEL_SETTINGS=flow/wmr_1600/settings.tcl PINS_DEF=$(TOP16_PINS_DEF) TILE_VIEWS=$(TOP16_TILE_VIEWS) $$(call eco_layout,wmr_1600,wmr,$(4),$(1)_after) \
 	  || { tail -n 30 $(TOP16_DIR)/logs/$(1)_after.log; exit 1; }
-	@grep '^pins:' $(TOP16_DIR)/logs/$(1)_after.log)
+	@grep -E '^(pins|clock ports):' $(TOP16_DIR)/logs/$(1)_after.log)
 
 $(TOP16_DIR)/$(1).odb: THREADS = $(TOP16_THREADS)
 $(TOP16_DIR)/$(1).def: $(TOP16_DIR)/$(1).odb
@@ -74,7 +75,7 @@ $(eval $(call top16_stage,grid,floorplan.odb,$(WMR_SCRIPTS_grid)))
 $(eval $(call top16_stage,place,grid.odb,$(WMR_SCRIPTS_place)))
 $(eval $(call top16_stage,cts,place.odb,flow/wmr/cts.tcl))
 $(eval $(call top16_stage,grt,cts.odb,flow/wmr/grt.tcl))
-$(eval $(call top16_stage,route,grt.odb,flow/wmr/route.tcl))
+$(eval $(call top16_stage,route,grt.odb,flow/wmr/route.tcl,flow/wmr_1600/clock_ports.tcl))
 $(eval $(call top16_stage,final,route.odb,flow/wmr/final.tcl))
 
 $(TOP16_DIR)/final.v: $(TOP16_DIR)/final.odb
@@ -175,3 +176,15 @@ wmr_1600_eco-route: $(TOP16E_DIR)/route.odb
 wmr_1600_eco-probe: $(TOP16E_DIR)/probe.txt
 
 .PHONY: wmr_1600_eco-route wmr_1600_eco-probe
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The README's picture of the grade's top, drawn from its routed stream
+doc/layout_1600.png: $(TOP16_DIR)/final.gds flow/wmr/layout_picture.py
+	klayout -zz -r flow/wmr/layout_picture.py -rd gds=$< -rd top=wmr \
+	  -rd lefs='$(WMR_SRAM_LEFS)' -rd out=$@ -rd pixels=800
+
+wmr_1600-readme-picture: doc/layout_1600.png
+
+.PHONY: wmr_1600-readme-picture
