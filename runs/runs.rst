@@ -80,9 +80,20 @@ not give.
     ends (K)
 16  top, free-running chain    final       +16.4      0        +10.2     --        0      8,979       62.0%
     ends (K)
+17  tile at 625 ps, ECO        final       +40.5      0        +12.5     --        0      5,529.1     67.9%
+    round 5 (L)
+18  top at 625 ps, ECO on      route       -19.3      -1,558   +10.0     --        --     --          --
+    release 1.1 (M)
+19  top at 625 ps, placed      final       +5.6       0        +10.1     --        0      9,255       63.9%
+    again, build 1 (M)
+20  top at 625 ps, placed      final       +1.7       0        +6.6      --        0      9,049       62.5%
+    again, build 8 (M)
 ==  =========================  ==========  =========  =======  ========  ========  =====  ==========  ======
 
-Run 1 used a small stand-in netlist to bring up the flow. The overflow of run
+Runs 17 to 20 are release 1.2's at 625 ps: (L) is recorded in
+runs/grade_first_run.rst, (M) in runs/grade_top.rst, whose scratch builds 2
+to 7 of the top's settings are listed there only.  Run 1 used a small
+stand-in netlist to bring up the flow. The overflow of run
 5 is the global placer's. From run 8 on, the top's area is standard-cell area
 with taps, as the utilization check measures it. Whole sign-off runs are listed in section 2.
 
@@ -164,6 +175,11 @@ S36  wmr_eco1, ECO    PASS       none (the same make signoff, after S35, on
      round 1                        the ECO rebuilt there; record 21 of 21)
 S37  wmr_eco1         PASS       none (release run on S27's build at 9a1b265;
                                  faults 9 of 9, record 21 of 21)
+S38  wmr_tile_1600,   PASS       none (release 1.2's tile, recording run, 29
+     ECO round 5                 checks; goals 8 of 8)
+S39  wmr_1600,        (below)    release 1.2's top, placed and routed again
+     build 8                     (runs/grade_top.rst), recording run
+S40  wmr_tile_1600    (below)    release run on S38's build
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -263,3 +279,8 @@ The runs that decided something have a record each:
   onwards).
 * eco1.rst: release 1.1's ECO on release 1.0's routed top, its rounds and
   its sign-off (S27 onwards).
+* grade_first_run.rst: release 1.2's first run at 625 ps and the tile's ECO
+  rounds (run 17, S38).
+* grade_top.rst: release 1.2's top, the ECO on release 1.1's top, its
+  probes, the top placed and routed again and its settings (runs 18 to 20,
+  S39).

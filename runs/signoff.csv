@@ -53,3 +53,19 @@ wmr_tile,setup_slack_ns,0.056044
 wmr_tile,synth_cells,28674
 wmr_tile,timed_endpoints,39933
 wmr_tile,wire_length_um,173284
+wmr_tile_1600,bench_latency_cycles,51
+wmr_tile_1600,bench_pixel_rate_mpps,1600
+wmr_tile_1600,bench_video_end_ns,43042
+wmr_tile_1600,bench_video_start_ns,33443
+wmr_tile_1600,cell_area_um2,5529.1
+wmr_tile_1600,core_area_um2,8225.34
+wmr_tile_1600,die_area_um2,8767.36
+wmr_tile_1600,excepted_endpoints,0
+wmr_tile_1600,exceptions,1
+wmr_tile_1600,hold_slack_ns,0.011913
+wmr_tile_1600,period_ns,0.625
+wmr_tile_1600,power_mw,6.88466
+wmr_tile_1600,setup_slack_ns,0.043405
+wmr_tile_1600,synth_cells,28674
+wmr_tile_1600,timed_endpoints,39933
+wmr_tile_1600,wire_length_um,173489
