@@ -101,3 +101,32 @@ build   = "make eco1-src && grep -q 's50_sof   <= s49_valid & ' build/eco1/src/r
 command = "make xprop TOP_LEVEL=wmr_1600"
 says    = "vout_sof unknown"
 release = true
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The middle top chain of the grade's routed top loses the scan input of its
+# middle flip-flop, which nothing drives then.  The chains come from the
+# scan check's last run on this build, which the build runs first where
+# there is none.
+[[fault]]
+name    = "top16_chain_open"
+build   = "{ test -f build/scan/wmr_1600/chains.json || make scan-shift-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600; } && python3 tests/scan/break_chain.py --netlist build/wmr_1600/final.v --chains build/scan/wmr_1600/chains.json --mode open --out build/wmr_1600/final_broken.v && mv build/wmr_1600/final_broken.v build/wmr_1600/final.v"
+command = "make scan-shift-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600"
+says    = "has no driver"
+needs   = ["build/wmr_1600/final.v", "build/wmr_tile_1600/final.v", "build/scan/wmr_1600/chains.json"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+# The valid register of stage 5 of the video input's lag delay is bypassed
+# in the grade's routed netlist, so the valid bit runs one cycle ahead of
+# its data.
+[[fault]]
+name    = "top16_lag_valid_bypassed"
+build   = "python3 tests/latency/bypass_register.py --netlist build/wmr_1600/final.v --instance 'u_video_in.g_lag[5].stage_valid' --out build/wmr_1600/final_bypassed.v && mv build/wmr_1600/final_bypassed.v build/wmr_1600/final.v"
+command = "make latency-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600"
+says    = "LATENCY FAIL wmr:"
+needs   = ["build/wmr_1600/final.v", "build/wmr_tile_1600/final.v"]
+release = true

@@ -54,3 +54,32 @@ command = "make slvt-share CHECK_STAGE=route CHECK_LEVELS=wmr_tile_1600"
 says    = "wmr_tile: SLVT share"
 needs   = ["build/wmr_tile_1600/route.def"]
 release = true
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The middle chain of the grade's routed tile skips its middle flip-flop.
+# The ECO keeps release 1.0's chains, so the trace compares the lengths
+# with release 1.0's placement log.  The chains come from the scan check's
+# last run on this build, which the build runs first where there is none.
+[[fault]]
+name    = "tile16_chain_skip"
+build   = "{ test -f build/scan/wmr_tile_1600/chains.json || make scan-shift-tile TILE_LEVEL=wmr_tile_1600; } && python3 tests/scan/break_chain.py --netlist build/wmr_tile_1600/final.v --chains build/scan/wmr_tile_1600/chains.json --mode skip --out build/wmr_tile_1600/final_broken.v && mv build/wmr_tile_1600/final_broken.v build/wmr_tile_1600/final.v"
+command = "make scan-shift-tile TILE_LEVEL=wmr_tile_1600"
+says    = "problems in the chain trace of wmr_tile"
+needs   = ["build/wmr_tile_1600/final.v", "build/wmr_tile/logs/place.log", "build/wmr_tile/place.v",
+           "build/scan/wmr_tile_1600/chains.json"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+# The lag group's valid register at the west port is bypassed in the
+# grade's routed netlist, so the valid bit runs one cycle ahead of its data.
+[[fault]]
+name    = "tile16_lag_valid_bypassed"
+build   = "python3 tests/latency/bypass_register.py --netlist build/wmr_tile_1600/final.v --instance u_ctrl.s9_lag_valid --out build/wmr_tile_1600/final_bypassed.v && mv build/wmr_tile_1600/final_bypassed.v build/wmr_tile_1600/final.v"
+command = "make latency-tile TILE_LEVEL=wmr_tile_1600"
+says    = "LATENCY FAIL wmr_tile"
+needs   = ["build/wmr_tile_1600/final.v"]
+release = true
