@@ -146,3 +146,31 @@ and the top's own timing read -6.2 ps there too.  Build 8 passed every own
 check with the most area in hand and is the grade's setting: setup margin
 0, no extra input hold margin, 25 ps of output hold margin, and repairs
 that give spare slack back to area at a price of 0.3.
+
+6. Sign-off of the top
+================================================================================
+
+The first whole sign-off run of build 8 (S39, ``signoff run
+signoff/wmr_1600.toml --record``) passed 30 checks, frozen, goals (cell area
+8,910.5 um2 against 8,969) and levels among them, and failed one item of
+the clock check.
+
+::
+
+    FAIL  clocks       15 of 16 items passed, 1883 s
+            fail port_skew/func/SS/clk_core: 0.033118 ns (at most 0.03125),
+            u_sched.g_bank[0].g_word[1].u_sram.rdata[6]$_DFF_P_/CLK at 0.378,
+            mean 0.3449; 6 of 179 port registers over
+
+The late registers are the scheduler's SRAM read registers that head scan
+chains from scan_in ports, clocked by five LVT leaf buffers of the west
+region.  A step after the route (flow/wmr_1600/clock_ports.tcl) now gives
+each leaf buffer that clocks a port register more than 27 ps after the mean
+arrival the SLVT flavour of its footprint.  On build 8 it swapped those
+five buffers and brought every port register within 27 ps (rdata[6] from
++32.2 to +26.9 ps in the flow's timing), with setup and hold unchanged, and
+it fails when a register stays late (seen with a 10 ps target).  The own
+checks on the result passed, with flat hold at FF rising from +6.9 to
++9.3 ps.  S39 read the top's hold at FF at +0.015 ps, on scan_in[90] into
+u_tile5/scan_in[10], an input path that no longer takes the extra input
+hold margin.  Its recorded row was taken back, since the run failed.

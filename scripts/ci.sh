@@ -59,32 +59,27 @@ add top_flow         8  4 "tile_flow"                - 'make top-ci top-gds'
 # cores), and is listed ahead of them, so that it starts as soon as the top's
 # flow ends.  Listed after them, with 6 cores stated for the early runs, its
 # steps waited for cores until the layout runs ended, and a clean-clone run
-# took 31 minutes.
+# took 31 minutes.  The chain's ECO and early steps each run several jobs
+# in one make, and state four cores all the same, so that they never wait.
 
 # Own checks across the levels.  The first makes both levels' parasitics,
 # which the second reads.
 add flat_timing      4  3 "top_flow"                 flat_timing       'make flat-timing'
 add level_skew       4  3 "flat_timing"              clock_skew_levels 'make level-skew'
 
-# Release 1.1's ECO stage on the routed top, with its equivalence proof.  The
-# ECO's whole sign-off, layout checks included, runs in make signoff: a layout
-# run here would follow the ECO stage and end past CI's 30 minutes.  Its
-# router session is short and its proof runs on one core for most of its
-# time.
-add eco1_flow        3  4 "level_skew eco1_function" - 'make wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv'
+# Release 1.1's ECO stage on the routed top, release 1.2's timing ECO on
+# release 1.0's routed tile, and release 1.2's top, placed and routed again
+# at 625 ps on the grade tile's views, each with the proof of its routed
+# netlist, in one make that builds them side by side.  The ECOs' whole
+# sign-off, layout checks included, runs in make signoff: a layout run here
+# would end past CI's 30 minutes.  The release 1.1 ECO's proof runs on one
+# core for most of its time, the grade tile's session takes about a minute
+# and the grade top's about six.
+add eco_flows        4  6 "level_skew eco1_function" - 'make -j 3 wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv wmr_tile_1600-final wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv wmr_1600-final wmr_1600-gds wmr_1600-equiv'
 
-# Release 1.2: the tile's timing ECO on release 1.0's routed tile, then the
-# grade's top, placed and routed again at 625 ps on the grade's tile views,
-# each with the proof of its routed netlist.  The tile's ECO session takes
-# about a minute, the top about six.
-add grade_tile_flow  8  3 "eco1_flow"                - 'make wmr_tile_1600-final wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv'
-add grade_top_flow   8  4 "grade_tile_flow"          - 'make wmr_1600-final wmr_1600-gds wmr_1600-equiv'
-
-# Early sign-off runs, given the chain's four cores.
-add tile_early       4  4 "grade_top_flow"           - 'make tile-early EARLY_JOBS=$cores'
-add top_early        4  4 "tile_early"               - 'make top-early EARLY_JOBS=$cores'
-add grade_tile_early 4  4 "top_early"                - 'make wmr_tile_1600-early EARLY_JOBS=$cores'
-add grade_top_early  4  4 "grade_tile_early"         - 'make wmr_1600-early EARLY_JOBS=$cores'
+# The early sign-off runs of the four levels run side by side in one make,
+# which visits their stages once; one after the other they took 10 minutes.
+add early_runs       4  8 "eco_flows"                - 'make -j 4 tile-early top-early wmr_tile_1600-early wmr_1600-early EARLY_JOBS=$((cores / 4))'
 
 add top_layout       7 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
 add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
