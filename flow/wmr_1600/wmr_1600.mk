@@ -50,7 +50,7 @@ TOP16_PINS_DEF := $(BUILD)/wmr/final.def
 
 # $(call top16_stage,STAGE,PREVIOUS,SCRIPTS[,AFTER])
 define top16_stage
-$(TOP16_DIR)/$(1).sig: $(TOP16_DIR)/$(2) $(if $(4),$(TOP16_PINS_DEF)) FORCE
+$(TOP16_DIR)/$(1).sig: $(TOP16_DIR)/$(2) $(TOP16_TILE_VIEWS)/wmr_tile.lef $(if $(4),$(TOP16_PINS_DEF)) FORCE
 	$$(call signature,$$< $(wmr_1600_SDC) $(TOP16_SCRIPTS) $(3) $(4) $(if $(4),$(TOP16_PINS_DEF)) \
 	  $(TOP16_TILE_VIEWS)/wmr_tile.lef $(TOP16_VIEW_LIBS),$(TOP16_THREADS))
 
