@@ -177,9 +177,15 @@ S37  wmr_eco1         PASS       none (release run on S27's build at 9a1b265;
                                  faults 9 of 9, record 21 of 21)
 S38  wmr_tile_1600,   PASS       none (release 1.2's tile, recording run, 29
      ECO round 5                 checks; goals 8 of 8)
-S39  wmr_1600,        (below)    release 1.2's top, placed and routed again
-     build 8                     (runs/grade_top.rst), recording run
-S40  wmr_tile_1600    (below)    release run on S38's build
+S39  wmr_1600,        FAIL       clocks only: six port registers up to 33.1 ps
+     build 8                     from the mean arrival against 31.25 ps (30
+                                 checks passed; its record row taken back)
+S40  wmr_tile_1600    PASS       none (release run on S38's build; faults 4 of
+                                 4, record 18 of 18)
+S41  wmr_1600,        PASS      
+     build 8 with                none (31 checks, clocks 16 of 16, goals 8 of
+                                 8; setup +10.4 ps, hold +0.04 ps)
+     port clocks                 
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were

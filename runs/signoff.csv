@@ -18,6 +18,25 @@ wmr,setup_slack_ns,0.022546
 wmr,synth_cells,40964
 wmr,timed_endpoints,72073
 wmr,wire_length_um,282770
+wmr_1600,bench_latency_cycles,51
+wmr_1600,bench_pixel_rate_mpps,1600
+wmr_1600,bench_video_end_ns,43042
+wmr_1600,bench_video_start_ns,33443
+wmr_1600,cell_area_um2,8910.54
+wmr_1600,core_area_um2,103575
+wmr_1600,die_area_um2,108528
+wmr_1600,die_aspect_ratio,2.1149
+wmr_1600,excepted_endpoints,340
+wmr_1600,exceptions,17
+wmr_1600,hold_slack_ns,4.4e-05
+wmr_1600,latency_spread_cycles,0
+wmr_1600,max_delays_ns,1.298
+wmr_1600,period_ns,0.625
+wmr_1600,power_mw,149.773
+wmr_1600,setup_slack_ns,0.010406
+wmr_1600,synth_cells,41368
+wmr_1600,timed_endpoints,72203
+wmr_1600,wire_length_um,288042
 wmr_eco1,bench_latency_cycles,51
 wmr_eco1,bench_pixel_rate_mpps,1485.9
 wmr_eco1,bench_video_end_ns,43781

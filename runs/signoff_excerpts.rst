@@ -260,3 +260,83 @@ The ECO's release run S37 (``signoff run signoff/wmr_eco1.toml
     PASS  faults       9 of 9 items passed
     PASS  record       21 of 21 items passed
     SIGNOFF PASS wmr_eco1: 33 passed; not applicable: antenna
+
+
+8. Release 1.2: tile S38 and S40, top S41
+================================================================================
+
+The grade tile's release run S40 (``signoff run signoff/wmr_tile_1600.toml
+--release``), on S38's build::
+
+    PASS  goals        8 of 8 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS wmr_tile_1600: 31 passed; not applicable: macros, antenna, levels
+
+S40's items::
+
+    setup/func/SS: 0.043405 ns (at least 0), g_eval[2].u_eval.g_level[6].g_column[2].g_bits.g_stage6.s6_sum[1]$_DFF_P_/QN to g_eval[2].u_eval.s7_sq[17]$_DFF_P_/D
+    hold/func/FF: 0.011913 ns (at least 0), u_ctrl.s1_spine_data[71]$_DFF_P_/QN to g_eval[8].u_eval.s3_past_end[29]$_DFF_P_/SI
+    hold/shift/FF: 0.011913 ns (at least 0), u_ctrl.s1_spine_data[71]$_DFF_P_/QN to g_eval[8].u_eval.s3_past_end[29]$_DFF_P_/SI
+    drop/VDD: 0.27357 % (at most 0.5), 1.92 mV at clkbuf_leaf_52_clk_core (38.934, 174.69)
+    drop/VSS: 0.22257 % (at most 0.5), 1.56 mV at _41327_ (22.977, 50.22)
+    die_area_um2/min: 8767.4 (at least 8750)
+    die_area_um2/max: 8767.4 (at most 8768)
+    cells_added: 273 (at most 950)
+    cells_removed: 0 (at most 200)
+    cells_resized: 2301 (at most 8000)
+    cells_moved: 28 (at most 3000)
+    nets_rerouted: 938 (at most 9000)
+    utilisation_pct: 67.908 (at most 69)
+    all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    grade_tile_cells_slvt: the command exited with 2 and printed 'wmr_tile: SLVT share'
+    grade_tile_outline_wider: the command exited with 2 and printed 'FAIL  outline'
+    grade_tile_rows_blocked: the command exited with 2 and printed 'FAIL  utilization'
+    grade_tile_period_short: the command exited with 2 and printed 'stage slack: FAIL'
+    ports: 0 changes
+    pins: 0 changes
+    pin_order: 0 changes
+    outline: 0 changes
+    placement: 0 changes
+    clock_tree: 0 changes
+    listed: 0 frozen.except names that match no change
+The grade top's recording run S41 (``signoff run signoff/wmr_1600.toml --record``), after the port clock step::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS wmr_1600: 31 passed; not applicable: antenna, faults, record
+
+S41's items::
+
+    setup/func/SS: 0.010406 ns (at least 0), u_flatten.u_homography.window_select[3]$_DFFE_PP_/QN to u_flatten.u_homography.acc[2][18]$_DFFE_PP_/D
+    hold/func/FF: 4.4e-05 ns (at least 0), scan_in[90] to u_tile5/scan_in[10]
+    hold/shift/FF: 4.4e-05 ns (at least 0), scan_in[90] to u_tile5/scan_in[10]
+    port_skew/func/SS/clk_core: 0.027919 ns (at most 0.03125), u_sched.g_bank[0].g_word[1].u_sram.rdata[6]$_DFF_P_/CLK at 0.3728, mean 0.3448; 0 of 179 port registers over
+    port_skew/func/FF/clk_core: 0.022106 ns (at most 0.03125), u_falloff.g_lane[3].u_lane.s27_active$_SDFF_PP0_/CLK at 0.1923, mean 0.2144; 0 of 179 port registers over
+    drop/VDD: 1.7353 % (at most 2.5), 12.1 mV at u_falloff.g_lane[0].u_lane.u_curve.u_macro (472.468, 23.328)
+    drop/VSS: 1.9577 % (at most 2.5), 13.7 mV at u_flatten.u_points_0.u_macro (10.52, 203.52)
+    bench_max_latency_cycles: 51 (at most 56)
+    latency_spread_cycles: 0 (at most 0)
+    bench_pixel_rate_mpps: 1600 (at least 1280)
+    die_area_um2/min: 1.0853e+05 (at least 1.083e+05)
+    die_area_um2/max: 1.0853e+05 (at most 1.0853e+05)
+    die_aspect_ratio/min: 2.1149 (at least 1.8)
+    die_aspect_ratio/max: 2.1149 (at most 2.3)
+    cell_area_um2: 8910.5 (at most 8969)
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+    ports: 0 changes
+    pins: 0 changes
+    pin_order: 0 changes
+    outline: 0 changes
+    placement: 0 changes
+    layer/V7: 0 changes
+    layer/M8: 0 changes
+    layer/V8: 0 changes
+    layer/M9: 0 changes
+    listed: 0 frozen.except names that match no change
+    wmr_tile: build/signoff/wmr_tile_1600/report.json says PASS
