@@ -7,14 +7,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
-failures=()
+failed_list=$log_dir/failed_steps
+: >"$failed_list"
 
+# Every sign-off run states its cores, so that a run repeats exactly and two
+# runs side by side share the machine (SIGNOFF_JOBS, 8 unless set).
+jobs=${SIGNOFF_JOBS:-8}
+run() { signoff run -j "$jobs" "$@"; }
+
+# A failed step is written to a file, since steps of a branch run in a
+# subshell of their own.
 report() {
     local name=$1 status=$2 seconds=$3
     if ((status == 0)); then
         echo "=== $name: done ($seconds s)"
     else
-        failures+=("$name")
+        echo "$name" >>"$failed_list"
         echo "=== $name: FAIL ($seconds s), last lines of $log_dir/$name.log:"
     fi
     tail -n 4 "$log_dir/$name.log" | sed 's/^/    | /'
@@ -52,16 +60,29 @@ group() {
 # tops are signed off after it.  The top's and the ECO's layouts are built
 # meanwhile: the ECO starts from release 1.0's routed top.
 step tile_build make tile-gds tile-views tile-equiv tile-spef
-group "tile_signoff signoff run signoff/wmr_tile.toml" \
+group "tile_signoff run signoff/wmr_tile.toml" \
       "top_build make top-gds top-views top-equiv top-spef eco1-src wmr_eco1-gds wmr_eco1-views wmr_eco1-equiv wmr_eco1-spef"
 
 # ----------------------------------------------------------------------------
-# Release 1.0's top, then release 1.1's ECO
+# Release 1.0's top beside the grade's tile, then release 1.1's ECO
 # ----------------------------------------------------------------------------
 # One top-level run at a time: two side by side, with other work on the
-# machine, ran out of memory in their mutant checks.
-step top_signoff signoff run signoff/wmr.toml
-step eco_signoff signoff run signoff/wmr_eco1.toml
+# machine, ran out of memory in their mutant checks.  The grade's tile ECO
+# starts from release 1.0's routed tile, and its top from release 1.1's RTL
+# with release 1.0's pins, so that branch runs beside release 1.0's top
+# sign-off: the tile ECO, then the tile's sign-off beside the grade top's
+# layout.  The grade top's levels check needs the grade tile's whole run.
+grade_branch() {
+    step grade_tile_build make wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv wmr_tile_1600-spef
+    group "grade_tile_signoff run signoff/wmr_tile_1600.toml" \
+          "grade_top_build make wmr_1600-gds wmr_1600-views wmr_1600-equiv wmr_1600-spef"
+}
+grade_branch &
+grade_pid=$!
+step top_signoff run signoff/wmr.toml
+wait "$grade_pid"
+step eco_signoff run signoff/wmr_eco1.toml
+step grade_top_signoff run signoff/wmr_1600.toml
 
 # ----------------------------------------------------------------------------
 # Own checks of both tops
@@ -82,16 +103,6 @@ for top in wmr wmr_eco1; do
 done
 step floorplan_check_wmr_eco1 make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_eco1 CHECK_LEVELS=wmr_eco1
 step slvt_share_wmr_eco1 make slvt-share CHECK_STAGE=route TOP_LEVEL=wmr_eco1
-
-# ----------------------------------------------------------------------------
-# Release 1.2: the grade's tile ECO, then its top, placed and routed again
-# ----------------------------------------------------------------------------
-# The top's levels check needs the grade tile's whole run, so the top is
-# signed off after it, and its layout is built meanwhile.
-step grade_tile_build make wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv wmr_tile_1600-spef
-group "grade_tile_signoff signoff run signoff/wmr_tile_1600.toml" \
-      "grade_top_build make wmr_1600-gds wmr_1600-views wmr_1600-equiv wmr_1600-spef"
-step grade_top_signoff signoff run signoff/wmr_1600.toml
 
 # Own checks of the grade at 625 ps
 step floorplan_check_wmr_1600 make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_1600
@@ -115,8 +126,8 @@ step handoff make handoff
 step handoff_check make handoff-check
 
 echo
-if ((${#failures[@]})); then
-    echo "signoff: failed steps: ${failures[*]}"
+if [[ -s $failed_list ]]; then
+    echo "signoff: failed steps: $(tr '\n' ' ' <"$failed_list")"
     exit 1
 fi
 echo "signoff: every step passed"
