@@ -6,9 +6,12 @@
 # command checks the 1.6 GHz grade's top (TOP_LEVEL=wmr_1600) with the
 # grade's tile (wmr_tile_1600) at 625 ps.  The built files that a command
 # reads are listed under needs, because a large build folder is copied only
-# in part.  The routed databases are listed for the checks across both
-# levels because make hashes them to decide whether the parasitics are
-# current.
+# in part.  For the checks across both levels, every database on the way
+# to the parasitics is listed, with the timing views that the stages hash:
+# make hashes each stage's input to decide whether the parasitics are
+# current, and the grade's chain starts from release 1.0's tile and takes
+# release 1.0's top's pins, so a missing one rebuilds the chain from
+# synthesis.
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -21,9 +24,20 @@ name    = "grade_tile_spef_cut"
 build   = "awk '/^\\*D_NET/ { nets++ } nets > 2000 { exit } { print }' build/wmr_tile_1600/spef/wmr_tile.spef > build/wmr_tile_1600/spef/wmr_tile.cut && mv build/wmr_tile_1600/spef/wmr_tile.cut build/wmr_tile_1600/spef/wmr_tile.spef"
 command = "make flat-timing TOP_LEVEL=wmr_1600"
 says    = "drivers of loaded nets without full parasitics"
-needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
-           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
-           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.def",
+           "build/wmr_tile_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/views/wmr_tile_SS.lib", "build/wmr_tile_1600/views/wmr_tile_FF.lib",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v",
+           "build/wmr_1600/synth.v", "build/wmr_1600/floorplan.odb", "build/wmr_1600/grid.odb",
+           "build/wmr_1600/place.odb", "build/wmr_1600/cts.odb", "build/wmr_1600/grt.odb",
+           "build/wmr_1600/route.odb", "build/wmr_1600/final.odb",
+           "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v"]
 release = true
 
 # The first lane output register loses its name in the grade top's netlist
@@ -34,9 +48,20 @@ name    = "grade_alpha_unplaced"
 build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_1600/spef/wmr.v build/wmr_1600/spef/wmr.v --spef build/wmr_1600/spef/wmr.spef build/wmr_1600/spef/wmr.spef"
 command = "make flat-timing TOP_LEVEL=wmr_1600"
 says    = "not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]"
-needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
-           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
-           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.def",
+           "build/wmr_tile_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/views/wmr_tile_SS.lib", "build/wmr_tile_1600/views/wmr_tile_FF.lib",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v",
+           "build/wmr_1600/synth.v", "build/wmr_1600/floorplan.odb", "build/wmr_1600/grid.odb",
+           "build/wmr_1600/place.odb", "build/wmr_1600/cts.odb", "build/wmr_1600/grt.odb",
+           "build/wmr_1600/route.odb", "build/wmr_1600/final.odb",
+           "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------
@@ -47,9 +72,20 @@ name    = "grade_tile3_clock_slow"
 patch   = "tests/faults/grade_tile3_clock_slow.patch"
 command = "make level-skew TOP_LEVEL=wmr_1600"
 says    = "level skew SS: FAIL"
-needs   = ["build/wmr_1600/final.odb", "build/wmr_1600/route.odb", "build/wmr_tile_1600/final.odb",
-           "build/wmr_tile_1600/route.odb", "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v",
-           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.def",
+           "build/wmr_tile_1600/route.odb", "build/wmr_tile_1600/final.odb",
+           "build/wmr_tile_1600/views/wmr_tile_SS.lib", "build/wmr_tile_1600/views/wmr_tile_FF.lib",
+           "build/wmr_tile_1600/spef/wmr_tile.spef", "build/wmr_tile_1600/spef/wmr_tile.v",
+           "build/wmr_1600/synth.v", "build/wmr_1600/floorplan.odb", "build/wmr_1600/grid.odb",
+           "build/wmr_1600/place.odb", "build/wmr_1600/cts.odb", "build/wmr_1600/grt.odb",
+           "build/wmr_1600/route.odb", "build/wmr_1600/final.odb",
+           "build/wmr_1600/spef/wmr.spef", "build/wmr_1600/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------
