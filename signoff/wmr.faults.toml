@@ -4,9 +4,11 @@
 # Each fault is planted in a copy of the project and its build, and its
 # command must pass on a clean copy and fail on the planted one.  The built
 # files that a command reads are listed under needs, because a large build
-# folder is copied only in part.  The routed databases are listed for the
-# checks across both levels because make hashes them to decide whether the
-# parasitics are current.
+# folder is copied only in part.  For the checks across both levels, every
+# database on the way to the parasitics is listed, with the tile's timing
+# views that the top's stages hash: make hashes each stage's input to decide
+# whether the parasitics are current, so a missing one rebuilds the chain
+# from synthesis.
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -18,9 +20,14 @@ name    = "tile_spef_cut"
 build   = "awk '/^\\*D_NET/ { nets++ } nets > 2000 { exit } { print }' build/wmr_tile/spef/wmr_tile.spef > build/wmr_tile/spef/wmr_tile.cut && mv build/wmr_tile/spef/wmr_tile.cut build/wmr_tile/spef/wmr_tile.spef"
 command = "make flat-timing"
 says    = "drivers of loaded nets without full parasitics"
-needs   = ["build/wmr/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr/spef/wmr.spef", "build/wmr/spef/wmr.v",
-           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/spef/wmr.spef", "build/wmr/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------
@@ -31,9 +38,14 @@ name    = "tile3_clock_slow"
 patch   = "tests/faults/tile3_clock_slow.patch"
 command = "make level-skew"
 says    = "level skew SS: FAIL"
-needs   = ["build/wmr/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr/spef/wmr.spef", "build/wmr/spef/wmr.v",
-           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/spef/wmr.spef", "build/wmr/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------
@@ -130,5 +142,21 @@ needs   = ["build/wmr/final.odb", "build/wmr/final.def", "build/wmr/final.gds",
            "build/handoff/wmr/wmr_SS.spef", "build/handoff/wmr/wmr_TT.spef", "build/handoff/wmr/wmr_FF.spef",
            "build/handoff/wmr_tile/wmr_tile.v", "build/handoff/wmr_tile/wmr_tile_SS.lib",
            "build/handoff/wmr_tile/wmr_tile_TT.lib", "build/handoff/wmr_tile/wmr_tile_FF.lib",
-           "build/wmr_tile/final.gds", "build/wmr_tile/views/wmr_tile.lef"]
+           "build/wmr_tile/final.gds", "build/wmr_tile/views/wmr_tile.lef",
+           "build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/final.def",
+           "build/wmr_tile/views/wmr_tile_SS.lib", "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/handoff/wmr_tile.spef", "build/wmr_tile/handoff/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb",
+           "build/handoff/wmr/wmr.lef", "build/handoff/wmr/wmr_SS.lib", "build/handoff/wmr/wmr_TT.lib",
+           "build/handoff/wmr/wmr_FF.lib", "build/handoff/wmr_tile/wmr_tile.gds",
+           "build/handoff/wmr_tile/wmr_tile_SS.spef", "build/handoff/wmr_tile/wmr_tile_TT.spef",
+           "build/handoff/wmr_tile/wmr_tile_FF.spef",
+           "build/handoff_kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib"]
 release = true

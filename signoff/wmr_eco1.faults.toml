@@ -5,9 +5,12 @@
 # command must pass on a clean copy and fail on the planted one.  Every
 # command checks the ECO's layout (TOP_LEVEL=wmr_eco1) with the tile of
 # release 1.0.  The built files that a command reads are listed under needs,
-# because a large build folder is copied only in part.  The routed databases
-# are listed for the checks across both levels because make hashes them to
-# decide whether the parasitics are current.
+# because a large build folder is copied only in part.  For the checks
+# across both levels, every database on the way to the parasitics is listed,
+# with the tile's timing views that the stages hash: make hashes each
+# stage's input to decide whether the parasitics are current, and the ECO
+# starts from release 1.0's routed top, so a missing one rebuilds the chain
+# from synthesis.
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -19,9 +22,15 @@ name    = "eco_tile_spef_cut"
 build   = "awk '/^\\*D_NET/ { nets++ } nets > 2000 { exit } { print }' build/wmr_tile/spef/wmr_tile.spef > build/wmr_tile/spef/wmr_tile.cut && mv build/wmr_tile/spef/wmr_tile.cut build/wmr_tile/spef/wmr_tile.spef"
 command = "make flat-timing TOP_LEVEL=wmr_eco1"
 says    = "drivers of loaded nets without full parasitics"
-needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
-           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.v", "build/wmr_eco1/synth.v", "build/wmr_eco1/route.odb",
+           "build/wmr_eco1/final.odb", "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v"]
 release = true
 
 # The first lane output register loses its name in the ECO's netlist and
@@ -32,9 +41,15 @@ name    = "eco_alpha_unplaced"
 build   = "python3 tests/faults/rename_register.py --register 'u_falloff.g_lane[0].u_lane.alpha[0]' --to 'u_falloff.g_lane[0].u_lane.held[0]' --netlist build/wmr_eco1/spef/wmr.v build/wmr_eco1/spef/wmr.v --spef build/wmr_eco1/spef/wmr.spef build/wmr_eco1/spef/wmr.spef"
 command = "make flat-timing TOP_LEVEL=wmr_eco1"
 says    = "not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]"
-needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
-           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.v", "build/wmr_eco1/synth.v", "build/wmr_eco1/route.odb",
+           "build/wmr_eco1/final.odb", "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------
@@ -45,9 +60,15 @@ name    = "eco_tile3_clock_slow"
 patch   = "tests/faults/tile3_clock_slow.patch"
 command = "make level-skew TOP_LEVEL=wmr_eco1"
 says    = "level skew SS: FAIL"
-needs   = ["build/wmr_eco1/final.odb", "build/wmr_tile/final.odb",
-           "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v",
-           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v"]
+needs   = ["build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/wmr_tile/final.odb", "build/wmr_tile/views/wmr_tile_SS.lib",
+           "build/wmr_tile/views/wmr_tile_FF.lib",
+           "build/wmr_tile/spef/wmr_tile.spef", "build/wmr_tile/spef/wmr_tile.v",
+           "build/wmr/synth.v", "build/wmr/floorplan.odb", "build/wmr/grid.odb", "build/wmr/place.odb",
+           "build/wmr/cts.odb", "build/wmr/grt.odb", "build/wmr/route.odb", "build/wmr/final.odb",
+           "build/wmr/final.v", "build/wmr_eco1/synth.v", "build/wmr_eco1/route.odb",
+           "build/wmr_eco1/final.odb", "build/wmr_eco1/spef/wmr.spef", "build/wmr_eco1/spef/wmr.v"]
 release = true
 
 # ----------------------------------------------------------------------------

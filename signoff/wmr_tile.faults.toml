@@ -78,5 +78,14 @@ needs   = ["build/wmr_tile/final.odb", "build/wmr_tile/final.def", "build/wmr_ti
            "build/wmr_tile/handoff/wmr_tile.spef", "build/wmr_tile/handoff/wmr_tile.v",
            "build/handoff/wmr_tile/wmr_tile.gds", "build/handoff/wmr_tile/wmr_tile.v",
            "build/handoff/wmr_tile/wmr_tile_SS.spef", "build/handoff/wmr_tile/wmr_tile_TT.spef",
-           "build/handoff/wmr_tile/wmr_tile_FF.spef"]
+           "build/handoff/wmr_tile/wmr_tile_FF.spef",
+           "build/wmr_tile/synth.v", "build/wmr_tile/floorplan.odb", "build/wmr_tile/place.odb",
+           "build/wmr_tile/cts.odb", "build/wmr_tile/grt.odb", "build/wmr_tile/route.odb",
+           "build/handoff/wmr_tile/wmr_tile_SS.lib", "build/handoff/wmr_tile/wmr_tile_TT.lib",
+           "build/handoff/wmr_tile/wmr_tile_FF.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+           "build/handoff_kit/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib"]
 release = true
