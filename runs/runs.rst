@@ -186,6 +186,14 @@ S41  wmr_1600,        PASS
      build 8 with                none (31 checks, clocks 16 of 16, goals 8 of
                                  8; setup +10.4 ps, hold +0.04 ps)
      port clocks                 
+S42  wmr_tile_1600    PASS       none (release run on S38's build at 9976c49;
+                                 31 checks, faults 6 of 6, record 18 of 18)
+S43  wmr_1600         FAIL       faults only (6 of 9): the flat timing and skew
+                                 faults' commands rebuilt release 1.0 in the
+                                 run's partial copy of the build and failed on
+                                 the clean copy (32 checks passed)
+S44  wmr_1600         PASS       none (release run at a9556b1 on S41's build;
+                                 33 checks, faults 9 of 9, record 21 of 21)
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -265,6 +273,25 @@ beside that ``make signoff`` in the project's build (S27's, at revision
 them. S32 and S33 are superseded by S36 and S37. The machine's memory
 peaked at 40 of 47 GB while S37 and the tile's sign-off ran beside the
 top's build.
+
+Runs S42 to S44 are release 1.2's release runs (``--release``, -j 4 for the
+tile and -j 6 for the top), on the build of S38 and S41. The tile's S42
+passed 31 checks in 47 minutes, its six planted faults among them (the scan
+shift and latency faults added at 3bb73d4 included). The top's S43 failed
+only its faults check: the release run copies a build of over 3 GB only in
+part (files over 1 MB only where a fault's needs lists them), and for the
+three faults on the flat timing and skew checks make found the grade
+chain's earlier databases missing and rebuilt release 1.0 from synthesis,
+which stopped at release 1.0's top on the tile's missing timing views, so
+those commands failed on the clean copy. Revision a9556b1 lists every
+database and timing view on the way to the parasitics for those faults. A
+copy of the build reduced the same way then ran both commands clean
+without rebuilding, and S44 passed 33 checks in 89 minutes, faults 9 of 9
+and record 21 of 21. The same gap stood in the release 1.0 and 1.1
+configurations' flat timing, skew and hand-off faults, whose release runs
+had passed when the build was smaller; revision abc59d9 lists their chains
+too, and each of those eight commands ran clean on a reduced copy without
+rebuilding.
 
 3. Records
 ================================================================================

@@ -262,7 +262,7 @@ The ECO's release run S37 (``signoff run signoff/wmr_eco1.toml
     SIGNOFF PASS wmr_eco1: 33 passed; not applicable: antenna
 
 
-8. Release 1.2: tile S38 and S40, top S41
+8. Release 1.2: tile S38, S40 and S42, top S41 and S44
 ================================================================================
 
 The grade tile's release run S40 (``signoff run signoff/wmr_tile_1600.toml
@@ -340,3 +340,30 @@ S41's items::
     layer/M9: 0 changes
     listed: 0 frozen.except names that match no change
     wmr_tile: build/signoff/wmr_tile_1600/report.json says PASS
+
+The grade tile's release run S42, on S38's build at 9976c49, with the scan
+shift and latency faults::
+
+    PASS  faults       6 of 6 items passed, 54 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile_1600: 31 passed; not applicable: macros, antenna, levels
+
+    tile16_chain_skip: the command exited with 2 and printed 'problems in the chain trace of wmr_tile'
+    tile16_lag_valid_bypassed: the command exited with 2 and printed 'LATENCY FAIL wmr_tile'
+
+The grade top's release run S44 (``signoff run signoff/wmr_1600.toml
+--release``), on S41's build at a9556b1::
+
+    PASS  faults       9 of 9 items passed, 538 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wmr_1600: 33 passed; not applicable: antenna
+
+    grade_tile_cells_slvt: the command exited with 2 and printed 'wmr: SLVT share'
+    grade_sof_unqualified: the command exited with 2 and printed 'vout_sof unknown'
+    grade_top_period_short: the command exited with 2 and printed 'stage slack: FAIL'
+    grade_sram_turned: the command exited with 2 and printed 'FAIL  macro orientation'
+    grade_alpha_unplaced: the command exited with 2 and printed 'not placed in a stage, such as u_falloff.g_lane[0].u_lane.held[0]'
+    grade_tile_spef_cut: the command exited with 2 and printed 'drivers of loaded nets without full parasitics'
+    top16_lag_valid_bypassed: the command exited with 2 and printed 'LATENCY FAIL wmr:'
+    top16_chain_open: the command exited with 2 and printed 'has no driver'
+    grade_tile3_clock_slow: the command exited with 2 and printed 'level skew SS: FAIL'
