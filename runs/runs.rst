@@ -194,6 +194,23 @@ S43  wmr_1600         FAIL       faults only (6 of 9): the flat timing and skew
                                  the clean copy (32 checks passed)
 S44  wmr_1600         PASS       none (release run at a9556b1 on S41's build;
                                  33 checks, faults 9 of 9, record 21 of 21)
+S45  wmr_tile, run    PASS       none (make signoff of all three releases at
+     13                             a4d2bc7 from an empty build folder; record
+                                 18 of 18)
+S46  wmr, run 16      PASS       none (the same make signoff; record 21 of 21)
+S47  wmr_eco1, ECO    PASS       none (the same make signoff; 32 checks,
+     round 1                        record 21 of 21)
+S48  wmr_tile_1600    PASS       none (the same make signoff; 30 checks,
+                                 record 18 of 18)
+S49  wmr_1600         PASS       none (the same make signoff; 32 checks,
+                                 frozen, levels and goals passing, record 21
+                                 of 21)
+S50  wmr_eco1         FAIL       levels and record: release run at abc59d9 on
+                                 the project's build, whose tile GDS was
+                                 streamed again after its tile's run, so no
+                                 tile run matched it and the power left out
+                                 the tiles' (88.25 mW against 139.74); faults
+                                 9 of 9 passed
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -292,6 +309,32 @@ configurations' flat timing, skew and hand-off faults, whose release runs
 had passed when the build was smaller; revision abc59d9 lists their chains
 too, and each of those eight commands ran clean on a reduced copy without
 rebuilding.
+
+Runs S45 to S49 are ``make signoff`` at revision a4d2bc7, whose build inputs
+are those of 3bb73d4, in a new clone with an empty build folder, started
+beside S42 and S43. Every step passed: the five sign-off runs, the own
+checks of the three tops and of the grade tile, and the hand-off check of
+the five levels (8 figures within 1 ps each; both grade LEFs keep release
+1.0's size, pins and obstructions). It took 296 minutes of wall time, of
+which its script was held for about 62 minutes between steps so that no
+two top-level runs started side by side with S43 and S44 (the machine's
+free memory fell to 3.4 GB once, with four runs at work). The DEFs of all
+five levels came out equal byte for byte to those of the project's build
+(S38 and S41's for the grade). The grade's GDS files have the same sizes
+as the project's and differ in 1,254 (tile) and 2,814 (top) bytes, which
+were not traced to their records; GDS structures carry the time they were
+written. The grade tile's run
+S48 and top's run S49 gave S38's and S41's figures again (setup +43.4 and
++10.4 ps, hold +11.9 and +0.04 ps), and each record check passed.
+
+S50 is release 1.1's release run at abc59d9, to try the faults' needs in
+release 1.1's configuration. Its faults check passed 9 of 9, but its
+levels and record checks failed on the project's build: that build's tile
+GDS was streamed again on 24 December after the GDS merge began to fail
+loudly, while its tile's own run is from 23 December, so no tile run had
+judged that GDS and the top's power counted no tile power. ``make
+signoff`` (S45 and S47) judges the same levels on one consistent build and
+passed; the release run of release 1.1 was not run again on such a build.
 
 3. Records
 ================================================================================
