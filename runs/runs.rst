@@ -195,11 +195,11 @@ S43  wmr_1600         FAIL       faults only (6 of 9): the flat timing and skew
 S44  wmr_1600         PASS       none (release run at a9556b1 on S41's build;
                                  33 checks, faults 9 of 9, record 21 of 21)
 S45  wmr_tile, run    PASS       none (make signoff of all three releases at
-     13                             a4d2bc7 from an empty build folder; record
+     13                          a4d2bc7 from an empty build folder; record
                                  18 of 18)
 S46  wmr, run 16      PASS       none (the same make signoff; record 21 of 21)
 S47  wmr_eco1, ECO    PASS       none (the same make signoff; 32 checks,
-     round 1                        record 21 of 21)
+     round 1                     record 21 of 21)
 S48  wmr_tile_1600    PASS       none (the same make signoff; 30 checks,
                                  record 18 of 18)
 S49  wmr_1600         PASS       none (the same make signoff; 32 checks,
