@@ -301,6 +301,7 @@ S40's items::
     placement: 0 changes
     clock_tree: 0 changes
     listed: 0 frozen.except names that match no change
+
 The grade top's recording run S41 (``signoff run signoff/wmr_1600.toml --record``), after the port clock step::
 
     PASS  frozen       10 of 10 items passed
