@@ -12,7 +12,9 @@ domain.
 ====================  =====  =====  ==============================================
 Port                  Dir    Bits   Function
 ====================  =====  =====  ==============================================
-clk_core              in     1      core clock, 673 ps
+clk_core              in     1      core clock, 673 ps; may run slower than its
+                                    rated period while its frequency stays at
+                                    least twice that of clk_cfg
 clk_cfg               in     1      register port clock, 5 ns
 rst_core_n            in     1      core reset, asynchronous, active low
 rst_cfg_n             in     1      register port reset, asynchronous, active low
@@ -30,7 +32,8 @@ cfg_ack               out    1      acknowledge
 cfg_we                in     1      1 write, 0 read
 cfg_addr              in     16     word address
 cfg_wdata             in     32     write data
-cfg_rdata             out    32     read data, valid while cfg_ack is 1
+cfg_rdata             out    32     read data, valid while cfg_ack is 1 after
+                                    a read
 scan_en               in     1      scan shift enable
 scan_in               in     K      scan chain inputs
 scan_out              out    K      scan chain outputs
@@ -46,15 +49,18 @@ is transferred in each cycle with vin_valid at 1. vin_sof and vin_eol are
 read only with vin_valid. A pixel sampled on clock edge k appears on the
 output after edge k + 51, with its sof, eol and data unchanged and its four
 alphas, and every output cycle repeats the input cycle 51 cycles earlier.
-While vout_valid is 0, vout_sof, vout_eol, vout_data and vout_alpha are 0.
+While vout_valid is 0, vout_sof, vout_eol, vout_data and vout_alpha are 0,
+except in the first 16 cycles of a core reset (below).
 The alpha of a window is 0 wherever its lane is not active, and an active
 lane gives 4095 minus its alpha when the window is inverted (3.8).
 
-Input pixels in cycles where the core is in reset are not transferred. The
-core reset reaches the east end of the block through the tiles, so pixels in
-flight when rst_core_n is asserted may still leave during its first 16
-cycles. From then until 51 cycles after rst_core_n is released, vout_valid
-is 0.
+Input pixels in cycles where the core is in reset are not transferred.
+Pixels are transferred from the third rising edge of clk_core after
+rst_core_n rises. The core reset reaches the east end of the block through
+the tiles, so pixels in flight when rst_core_n is asserted may still leave
+during its first 16 cycles. In those first 16 cycles the other video outputs
+may be nonzero while vout_valid is 0. From then until 51 cycles after
+rst_core_n is released, vout_valid is 0.
 
 3. Register port
 ================================================================================
@@ -66,7 +72,8 @@ A transfer is a four-phase handshake on clk_cfg. The master drives cfg_we,
 cfg_addr and cfg_wdata and raises cfg_req, holds all four until cfg_ack is
 1, then lowers cfg_req. The block lowers cfg_ack after it sees cfg_req low.
 The next transfer starts with cfg_ack low. Read data is valid while cfg_ack
-is 1, and cfg_rdata is 0 otherwise.
+is 1, and cfg_rdata is 0 otherwise. cfg_rdata is 0 while a write is
+acknowledged.
 
 A write to an address that is not listed is acknowledged and ignored. A read
 of an address that is not listed, or of a write-only register, returns 0.
@@ -92,8 +99,9 @@ DROP_COUNT   0x0006         RW      0           bits 15:0 lines with a dropped
                                                 segment, saturating; any write
                                                 clears it
 REACH        0x0010+w       RW      4           bits 3:0 reach exponent R of
-                                                window w, 1 to 10; a write
-                                                outside is clamped to 1 or 10
+                                                window w, 1 to 10; a value of
+                                                bits 3:0 outside 1 to 10 is
+                                                clamped to 1 or 10
 HOMOGRAPHY   0x0020+16w+k   RW      see 3.5     coefficient hk of window w,
                                                 k = 0 to 8 (shadow set)
 POINT_X      0x0100+2i      WO      0           bits 23:0 x of control point i
@@ -102,7 +110,8 @@ POINT_Y      0x0101+2i      WO      --          bits 23:0 y of control point i,
 CURVE        0x1000+256w+e  WO      --          entry e of the curve of window w
 ===========  =============  ======  ==========  ==================================
 
-i runs from 0 to 95 and e from 0 to 255.
+i runs from 0 to 95 and e from 0 to 255. Bits outside a register's fields
+are ignored on a write and read as 0.
 
 3.3 CONFIG
 --------------------------------------------------------------------------------
@@ -129,6 +138,12 @@ Bit    Name              Access  Set when
 18     TABLE_WAITING     RO      a completed table waits for the frame boundary
 19     TABLE_ACTIVE      RO      a table has been taken since the core reset
 =====  ================  ======  ==================================================
+
+SOF_EARLY, LINE_EXTRA and LINE_UNPREPARED mark only off lines, and are set
+two cycles of clk_core after the line's first pixel is sampled
+(specification, section 4.2). COMMIT_PENDING falls one cycle before
+FLATTEN_BUSY rises, so a STATUS read can see COMMIT_PENDING, FLATTEN_BUSY
+and TABLE_WAITING all 0 while a pass starts (specification, section 4.4).
 
 3.5 Homography
 --------------------------------------------------------------------------------
@@ -157,7 +172,6 @@ not reset, so software writes the curves of a window before enabling it.
 --------------------------------------------------------------------------------
 
 CONTROL holds two bits for each window w, as the following table shows.
-Bits 31:8 are ignored on a write and read as 0.
 
 =====  ======  ======  =======  ===============================================
 Bits   Name    Access  Reset    Function
@@ -170,9 +184,10 @@ Both fields follow the same rules. A write while a commit is pending is not
 performed for either field and sets STATUS.WRITE_REJECTED. A read returns
 the last value written. A flattener pass captures both fields at its start,
 and they take effect with the table that the pass makes, from line 0 of the
-first frame that uses that table (specification, section 4.3). A frame is
-therefore never partly inverted, and a write between commits changes
-nothing that is drawn.
+first frame that uses that table (specification, section 4.3). A write
+between commits changes nothing that is drawn. A frame is never partly
+inverted, unless FRAME_LINES is raised after the frame's boundary: the lines
+past the old count are then drawn from the table taken at that boundary.
 
 The lane of window w is active for a pixel when the pixel is valid, the line
 is on, and window w is enabled in the line's settings. An active lane of an
@@ -199,8 +214,10 @@ Commit while a pass runs or a table waits       pending, starts when the
 Second commit while one is pending              its bits join the pending commit
 Point, homography, CONTROL (ENABLE and INVERT)  acknowledged, not performed,
 or REACH write while a commit is pending        STATUS.WRITE_REJECTED set
-Control point write during a pass that          waits until the pass ends, then
-follows a POINTS commit                         is performed
+Control point write during a pass that          a POINT_Y write waits until the
+follows a POINTS commit                         pass ends, then is performed; a
+                                                POINT_X write is performed at
+                                                once
 Homography, CONTROL or REACH write during a     performed on the shadow values;
 pass (no commit pending)                        the pass uses the values it
                                                 captured at its start
@@ -214,17 +231,41 @@ Enable or invert change in mid-frame            takes effect with the table of
                                                 the first frame that uses it
 Inverted window on an off line                  alpha 0
 Commit just before a frame boundary             the table is taken at the first
-                                                boundary after its pass ends
-FRAME_LINES written in mid-frame                used from the next line start
+                                                boundary after its pass ends; the
+                                                boundary takes a table that is
+                                                complete by the fourth clk_core
+                                                edge after the first pixel of the
+                                                last line is sampled
+FRAME_LINES written in mid-frame                used from the next line start; if
+                                                raised after the frame's
+                                                boundary, the lines past the old
+                                                count are drawn from the table
+                                                taken at that boundary
 Start of frame at another line count            that line off, SOF_EARLY
-Lines past FRAME_LINES                          off, LINE_EXTRA
+Lines past FRAME_LINES                          off, LINE_EXTRA; a line whose
+                                                preparation finished is drawn
+                                                even where a FRAME_LINES written
+                                                since makes it an extra line or
+                                                its start of frame early
 More segments in reach than slots               nearest bands kept (specification
                                                 3.5), DROP_COUNT and SLOT_DROP
 More crossing segments than slots               CROSS_DROP, parity of the line
                                                 may be wrong
-Register access while the core is in reset      not acknowledged until the reset
-                                                ends, then performed
+Register access while the core is in reset      an access that the core side
+                                                performed before the reset
+                                                reached it may still be
+                                                acknowledged up to 3 cycles of
+                                                clk_cfg plus 4 of clk_core after
+                                                rst_core_n falls, and the reset
+                                                clears what it wrote; any other
+                                                access under way is acknowledged
+                                                after the reset ends and
+                                                performed then
 Register access when rst_cfg_n is asserted      withdrawn; a waiting point or
-                                                curve write is not performed
+                                                curve write is not performed;
+                                                any other access under way is
+                                                performed if its request has
+                                                reached the core side, and
+                                                otherwise not
 Access in the first cycle after either reset    performed normally
 ==============================================  ==================================

@@ -273,8 +273,10 @@ preparation still running is abandoned. Before preparing line 0 the
 scheduler applies the frame boundary rule (4.3).
 
 A line is drawn (on) if a preparation for its line number finished before its
-line start. Otherwise it is off, and every alpha of the line is 0. The video
-of an off line passes unchanged. The cause sets a sticky STATUS bit:
+line start. A line whose preparation finished is drawn even where a
+FRAME_LINES written since makes it an extra line or its start of frame
+early. Otherwise it is off, and every alpha of the line is 0. The video of
+an off line passes unchanged. The cause sets a sticky STATUS bit:
 
 * SOF_EARLY: a start of frame arrived while the line number was known and
   ``y + 1 < FRAME_LINES``.
@@ -283,13 +285,18 @@ of an off line passes unchanged. The cause sets a sticky STATUS bit:
 * LINE_UNPREPARED: any other off line, such as the lines after a core reset
   or a line that started before its preparation finished.
 
+SOF_EARLY, LINE_EXTRA and LINE_UNPREPARED mark only off lines. The cause bit
+is set two cycles after the line's first pixel is sampled.
+
 A preparation takes at most 2 x 256 + SLOTS + 32 cycles of clk_core when no
 curve write waits, and one cycle more for each curve write that takes a spine
 slot during it (5.4). The settings beat (5.5) lengthens a preparation by at
 most one cycle, within that bound. A line must last at least
 2 x 256 + 2 SLOTS + 32 cycles, counted from its line start to the next.
 DROP_COUNT and the drop bits are updated when a preparation finishes, so an
-abandoned preparation counts nothing. SOF_EARLY and LINE_EXTRA compare with
+abandoned preparation counts nothing. On a line shorter than this minimum, a
+preparation that finishes in the two cycles after the line start is counted,
+although the line is off. SOF_EARLY and LINE_EXTRA compare with
 FRAME_LINES as it stands at the line start, and a FRAME_LINES of 0 acts as 1.
 
 4.3 Frame boundary
@@ -305,7 +312,12 @@ settings. Otherwise the active table stays.
 Each prepared line records the table settings that it was prepared with, and
 the line's pixels use them (enables, inverts and reach in the falloff). The
 last line of a frame therefore still uses the old settings, and line 0 the
-new ones. A frame is never partly inverted.
+new ones. A frame is never partly inverted, unless FRAME_LINES is raised
+after the frame's boundary: the lines past the old count are then drawn from
+the table taken at that boundary.
+
+The boundary takes a table that is complete by the fourth clk_core edge
+after the first pixel of the last line is sampled.
 
 After a core reset no table is active and all active enables and inverts are
 0, so every alpha is 0 until the first completed table is taken.
@@ -320,8 +332,13 @@ one pass doing both.
 
 A commit is accepted at once and becomes pending. A pending commit starts
 its pass when the flattener is idle and no completed table waits to be
-taken. At the start of the pass the commit takes effect: POINTS swaps the
-control point banks, HOMOGRAPHY copies the shadow homographies, and the
+taken. A commit that finds the flattener idle and no table waiting starts
+its pass before it is acknowledged. A pending commit starts its pass two
+cycles after the boundary takes a table. COMMIT_PENDING falls one cycle
+before FLATTEN_BUSY rises.
+
+At the start of the pass the commit takes effect: POINTS swaps the control
+point banks, HOMOGRAPHY copies the shadow homographies, and the
 window enables (CONTROL.ENABLE), window inverts (CONTROL.INVERT) and reach
 exponents (REACH) are captured for the table that the pass makes. While a
 commit is pending, writes to control points, homographies, CONTROL and REACH
@@ -330,7 +347,8 @@ rejected CONTROL write changes neither ENABLE nor INVERT.
 
 A pass that follows a POINTS commit first copies every entry of the new
 active control point bank into the new shadow bank, so the shadow starts as
-the active set. Control point writes wait until the pass ends. The pass then
+the active set. A POINT_Y write waits until the pass ends, then is
+performed. A POINT_X write is performed at once. The pass then
 flattens all four windows, enabled or not, and writes the 256 records into
 the segment bank that is not active. At its end the table is complete and
 waits for the next frame boundary.
@@ -500,7 +518,9 @@ while a commit is pending.
 ================================================================================
 
 clk_core clocks all datapath logic and every SRAM. clk_cfg clocks only the
-register port's handshake side. The two are asynchronous.
+register port's handshake side. The two are asynchronous. clk_core may run
+slower than its rated period while its frequency stays at least twice that
+of clk_cfg.
 
 Both resets are asynchronous, active-low inputs, each synchronized into its
 own domain by two registers. The logic uses synchronous resets on control
@@ -512,20 +532,25 @@ A core reset (rst_core_n) clears the raster state, the preparation, the
 table state (no active table, no table waiting, no pass, no pending commit),
 the registers of the register map, the pipeline valid bits and the curve
 write path. The register port does not acknowledge any access while the core
-is in reset. An access under way when the core reset is asserted is performed
-after the reset ends. rst_core_n must be held low for at least 32 cycles of
-clk_core.
+is in reset. An access that the core side performed before the reset reached
+it may still be acknowledged up to 3 cycles of clk_cfg plus 4 of clk_core
+after rst_core_n falls, and the reset clears what it wrote. Any other access
+under way is acknowledged after the reset ends and performed then.
+rst_core_n must be held low for at least 32 cycles of clk_core.
 
 A register-port reset (rst_cfg_n) clears only the clk_cfg side: cfg_ack
-falls and the request to the core side is withdrawn. A core-side access that
+falls and the request to the core side is withdrawn. cfg_ack is 0 from the
+third rising edge of clk_cfg after rst_cfg_n falls. A core-side access that
 is waiting (a control point write during a pass, a curve write waiting for a
 spine slot) is cancelled when the withdrawn request reaches the core, and is
-not performed. After the reset the port side raises no request until it has
-seen the core side's acknowledge low. rst_cfg_n must be held low for at least
+not performed. Any other access under way is performed if its request has
+reached the core side, and otherwise not. After the reset the port side
+raises no request until it has seen the core side's acknowledge low. rst_cfg_n must be held low for at least
 4 cycles of clk_cfg.
 
 The two resets may be asserted in either order, together or alone. Both
-clocks must run while either reset is asserted.
+clocks must run while either reset is asserted. Outside the resets either
+clock may stop, and the block resumes where it stopped.
 
 8. Unit interfaces
 ================================================================================
