@@ -80,6 +80,7 @@ eco1-src: $(ECO1_SRC)/.applied
 -include flow/wmr_tile_1600/wmr_tile_1600.mk
 -include flow/wmr_1600/wmr_1600.mk
 -include scripts/checks.mk
+-include scripts/route_gate.mk
 -include scripts/wire_rings.mk
 -include tests/scan/scan.mk
 -include tests/latency/latency.mk
@@ -112,7 +113,8 @@ STAGE_SCRIPTS_cts       := flow/lib/setup.tcl flow/lib/cts.tcl flow/lib/report.t
 STAGE_SCRIPTS_grt       := flow/lib/setup.tcl flow/lib/grt.tcl flow/lib/report.tcl
 STAGE_SCRIPTS_route     := flow/lib/setup.tcl flow/lib/route.tcl flow/lib/report.tcl \
                            tools/hooks/routed_repair.tcl
-STAGE_SCRIPTS_final     := flow/lib/setup.tcl flow/lib/final.tcl flow/lib/report.tcl
+STAGE_SCRIPTS_final     := flow/lib/setup.tcl flow/lib/final.tcl flow/lib/report.tcl \
+                           flow/lib/route_gate.tcl
 STAGE_SCRIPTS_views     := flow/lib/setup.tcl flow/lib/abstract.tcl flow/lib/timing_view.tcl
 
 # $(call level_rules,LEVEL)

@@ -4,6 +4,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_gate.tcl
 
 set timing_corners   $closing_corners
 set clock_tree_built 1
@@ -28,3 +29,8 @@ set wiring_faults [check_wiring]
 
 extract_routed
 report_stage final [list router_violations $route_violations wiring_faults $wiring_faults]
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+gate_routing final [list router_violations $route_violations wiring_faults $wiring_faults]

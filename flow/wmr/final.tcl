@@ -4,6 +4,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_gate.tcl
 source $flow_dir/clock_report.tcl
 
 set timing_corners   $closing_corners
@@ -56,3 +57,10 @@ foreach {net volts} {VDD 0.63 VSS 0.0} {
   analyze_power_grid -net $net -corner SS -vsrc $file \
     -voltage_file $level_dir/reports/final.$net.voltage.csv
 }
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+# Router violations and wiring faults fail the stage once its reports and
+# drop maps are written.
+gate_routing final [list router_violations $route_violations wiring_faults $wiring_faults]

@@ -25,6 +25,7 @@ WMR_SCRIPTS_floorplan := flow/wmr/floorplan.tcl flow/wmr/scan_swap.tcl
 WMR_SCRIPTS_grid      := flow/wmr/grid.tcl
 WMR_SCRIPTS_place     := flow/wmr/place.tcl flow/wmr/scan_stitch.tcl flow/wmr/scan_enable.tcl \
                          flow/lib/fanout_tree.tcl
+WMR_SCRIPTS_final     := flow/lib/route_gate.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -80,7 +81,7 @@ $(BUILD)/wmr/place.def: $(BUILD)/wmr/place.odb
 # $(call wmr_stage,STAGE,PREVIOUS)
 define wmr_stage
 $(BUILD)/wmr/$(1).sig: $(BUILD)/wmr/$(2).odb FORCE
-	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl flow/wmr/clock_report.tcl tools/hooks/clock_balance.tcl tools/hooks/routed_repair.tcl \
+	$$(call signature,$$< $(wmr_SDC) $(WMR_SCRIPTS) flow/wmr/$(1).tcl $(WMR_SCRIPTS_$(1)) flow/wmr/clock_report.tcl tools/hooks/clock_balance.tcl tools/hooks/routed_repair.tcl \
 	  $(TILE_VIEWS)/wmr_tile_SS.lib $(TILE_VIEWS)/wmr_tile_FF.lib)
 
 $(BUILD)/wmr/$(1).odb: $(BUILD)/wmr/$(1).sig

@@ -76,7 +76,7 @@ $(eval $(call top16_stage,place,grid.odb,$(WMR_SCRIPTS_place)))
 $(eval $(call top16_stage,cts,place.odb,flow/wmr/cts.tcl))
 $(eval $(call top16_stage,grt,cts.odb,flow/wmr/grt.tcl))
 $(eval $(call top16_stage,route,grt.odb,flow/wmr/route.tcl,flow/wmr_1600/clock_ports.tcl))
-$(eval $(call top16_stage,final,route.odb,flow/wmr/final.tcl))
+$(eval $(call top16_stage,final,route.odb,flow/wmr/final.tcl $(WMR_SCRIPTS_final)))
 
 $(TOP16_DIR)/final.v: $(TOP16_DIR)/final.odb
 
