@@ -6,7 +6,7 @@ source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source $flow_dir/clock_report.tcl
 source flow/lib/timing_eco.tcl
-source flow/wmr_1600/open_ring.tcl
+source flow/lib/open_ring.tcl
 
 set timing_corners   $closing_corners
 set clock_tree_built 1

@@ -151,7 +151,7 @@ TOP16E_START_DEF := $(BUILD)/wmr_eco1/final.def
 wmr_1600_eco_SDC := $(wmr_1600_SDC)
 TOP16E_SCRIPTS   := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl \
   scripts/stage_names.tcl flow/wmr/setup.tcl flow/wmr/clock_report.tcl \
-  flow/wmr_1600/eco.tcl flow/wmr_1600/open_ring.tcl \
+  flow/wmr_1600/eco.tcl flow/lib/open_ring.tcl \
   tools/hooks/eco_repair.tcl tools/hooks/eco_settings.tcl tools/hooks/finish_route.tcl
 
 $(TOP16E_DIR)/route.sig $(TOP16E_DIR)/route.odb $(TOP16E_DIR)/probe.txt: THREADS = $(TOP16_THREADS)

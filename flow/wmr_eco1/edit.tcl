@@ -7,6 +7,7 @@ source flow/lib/report.tcl
 source $flow_dir/query.tcl
 source $flow_dir/clock_report.tcl
 source $::env(ECO_DIR)/edit_procs.tcl
+source flow/lib/open_ring.tcl
 
 set timing_corners   $closing_corners
 set clock_tree_built 1
@@ -165,6 +166,18 @@ tighten_port_hold
 source $::env(ROUTED_REPAIR_HOOK)
 relax_port_hold
 relax_stages
+source $::env(FINISH_ROUTE_HOOK)
+
+# ----------------------------------------------------------------------------
+# Wire ring
+# ----------------------------------------------------------------------------
+# The reroute leaves a ring of wire on one scan enable net (M2), which the
+# final stage's routing gate counts as a wiring fault.  The net loses its
+# wire and is routed afresh from a new incremental global route.
+global_route -start_incremental
+open_rings {scan_en_west_tree_0_237_net}
+global_route -end_incremental
+detailed_route -output_drc $level_dir/reports/eco_rings.drc.rpt -verbose 1
 source $::env(FINISH_ROUTE_HOOK)
 restore_start_places
 release_start_cells

@@ -73,7 +73,7 @@ $(ECO1_DIR)/route.sig $(ECO1_DIR)/route.odb $(ECO1_DIR)/final.sig $(ECO1_DIR)/fi
   THREADS = $(ECO1_THREADS)
 
 ECO1_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl flow/wmr/setup.tcl flow/wmr/query.tcl \
-  flow/wmr/clock_report.tcl flow/wmr_eco1/edit.tcl flow/wmr_eco1/edit_procs.tcl \
+  flow/wmr/clock_report.tcl flow/wmr_eco1/edit.tcl flow/wmr_eco1/edit_procs.tcl flow/lib/open_ring.tcl \
   tools/hooks/routed_repair.tcl tools/hooks/finish_route.tcl
 
 $(ECO1_DIR)/route.sig: $(ECO1_START) $(ECO1_PATCH) FORCE
@@ -87,7 +87,7 @@ $(ECO1_DIR)/route.odb: $(ECO1_DIR)/route.sig
 	  || { tail -n 30 $(ECO1_DIR)/logs/edit.log; exit 1; }
 
 $(ECO1_DIR)/final.sig: $(ECO1_DIR)/route.odb FORCE
-	$(call signature,$< $(wmr_SDC) $(ECO1_SCRIPTS) flow/wmr/final.tcl $(BUILD)/wmr/power_sources.toml,$(THREADS))
+	$(call signature,$< $(wmr_SDC) $(ECO1_SCRIPTS) flow/wmr/final.tcl $(WMR_SCRIPTS_final) $(BUILD)/wmr/power_sources.toml,$(THREADS))
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.sig
 	@echo "layout: wmr_eco1 final"
