@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage_def.py : floorplan and Vt faults planted in a built DEF
+# damage_def.py : floorplan, Vt and routing faults planted in a built DEF
 # ============================================================================
 
 import argparse
@@ -58,12 +58,33 @@ def threshold(text, old, new):
     return text[:section.start()] + body + text[section.end():]
 
 
+def unroute(text, net):
+    """The routing of one signal net, named as the DEF writes it, taken out."""
+    section = re.search(r"^NETS\s+\d+\s*;.*?^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit("damage_def: no NETS section")
+    body = section.group(0)
+    start = re.search(r"^\s*-\s+" + re.escape(net) + r"\s", body, re.M)
+    if not start:
+        sys.exit(f"damage_def: no net {net}")
+    end = body.index(";", start.start())
+    while body[end + 1:end + 2] not in ("\n", ""):
+        end = body.index(";", end + 1)
+    statement = body[start.start():end + 1]
+    cut = re.sub(r"\+\s+ROUTED\b.*?(?=\+\s+[A-Z]|;\Z)", "", statement, flags=re.S)
+    if cut == statement:
+        sys.exit(f"damage_def: net {net} has no routing")
+    body = body[:start.start()] + cut + body[end + 1:]
+    return text[:section.start()] + body + text[section.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant a fault in a DEF, in place.")
     parser.add_argument("def_file")
     parser.add_argument("--block-north", type=float, metavar="SHARE")
     parser.add_argument("--turn", nargs=2, metavar=("INSTANCE", "ORIENT"))
     parser.add_argument("--threshold", nargs=2, metavar=("FROM", "TO"))
+    parser.add_argument("--unroute", metavar="NET")
     args = parser.parse_args()
 
     path = Path(args.def_file)
@@ -74,6 +95,8 @@ def main():
         text = turn(text, *args.turn)
     if args.threshold:
         text = threshold(text, *args.threshold)
+    if args.unroute:
+        text = unroute(text, args.unroute)
     path.write_text(text)
 
 
