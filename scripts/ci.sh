@@ -30,6 +30,8 @@ CI_MEMORY_GB=${CI_MEMORY_GB:-$(($(awk '/^MemTotal:/ { print int($2 / 1048576) }'
 # A step starts once every step that it comes after has ended, whatever its
 # verdict, so that each failing step still shows its own log.  The list is in
 # order of priority, longest chain first.
+layout_checks=placement,macros,grid,routing,slack,sdc,constrained,exceptions
+
 order=()
 declare -A step_cores step_memory step_after step_key step_command
 add() {
@@ -70,9 +72,9 @@ add level_skew       4  3 "flat_timing"              clock_skew_levels 'make lev
 # Release 1.1's ECO stage on the routed top, release 1.2's timing ECO on
 # release 1.0's routed tile, and release 1.2's top, placed and routed again
 # at 625 ps on the grade tile's views, each with the proof of its routed
-# netlist, in one make that builds them side by side.  The ECOs' whole
-# sign-off, layout checks included, runs in make signoff: a layout run here
-# would end past CI's 30 minutes.  The release 1.1 ECO's proof runs on one
+# netlist, in one make that builds them side by side.  Their final stages
+# fail on router violations and wiring faults that signoff/pending does not
+# list (flow/lib/route_gate.tcl).  The release 1.1 ECO's proof runs on one
 # core for most of its time, the grade tile's session takes about a minute
 # and the grade top's about six.
 add eco_flows        4  6 "level_skew eco1_function" - 'make -j 3 wmr_eco1-final wmr_eco1-gds wmr_eco1-equiv wmr_tile_1600-final wmr_tile_1600-gds wmr_tile_1600-views wmr_tile_1600-equiv wmr_1600-final wmr_1600-gds wmr_1600-equiv'
@@ -81,8 +83,26 @@ add eco_flows        4  6 "level_skew eco1_function" - 'make -j 3 wmr_eco1-final
 # which visits their stages once; one after the other they took 10 minutes.
 add early_runs       4  8 "eco_flows"                - 'make -j 4 tile-early top-early wmr_tile_1600-early wmr_1600-early EARLY_JOBS=$((cores / 4))'
 
-add top_layout       7 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_top_layout -j $cores'
-add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions --out build/signoff/ci_tile_layout -j $cores'
+# Own checks of release 1.2 (the grade's top on the grade's tile) and of
+# release 1.1's ECO (on release 1.0's tile), on their routed netlists and
+# parasitics.  Their parasitics and the patched sources are made on the way,
+# so these makes stay in the chain.
+add flat_timing_wmr_1600 4 3 "early_runs"            flat_timing_wmr_1600       'make flat-timing TOP_LEVEL=wmr_1600'
+add level_skew_wmr_1600  4 3 "flat_timing_wmr_1600"  clock_skew_levels_wmr_1600 'make level-skew TOP_LEVEL=wmr_1600'
+add flat_timing_wmr_eco1 4 3 "level_skew_wmr_1600"   flat_timing_wmr_eco1       'make flat-timing TOP_LEVEL=wmr_eco1'
+add level_skew_wmr_eco1  4 3 "flat_timing_wmr_eco1"  clock_skew_levels_wmr_eco1 'make level-skew TOP_LEVEL=wmr_eco1'
+add latency_tile_1600    4 2 "level_skew_wmr_eco1"   - 'make latency-tile TILE_LEVEL=wmr_tile_1600'
+add latency_wmr_1600     4 3 "latency_tile_1600"     - 'make latency-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600'
+add latency_wmr_eco1     4 3 "latency_wmr_1600"      - 'make latency-top TOP_LEVEL=wmr_eco1'
+
+add top_layout       7 22 "top_flow"                 - 'signoff run signoff/wmr.toml --only $layout_checks --out build/signoff/ci_top_layout -j $cores'
+add tile_layout      4 13 "tile_flow"                - 'signoff run signoff/wmr_tile.toml --only $layout_checks --out build/signoff/ci_tile_layout -j $cores'
+
+# The same layout checks on release 1.2's tile and top and on release 1.1's
+# ECO, once the make that builds them has ended
+add grade_tile_layout 4 13 "eco_flows"               - 'signoff run signoff/wmr_tile_1600.toml --only $layout_checks --out build/signoff/ci_tile_1600_layout -j $cores'
+add grade_top_layout  7 22 "eco_flows"               - 'signoff run signoff/wmr_1600.toml --only $layout_checks --out build/signoff/ci_1600_layout -j $cores'
+add eco1_layout       7 22 "eco_flows"               - 'signoff run signoff/wmr_eco1.toml --only $layout_checks --out build/signoff/ci_eco1_layout -j $cores'
 
 # Model and function, which need only the sources
 add tile_function    4  4 ""                         - 'signoff run signoff/wmr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function -j $cores'
@@ -100,8 +120,22 @@ add latency_tile     4  2 "tile_flow"                - 'make latency-tile'
 add scan_shift_top   2  3 "top_flow"                 - 'make scan-shift-top'
 add latency_top      4  3 "top_flow"                 - 'make latency-top'
 
-# Floorplan targets
+# The grade's and the ECO's netlists, once the make that builds them has
+# ended.  These makes read files and visit no stage.
+add scan_shift_tile_1600 2 2 "eco_flows"             - 'make scan-shift-tile TILE_LEVEL=wmr_tile_1600'
+add scan_shift_wmr_1600  2 3 "eco_flows"             - 'make scan-shift-top TOP_LEVEL=wmr_1600 TILE_LEVEL=wmr_tile_1600'
+add scan_shift_wmr_eco1  2 3 "eco_flows"             - 'make scan-shift-top TOP_LEVEL=wmr_eco1'
+
+# Floorplan targets: release 1.0's placed levels, release 1.2's routed tile
+# and top, and release 1.1's routed ECO, with the settings and limits of
+# each (make signoff checks the same).
 add floorplan_check  1  1 "top_flow"                 - 'make floorplan-check'
+add floorplan_check_wmr_1600 1 1 "eco_flows"         - 'make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_1600'
+add floorplan_check_wmr_eco1 1 1 "eco_flows"         - 'make floorplan-check CHECK_STAGE=route TOP_LEVEL=wmr_eco1 CHECK_LEVELS=wmr_eco1'
+
+# The routing gate of the final stages, on copies of release 1.0's routed
+# tile and top, clean and with three nets cut (scripts/route_gate.mk)
+add route_gate_selftest 4 3 "top_flow"               - 'make route-gate-selftest'
 
 declare -A skipped=()
 
