@@ -293,6 +293,7 @@ help:
 	@echo "make handoff       hand-off views of both levels and the ECO in BUILD/handoff (handoff-check, handoff-pins)"
 	@echo "make flat-timing   setup at SS and hold at FF across both levels, with stage slack"
 	@echo "make level-skew    clock skew across tile and top registers"
+	@echo "make route-gate-selftest   the final stages' routing gate on clean and cut copies of the routed levels"
 	@echo "make latency-tile  video latency on a routed netlist by simulation (also latency-top)"
 	@echo "make tool-versions"
 
