@@ -73,7 +73,7 @@ The LEF written from the ECO is byte-identical to release 1.0's.  The chain
 ports' minimum delays at FF keep the hold budget (east outputs at least
 31.0 ps after the mean clock arrival against 20 ps assumed, west inputs with
 13.0 ps of hold slack).  The routed netlist was proved equal to the patched
-RTL (eqcheck, exit 0).
+RTL (equivalence checker, exit 0).
 
 The tile's sign-off run (``signoff run signoff/wmr_tile_1600.toml --record``,
 out folder build/signoff/wmr_tile_1600) passed 28 checks, setup +43.8 ps and
@@ -128,7 +128,7 @@ Utilization, sign-off      68.6%        67.9%
 =========================  ===========  ===========
 
 The LEF written from round 5 is byte-identical to release 1.0's, and the
-routed netlist was proved equal to the patched RTL (eqcheck, exit 0).  With
+routed netlist was proved equal to the patched RTL (equivalence checker, exit 0).  With
 their SLVT registers the east outputs keep 12.6 ps of hold slack at FF
 against the 20 ps that the neighbour's west inputs assume (eco.east_min.txt),
 5 ps less than in round 4, and the west inputs 13.6 ps, so the chain port

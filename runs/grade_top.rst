@@ -89,7 +89,7 @@ placement, clock tree and routing scripts, on the grade's tile views.  The
 pin placer follows the netlist, so a step after the floorplan
 (flow/wmr_1600/pins.tcl) puts 209 of the 528 pins back where release 1.0's
 top has them.  The routed netlist is proved equal to release 1.1's RTL
-(``make wmr_1600-equiv``, eqcheck, exit 0).
+(``make wmr_1600-equiv``, equivalence checker, exit 0).
 
 Its sign-off configuration keeps release 1.1's ports, pin shapes, pin
 order, outline, SRAM and tile places, and the grid above the signal layers
