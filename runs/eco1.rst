@@ -72,7 +72,7 @@ Hold slack, sign-off (ps)              +9.5         +9.5
 Stage s50, flow (ps)                   223.5        129.9
 Stage s18 (new, 4 flops), flow (ps)    --           190.0
 Router violations                      0            0
-Wiring faults (check_wiring)           0            1
+Wiring faults (wiring check)           0            1
 Longest top chain (flops)              471          471
 =====================================  ===========  ===========
 
@@ -80,6 +80,9 @@ The new registers went into eight chains, which then hold 445 to 464 flops.
 One wire ring remains on ``scan_en_west_tree_0_237_net`` (M2), which the
 router reports but does not count as a violation, and which the added
 finish step did not open.
+From revision b6d3b2f the edit stage removes that net's wire after the
+finish step and routes it again, and the final stage reads no wiring fault
+(Malindi-WMR Runs, section 2, S52).
 
 The sign-off run ``--only logic,timing,layout,goals,rebuilt`` (out folder
 build/signoff_eco/main) printed the lines below, with its notes left out.

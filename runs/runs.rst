@@ -211,6 +211,19 @@ S50  wmr_eco1         FAIL       levels and record: release run at abc59d9 on
                                  tile run matched it and the power left out
                                  the tiles' (88.25 mW against 139.74); faults
                                  9 of 9 passed
+S51  wmr_tile, run    PASS       none (whole run on this machine's build of the
+     13                          tile at a0aac1f, for S52's levels check; 28
+                                 checks, record 18 of 18)
+S52  wmr_eco1, ECO    PASS       none (release run at edb7a5d on the layout
+     round 1, ring               rebuilt at b6d3b2f; 33 checks, faults 9 of 9,
+     routed afresh               levels and record 21 of 21 passing)
+S53  wmr_tile_1600    FAIL       routing, as planted: CI's layout step in a
+                                 scratch copy of the build with net _00001_
+                                 unrouted (6 checks passed)
+S54  wmr_1600         FAIL       routing, as planted: the same with net
+                                 _000001_ unrouted (7 checks passed)
+S55  wmr_eco1         FAIL       routing, as planted: the same with net
+                                 _000001_ unrouted (7 checks passed)
 ===  ===============  =========  ===================================================
 
 Each whole run covers the modes ``func`` and ``shift``. Runs S3 to S8 were
@@ -335,6 +348,37 @@ loudly, while its tile's own run is from 23 December, so no tile run had
 judged that GDS and the top's power counted no tile power. ``make
 signoff`` (S45 and S47) judges the same levels on one consistent build and
 passed; the release run of release 1.1 was not run again on such a build.
+
+S51 to S55 were run on a new machine whose build folder started empty and
+was filled by a CI run. At a0aac1f the final stages fail on router
+violations and wiring faults that signoff/pending does not list, and that
+gate failed release 1.1's ECO: the flow's wiring check counted one fault, the 0.7 um
+ring of wire on M2 of scan_en_west_tree_0_237_net at (59.301, 118.917),
+which the router's checker and the sign-off routing check pass. From
+b6d3b2f the ECO's edit stage removes that net's wire after the routed
+repair and routes it again from a new incremental global route, and its
+final stage reads 0 router violations and 0 wiring faults, with the
+figures of the ECO unchanged (388 cells added, 186 removed, 0 moved, 871
+nets rerouted) and the frozen table equal to the committed one. S51 is the
+tile's whole run on the same build, which the ECO's levels check reads, and
+S52 is the ECO's release run on the rebuilt layout: SIGNOFF PASS with 33
+checks in 56 minutes at 8 cores, its 9 planted faults caught, the levels
+check passing on S51's tile run and the record check 21 of 21, with
+S27's setup +22.5 ps, hold +9.5 ps and power 139.74 mW again.
+
+S53 to S55 show CI's three new layout steps failing on a planted fault. In
+a scratch clone at edb7a5d with a copy of this build, ``damage_def.py
+--unroute`` took the routing of the first routed signal net out of each
+level's final DEF, and the step's own command (``signoff run
+signoff/LEVEL.toml --only
+placement,macros,grid,routing,slack,sdc,constrained,exceptions``) failed
+each level on its routing check alone, naming the open net: _00001_ of the
+grade tile (11 minutes), _000001_ of the grade top (15 minutes, beside
+S52) and _000001_ of the ECO (16 minutes, beside S52).
+CI's new own-check steps run the commands that the three configurations'
+planted faults run, each of which failed on its fault in the release runs
+S42 (grade tile), S44 (grade top) and S52 (ECO); the floorplan step checks
+the grade tile and top in one command, where the faults check each alone.
 
 3. Records
 ================================================================================

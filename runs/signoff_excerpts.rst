@@ -368,3 +368,53 @@ The grade top's release run S44 (``signoff run signoff/wmr_1600.toml
     top16_lag_valid_bypassed: the command exited with 2 and printed 'LATENCY FAIL wmr:'
     top16_chain_open: the command exited with 2 and printed 'has no driver'
     grade_tile3_clock_slow: the command exited with 2 and printed 'level skew SS: FAIL'
+
+9. Release 1.1 rebuilt, S51 and S52, and CI's layout steps planted, S53 to S55
+================================================================================
+
+The tile's whole run S51 (``signoff run signoff/wmr_tile.toml -j 8``) on
+this machine's build::
+
+    PASS  routing      6 of 6 items passed, 354 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Release 1.1's release run S52 (``signoff run signoff/wmr_eco1.toml
+--release -j 8``) on the ECO rebuilt at b6d3b2f, whose edit stage routes
+the ringed scan enable net afresh::
+
+    PASS  frozen       7 of 7 items passed, 285 s
+    PASS  routing      6 of 6 items passed, 1028 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 353 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wmr_eco1: 33 passed; not applicable: antenna
+
+CI's three new layout steps, each with one net's routing taken out of the
+level's final DEF in a scratch copy of the build (S53, S54, S55)::
+
+    FAIL  routing      5 of 6 items passed, 240 s
+            fail opens: 1 of 36613 signal nets open: _00001_ (u_ctrl.s1_spine_slot[0]$_DFF_P_/QN on M1 at 38.837 4.896 um does not reach _31041_/A)
+    SIGNOFF FAIL wmr_tile_1600 (not signed off): 6 passed; failed: routing; not applicable: macros; ...
+
+    FAIL  routing      5 of 6 items passed, 408 s
+            fail opens: 1 of 60858 signal nets open: _000001_ (u_regs.cfg_rdata[0]$_DFFE_PP_/QN on M1 at 66.085 176.076 um does not reach _046169_/A)
+    SIGNOFF FAIL wmr_1600 (not signed off): 7 passed; failed: routing; ...
+
+    FAIL  routing      5 of 6 items passed, 504 s
+            fail opens: 1 of 60904 signal nets open: _000001_ (u_regs.cfg_rdata[0]$_DFFE_PP_/QN on M1 at 66.377 175.536 um does not reach _045758_/A)
+    SIGNOFF FAIL wmr_eco1 (not signed off): 7 passed; failed: routing; ...
+
+The final stages' routing gate, first on release 1.1's ECO before its ring
+was routed afresh (a0aac1f), then on the rebuilt ECO (b6d3b2f), then in
+``make route-gate-selftest``::
+
+    route gate: FAIL (final of wmr_eco1: router_violations 0, wiring_faults 1, and signoff/pending has no row route_faults_wmr_eco1)
+    route gate: pass (final of wmr_eco1: router_violations 0, wiring_faults 0)
+
+    ok    route gate cut wmr_tile: expected FAIL; got route gate: FAIL (final of wmr_tile: router_violations 3, wiring_faults 3, and signoff/pending has no row route_faults_wmr_tile)
+    ok    route gate cut_listed wmr_tile: expected open; got route gate: open (final of wmr_tile: router_violations 3, wiring_faults 3, listed in tests/cases/route_gate/pending_listed as route_faults_wmr_tile)
+    ok    route gate clean_listed wmr_tile: expected FAIL; got route gate: FAIL (final of wmr_tile: nothing fails, but tests/cases/route_gate/pending_listed still lists route_faults_wmr_tile)
+    ok    route gate clean wmr_tile: expected pass; got route gate: pass (final of wmr_tile: router_violations 0, wiring_faults 0)
+    ok    route gate cut wmr: expected FAIL; got route gate: FAIL (final of wmr: router_violations 3, wiring_faults 3, and signoff/pending has no row route_faults_wmr)
