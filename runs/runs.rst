@@ -364,7 +364,12 @@ tile's whole run on the same build, which the ECO's levels check reads, and
 S52 is the ECO's release run on the rebuilt layout: SIGNOFF PASS with 33
 checks in 56 minutes at 8 cores, its 9 planted faults caught, the levels
 check passing on S51's tile run and the record check 21 of 21, with
-S27's setup +22.5 ps, hold +9.5 ps and power 139.74 mW again.
+S27's setup +22.5 ps, hold +9.5 ps and power 139.74 mW again. The
+hand-off views of the tile and the ECO were then built again, and ``make
+handoff-check HANDOFF_LEVELS="wmr_tile wmr_eco1"``, with S51's and S52's
+reports as the sign-off runs, passed both levels (8 figures within 1 ps
+each) and the ECO's pins (530 pins, the macro's size, pin order and
+obstructions equal to release 1.0's).
 
 S53 to S55 show CI's three new layout steps failing on a planted fault. In
 a scratch clone at edb7a5d with a copy of this build, ``damage_def.py
