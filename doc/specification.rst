@@ -297,7 +297,10 @@ DROP_COUNT and the drop bits are updated when a preparation finishes, so an
 abandoned preparation counts nothing. On a line shorter than this minimum, a
 preparation that finishes in the two cycles after the line start is counted,
 although the line is off. SOF_EARLY and LINE_EXTRA compare with
-FRAME_LINES as it stands at the line start, and a FRAME_LINES of 0 acts as 1.
+FRAME_LINES as it stands at the line start. The line to prepare and the
+frame boundary use FRAME_LINES as it stands three cycles later, so a write
+that takes effect in between counts for them but not for the cause bit. A
+FRAME_LINES of 0 acts as 1.
 
 4.3 Frame boundary
 --------------------------------------------------------------------------------
@@ -541,9 +544,9 @@ rst_core_n must be held low for at least 32 cycles of clk_core.
 A register-port reset (rst_cfg_n) clears only the clk_cfg side: cfg_ack
 falls and the request to the core side is withdrawn. cfg_ack is 0 from the
 third rising edge of clk_cfg after rst_cfg_n falls. A core-side access that
-is waiting (a control point write during a pass, a curve write waiting for a
-spine slot) is cancelled when the withdrawn request reaches the core, and is
-not performed. Any other access under way is performed if its request has
+is waiting (a POINT_Y write during a pass that follows a POINTS commit, a
+curve write waiting for a spine slot) is cancelled when the withdrawn
+request reaches the core, and is not performed. Any other access under way is performed if its request has
 reached the core side, and otherwise not. After the reset the port side
 raises no request until it has seen the core side's acknowledge low. rst_cfg_n must be held low for at least
 4 cycles of clk_cfg.

@@ -409,3 +409,24 @@ The runs that decided something have a record each:
 * grade_top.rst: release 1.2's top, the ECO on release 1.1's top, its
   probes, the top placed and routed again and its settings (runs 18 to 20,
   S39).
+
+4. CI runs
+================================================================================
+
+Each row is a run of ``.ci/run`` on a clean checkout from an empty build
+folder: CI's own run at 9a1b265, and at the other revisions a clean clone
+run with an empty HOME on a quiet machine.
+
+=========  ============  ===============================================
+Revision   Result        Time and cause
+=========  ============  ===============================================
+9a1b265    passed        1,718 s (28.6 minutes)
+cbb8299    not recorded  31 minutes: the steps after the top's flow
+                         waited for cores that the layout runs held
+f7686b6    19 passed     22 min 44 s, with that chain on four cores of
+                         its own
+96b7766    37 passed     44 min 50 s: the three layout steps added for the
+                         grade tile, the grade top and the ECO took 574 to
+                         678 s each, and one top-level layout step runs at
+                         a time
+=========  ============  ===============================================
